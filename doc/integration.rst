@@ -1,0 +1,288 @@
+Integration notes
+=================
+
+You place `sched` as one hard block, and one copy serves the whole switch.
+Instantiate it with no parameter override. The views are built for the value
+of `ITERATIONS` set at the first synthesis, which the `CAPABILITY` register
+returns. The port list, the formats and the register map are in
+*Sousel-SCHED interface*. These notes say what the logic around the block must
+do.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin edge
+     - Functional
+     - Scan shift
+   * - `clk`
+     - south, near the centre
+     - 900 MHz
+     - 100 MHz
+   * - `ring_clk`
+     - north
+     - 100 MHz
+     - 100 MHz
+
+The two clocks are asynchronous to each other, and the block crosses between
+them only through its own synchronizers. Both must run whenever either reset
+is asserted.
+
+
+Resets and the ready outputs
+----------------------------
+
+Each domain has its own active-low reset, `rst_n` for `clk` and `ring_rst_n`
+for `ring_clk`. You may assert either one at any time, alone or with the
+other, and you must hold it for at least 16 cycles of both clocks with both
+clocks running.
+
+When a reset is asserted, the outputs of its domain that carry a handshake
+fall at once, before the next edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outputs that fall at once
+   * - `rst_n`
+     - `core_ready`, `ing_ready`, `ing_gnt_valid`, `xb_sel_valid`
+   * - `ring_rst_n`
+     - `ring_ready`, `ring_out_valid`
+
+After you release a reset, the block leaves it two edges of that domain's
+clock later, and `core_ready` or `ring_ready` rises at that edge. Your senders
+must wait for it. A transfer in the first cycle with the ready output high is
+taken. `xb_beat_sent` and `cr_valid` are ignored while `core_ready` is low,
+and ring bytes are ignored while `ring_ready` is low.
+
+A core reset returns every register to its reset value, so software must
+program the block again before traffic can flow as intended.
+
+* The thresholds reset to the largest need of any descriptor (15 header and
+  4,095 data credits), so a class becomes eligible only after its egress port
+  has returned that many credits. Lower them to the largest need of your TLPs.
+* `RELEASE_DISTANCE` resets to 0, which leaves N+3 idle cycles between the
+  packets of an uncontended flow. Set it to N+5 for back-to-back packets.
+* `CLASS_ENABLE` resets to all classes and `WAIT_LIMIT` to 256 cycles.
+
+A ring reset alone keeps every register and lets traffic continue. An access
+in flight when it is asserted is lost and gets no response, so your ring
+master must be able to give up on that access and send it again.
+
+A core reset alone does not clear the core half of the ring handshake. An
+access that arrives during the reset waits and is carried out once, on the
+reset values, after the reset ends.
+
+
+Neighbours after a core reset
+-----------------------------
+
+After `rst_n` the block holds no descriptor and no credit. The ports around it
+must restart as follows, or slots and credits no longer agree with the block.
+
+* Each ingress port takes back two slots for every VOQ, drops the grants
+  whose packets it has not sent, and presents again, in their original order,
+  the descriptors that were not granted before the reset.
+* Each egress port returns the credits that are free in its buffers when
+  `core_ready` rises, and the rest as its buffers drain. It never returns a
+  credit for a TLP that is still in its buffer.
+* No sender starts before `core_ready` is high.
+
+
+Ingress ports
+-------------
+
+Each ingress port has 64 VOQs, one per egress port and class. A VOQ holds at
+most two descriptors, so a port starts with two slots per VOQ, uses one with
+each descriptor that it presents to that VOQ, and regains one with each grant
+of that queue. A port that follows this slot rule never sees `ing_ready` fall
+for a full VOQ. If a port breaks the rule, its skid buffer fills, `ing_ready`
+stays low for every class of that port until a grant frees a slot, and
+`ERR_VOQ_FULL` records the fault.
+
+`ing_valid` must not depend on `ing_ready`.
+
+The block keeps no ordering between classes of its own. Within a VOQ,
+descriptors are granted in the order in which they were presented. Between
+VOQs the block chooses the order, so the ingress port must present a
+descriptor only when the PCIe and CXL ordering rules let it pass every
+descriptor that it presented earlier and that has not been granted yet.
+
+
+Grants and the crossbar
+-----------------------
+
+`ing_gnt_valid` is high for one cycle per granted descriptor, with its queue
+and handle. There is no ready, so the ingress port must take the grant in the
+cycle in which it is shown.
+
+A grant only queues a packet. The beats move in the cycles in which
+`xb_sel_valid[o]` is high with `xb_sel[o]` equal to the ingress port, and the
+datapath raises `xb_beat_sent[o]` in each cycle in which it sends one. A grant
+is shown in the first cycle of its select at the latest, and it can be shown
+several cycles earlier, while the port still sends its previous packet. Each
+ingress port must therefore store one grant beyond the packet that it is
+sending. It never needs to store more. Grants of one port come in the order in
+which their packets are selected.
+
+The select stays valid up to and including the cycle of the packet's last
+beat. A pulse of `xb_beat_sent` on an output that is not selected is ignored
+and sets `ERR_IDLE_BEAT`.
+
+Each egress port returns credits of one class per cycle, at most 15 header and
+255 data credits, on `cr_valid`, `cr_class`, `cr_hdr` and `cr_data`.
+
+
+Register ring
+-------------
+
+The block is node 8'h01 on the byte-wide ring. It forwards frames for other
+nodes one `ring_clk` cycle later and answers each request addressed to it with
+one response frame. The ring master must keep one access in flight at a time
+on the whole ring. Bytes that reach the node while it sends a response are
+discarded, which cannot happen when the master follows this rule. A request
+that reaches the node while an access is in flight is dropped without a
+response.
+
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - `scan_en`
+     - Clocks
+   * - `func`
+     - 0
+     - `clk` 900 MHz, `ring_clk` 100 MHz
+   * - `shift`
+     - 1
+     - both 100 MHz
+
+The block has 16 chains, from `scan_in[k]` to `scan_out[k]`, with their pins
+on the north edge. Chains 0 to 14 are on `clk` and chain 15 on `ring_clk`.
+`scan_en` also enables every clock gate. Tie `scan_en` to 0 in functional
+operation. The chain lengths come from the scan-inserted netlist.
+
+
+Port budgets
+------------
+
+The block meets these budgets at SS with a `BUFx4_ASAP7_75t_R` driving each
+input and 10 fF on each output. Your logic may take the outside time on each
+side. Inputs must arrive no later than that time after the clock reference,
+and outputs are valid at the period less that time. Hold is met with an
+outside delay of zero on every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 26 14 10 14 16
+
+   * - Interface
+     - Ports
+     - Edge
+     - Clock
+     - Outside time
+     - Reference
+   * - Ingress descriptor
+     - `ing_valid`, `ing_ready`, `ing_queue`, `ing_desc`
+     - west (ports 0 to 7), east (8 to 15)
+     - `clk`
+     - 500 ps
+     - mean clock arrival
+   * - Grant
+     - `ing_gnt_valid`, `ing_gnt_queue`, `ing_gnt_handle`
+     - same bands
+     - `clk`
+     - 500 ps
+     - mean clock arrival
+   * - Crossbar
+     - `xb_sel`, `xb_sel_valid`, `xb_beat_sent`
+     - south
+     - `clk`
+     - 720 ps
+     - edge at the `clk` pin
+   * - Core ready
+     - `core_ready`
+     - south
+     - `clk`
+     - 40% of the period (444 ps)
+     - mean clock arrival
+   * - Credit return
+     - `cr_valid`, `cr_class`, `cr_hdr`, `cr_data`
+     - north
+     - `clk`
+     - 550 ps
+     - mean clock arrival
+   * - Register ring
+     - `ring_in_valid`, `ring_in_data`, `ring_out_valid`, `ring_out_data`,
+       `ring_ready`
+     - north
+     - `ring_clk`
+     - 550 ps
+     - mean clock arrival
+   * - Scan
+     - `scan_en`, `scan_in`, `scan_out`
+     - north
+     - both, in `shift`
+     - 40% of the period (4 ns)
+     - mean clock arrival
+   * - Resets
+     - `rst_n` (south), `ring_rst_n` (north)
+     -
+     -
+     - asynchronous
+     - synchronized inside
+
+Each ingress port's 119 pins lie in a band beside its own RAM, two ports to
+each RAM row. The crossbar budget counts from the `clk` pin, so the block's
+clock insertion is inside it. The other budgets count from the mean arrival
+of the block's clock tree, which is planned at no more than 200 ps at SS and
+is part of the Liberty model.
+
+
+Physical interface
+------------------
+
+The block is a rectangle with height to width of 1.5 to 1. Its signals are
+routed on M1 to M7. Above them, M8 and M9 carry only its power straps, and its
+power pins are on M9. The static drop inside the block is held to 2% per rail. That is the
+block's own share, and the drop of your grid up to its M9 pins adds to it.
+
+
+Hand-off views
+--------------
+
+The Makefile builds these views from the signed-off database. Until the
+block is signed off, they come from the best routed database, and the README
+says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Contents
+   * - GDS
+     - layout of the block
+   * - LEF
+     - abstract with the outline, pins, routing obstructions and power pins
+   * - Liberty
+     - timing model, one file for each corner (SS, TT, FF)
+   * - Netlist
+     - Verilog netlist after scan insertion, as signed off
+   * - SPEF
+     - extracted parasitics, one file for each corner
+   * - SDC
+     - the block's constraints, one file for each mode (`func`, `shift`)
+
+The Liberty model covers the paths through the ports only. To time the paths
+inside the block together with the top, read the netlist with its SPEF
+instead.

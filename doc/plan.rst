@@ -1,0 +1,867 @@
+Sousel-SCHED block plan
+=======================
+
+`sched` is the packet-mode crossbar scheduler of the 16-port PCIe 6.0 and CXL
+switch. It matches 16 ingress ports to 16 egress ports, holds each match until
+the whole TLP has crossed the crossbar datapath, and tells each ingress port
+which descriptor to send next. A matching round starts in every cycle of the
+900 MHz core clock and can make up to 16 matches. You find the ports, the
+descriptor format, the registers, the pipeline and the reset behaviour in
+*Sousel-SCHED interface*. This plan gives what you need to implement and
+integrate the block, which is its units, budgets, clocking and floorplan.
+
+The block is built flat as one level, `sched`, in ASAP7. It holds about
+50,000 standard cells and 16 descriptor RAMs. The matcher's request and grant
+wiring is all-to-all, and the read paths of the 16 RAMs converge on the egress
+and credit trackers. A partition boundary would cut these paths, which is why
+no level sits below `sched`.
+
+The sizing parameter `ITERATIONS`, written N below, is the number of matching
+iterations per round. It is planned at 3 and may be set from 2 to 4 (see
+`Size estimate`_).
+
+
+Units
+-----
+
+Each unit is one module in a file of its own name. The RAM, the clock gates
+and the synchronizers are used only through their wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 12 52
+
+   * - Unit
+     - Module
+     - Copies
+     - Holds
+   * - Ingress unit
+     - `sched_ingress`
+     - 16
+     - two-entry skid buffer, occupancy bitmap of the 64 VOQs (head valid,
+       next valid, head slot), RAM addresses, request vector, class choice
+       with match cancel, grant register
+   * - Descriptor RAM
+     - `sched_desc_ram`
+     - 16
+     - `fakeregfile_128x64`, both clock pins on `clk`, write mask tied to
+       ones
+   * - Matcher
+     - `sched_matcher`
+     - 1
+     - busy state of every port, N iteration stages, commit check with the
+       commit history of the last N edges, grant and accept pointers
+   * - Reservation unit
+     - `sched_reservation`
+     - 1, inside the matcher
+     - watch pointer and wait count of each ingress port, the single
+       reservation and its pointer
+   * - Arbiter
+     - `sched_rr_arbiter`
+     - 32 per stage
+     - combinational 16-input round-robin arbiter
+   * - Credit tracker
+     - `sched_credit`
+     - 1
+     - header and data counters of each egress port and class, eligibility
+       flags, one return adder and one debit subtractor per egress port
+   * - Egress tracker
+     - `sched_egress`
+     - 16
+     - active match (ingress port, remaining beats, released flag), pending
+       match with its length, release decision, select register
+   * - Register file
+     - `sched_regs`
+     - 1
+     - configuration registers, error flags, event counters and the core
+       half of the ring handshake, on `clk`
+   * - Ring node
+     - `sched_ring`
+     - 1
+     - byte framing and the ring half of the handshake, on `ring_clk`
+   * - Wrappers
+     - `sched_clock_gate`, `sched_sync`, `sched_reset_sync`
+     - as needed
+     - ICG cell with test enable, two-flop synchronizer, reset synchronizer
+
+The reservation unit implements the waiting limit (*Sousel-SCHED interface*,
+Waiting limit). Two steady flows can otherwise keep the other pairs of their
+ports out of every request matrix. The unit counts how long each ingress
+port's watched pair has been wanted without a commit, and it holds at most one
+reservation, which removes the competing requests of that pair's two ports
+from the request matrix until the pair commits or is no longer wanted.
+
+The match cancel in the ingress unit ends a committed match for which no class
+qualifies at N+2 (*Sousel-SCHED interface*, Class choice and cancel). Only a
+register write between the request and the class choice can cause it. The
+cancel frees both ports in the matcher from the next cycle, and no RAM read,
+debit, grant or select follows.
+
+Two outputs mark the end of each domain's reset. `core_ready` is the inverse
+of the synchronized core reset and `ring_ready` that of the synchronized ring
+reset. Each falls as soon as its reset is asserted and rises at the edge at
+which the logic behind it leaves reset, so a sender that waits for it loses
+nothing.
+
+At the top, `u_core_reset` and `u_ring_reset` synchronize `rst_n` and
+`ring_rst_n` to their own clocks, and `u_handshake_reset` synchronizes
+`ring_rst_n` to `clk` for the core half of the handshake.
+
+
+Pipeline and rematch latency
+----------------------------
+
+The cycle numbers are those of the Pipeline table in *Sousel-SCHED
+interface*. Cycle 0 is the cycle in which an egress port's count reaches the
+release distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Cycle
+     - Work
+   * - 0
+     - The egress tracker updates its counter, decides the release and forms
+       the free mask, all in one cycle.
+   * - 1
+     - Ingress units present their wants from registers. The matcher masks
+       them with the free ports and the reservation and registers the request
+       matrix.
+   * - 2 to N+1
+     - One iteration per cycle, grant then accept. Rounds in flight do not
+       mask each other. The commit check at the end of cycle N+1 rejects a
+       match whose port is busy or was committed at one of the last N edges.
+   * - N+2
+     - The ingress unit chooses the class or cancels, presents the RAM read
+       address and updates the VOQ's occupancy.
+   * - N+3
+     - RAM read data. The credit tracker debits, `PACKET_COUNT` counts, the
+       egress tracker takes the pending match and length, and the ingress unit
+       registers the grant.
+   * - N+4
+     - `ing_gnt_valid` is shown. `xb_sel` and `xb_sel_valid` show the match
+       once both its ports have finished their previous packets.
+
+The rematch latency, from the release to the first cycle of the new select on
+an uncontended output, is N+4 cycles. The specification's bound is N+6, so the
+block has two spare cycles at any N.
+
+=====  ========  =====  =====
+N      Latency   Bound  Spare
+=====  ========  =====  =====
+2      6         8      2
+3      7         9      2
+4      8         10     2
+=====  ========  =====  =====
+
+The spare cycles may be spent only where placed timing needs them, for
+example on a register after the RAM read data. Back-to-back packets need a
+release distance of at least the latency less one. A distance of N+5 serves
+any latency within the bound, and a packet of N+6 beats or more is then
+released no later than its first beat.
+
+The debit at N+3 reaches the counter at the end of that cycle and the
+eligibility flags in cycle N+5. The earliest cycle in which the same output can
+be free again is also N+5 (a packet that becomes active at the end of N+3 and
+is released at the end of N+4). The eligibility flags are therefore exactly in
+time, and no stage may be added between the RAM read and the debit unless the
+select and the release move by the same cycle.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Mode `func`
+     - Mode `shift`
+     - Relation
+   * - `clk`
+     - `clk`
+     - 1.111 ns (900 MHz)
+     - 10 ns
+     - core clock
+   * - `ring_clk`
+     - `ring_clk`
+     - 10 ns (100 MHz)
+     - 10 ns
+     - asynchronous to `clk`
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - `scan_en`
+     - Setup
+     - Hold
+   * - `func`
+     - 0 by case analysis
+     - SS (0.63 V, 100 C) with 5% OCV
+     - SS and FF
+   * - `shift`
+     - 1 by case analysis
+     - SS with 5% OCV
+     - SS and FF
+
+The uncertainty is 33 ps for setup and 8 ps for hold in both modes. Power and
+static IR drop are taken at TT (0.7 V).
+
+Each domain has an active-low reset, `rst_n` for `clk` and `ring_rst_n` for
+`ring_clk`. The reset synchronizer asserts its output asynchronously and
+releases it after two edges of its clock. Every other flip-flop takes that
+output as a synchronous reset, because no ASAP7 scan flip-flop has an
+asynchronous one. The outputs that must fall at once are gated with the
+synchronized reset of their domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Domain
+     - Outputs gated by its reset
+   * - `clk`
+     - `core_ready`, `ing_ready`, `ing_gnt_valid`, `xb_sel_valid`
+   * - `ring_clk`
+     - `ring_ready`, `ring_out_valid`
+
+Both clocks must run while a reset is asserted, for at least 16 cycles of
+each. The core half of the ring handshake is cleared only by the ring reset,
+through `u_handshake_reset`. What each reset does on its own is specified in
+*Sousel-SCHED interface*, Resets.
+
+
+Timing budgets
+--------------
+
+The figures below are at SS with RVT cells from the kit's Liberty, a clock
+slew of about 40 ps and the 5% OCV derate on cells and nets. They set the
+structure of the design. The placed and routed figures are measured later and
+recorded with the runs (see `Sign-off`_).
+
+Register to register
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - ps
+     - Left
+   * - Period at 900 MHz
+     -
+     - 1111
+   * - Setup uncertainty
+     - 33
+     - 1078
+   * - OCV on about 100 ps of clock tree that launch and capture do not share
+       (5% early plus 5% late)
+     - 10
+     - 1068
+   * - Clock-to-Q, `SDFHx1` into 2 fF (97 ps, derated)
+     - 102
+     - 966
+   * - Setup of the capturing `SDFH` at 40 to 80 ps data slew
+     - 40
+     - 926
+
+About 926 ps is left as timed, which is 926 / 1.05 = 882 ps of library delay
+for logic and wire. One iteration (request mask, 16-input grant arbiter,
+16-input accept arbiter, commit or mask update) is planned at 650 ps, or 683 ps
+with the derate. That leaves 243 ps for the grant and accept wires in the
+centre and for the fan-out of the stage registers. Two iterations would need
+1,300 ps, so each iteration is a whole stage, and the stage registers of the
+matcher sit together in the centre of the die.
+
+Crossbar outputs
+~~~~~~~~~~~~~~~~
+
+The crossbar budget is taken from the clock pin, so the clock insertion delay
+is part of it. `xb_sel` and `xb_sel_valid` must leave the block within
+1111 - 720 = 391 ps of the edge at the `clk` pin. After 33 ps of uncertainty
+358 ps remain, and they must hold 1.05 times the sum of insertion, clock-to-Q
+and output buffer, so that sum is at most 358 / 1.05 = 341 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - `SDFHx1`
+     - `SDFHx4` at the pin
+   * - Clock-to-Q into 2 fF
+     - 97 ps
+     - 82 ps
+   * - `BUFx4` into the 10 fF port load
+     - 71 ps
+     - 62 ps
+   * - Sum
+     - 168 ps
+     - 144 ps
+   * - Insertion left (341 ps less the sum)
+     - 172 ps
+     - 197 ps
+
+With `SDFHx1` registers, a mean insertion of 200 ps and port registers up to
+55 ps later than the mean would give 358 - 1.05 x (255 + 168) = -86 ps. The
+`xb_sel` and `xb_sel_valid` registers are therefore `SDFHx4` flip-flops placed
+at their pins, each driving its own `BUFx4`, which allows about 200 ps of
+insertion. On the planned branches at 150 to 190 ps they keep 49 to 7 ps of
+slack.
+
+`xb_beat_sent` arrives 720 ps after the edge at the pin and is captured one
+cycle later, plus the capture register's insertion. With that register at
+150 ps, (1111 - 720 - 33 + 0.95 x 150 - 40) / 1.05 = 438 ps is left for the
+input buffer, the wire and the logic. The pulse drives only the counter's
+next-state multiplexer, the release compare and the select activation. The
+decrement and the compares are computed from register outputs one cycle
+ahead.
+
+RAM read path
+~~~~~~~~~~~~~
+
+The RAM has only a typical view (218 ps read, 50 ps setup and hold), which is
+timed with a 10% derate. The figures in this table are estimates for that
+reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Item
+     - ps
+     - Left
+   * - Period less setup uncertainty
+     -
+     - 1078
+   * - OCV between the RAM clock pin and the capturing register
+     - 10
+     - 1068
+   * - RAM read, 218 ps with the 10% derate
+     - 240
+     - 828
+   * - Wire and repeaters from the farthest RAM, about 190 um (150 ps,
+       derated)
+     - 158
+     - 670
+   * - Fan-out of the 24 inward bits to the 16 egress trackers and the credit
+       tracker
+     - 152
+     - 518
+   * - Setup
+     - 40
+     - 478
+
+The read data reaches the egress and credit multiplexers 550 ps after the
+edge. That leaves 478 ps as timed for the 16-input multiplexer and the load,
+or the debit with its saturation. A register on the read data is the fallback
+if the placed paths miss, subject to the rule at the end of `Pipeline and
+rematch latency`_.
+
+The RAM's 50 ps hold, taken as 55 ps with the derate, plus 8 ps of
+uncertainty, exceeds the 39 ps clock-to-Q of an `SDFHx1` at FF by 24 ps. Each
+of the 1,280 RAM inputs (read and write enables, two addresses of 7 bits, 64
+bits of write data, for 16 RAMs) therefore needs one or two `HB1xp67` hold
+buffers of about 19 ps at FF. The estimate counts 1,500.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port registers must sit within 5% of the period (55 ps) of the mean clock
+arrival. The other budgets count from that mean, and each port has a driver of
+`BUFx4_ASAP7_75t_R` and a load of 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 54
+
+   * - Interface
+     - Outside
+     - Left inside at SS, library delay
+   * - Ingress and grant, west and east
+     - 500 ps
+     - inputs (1111 - 500 - 33 - 55 - 40) / 1.05 = 460 ps, outputs
+       (1111 - 500 - 33 - 55) / 1.05 = 498 ps
+   * - Crossbar, south
+     - 720 ps from the pin
+     - see `Crossbar outputs`_
+   * - Credit return, north
+     - 550 ps
+     - inputs (1111 - 550 - 33 - 55 - 40) / 1.05 = 412 ps
+   * - `core_ready`, south
+     - 40% of the period
+     - (1111 - 444 - 33 - 55) / 1.05 = 551 ps
+   * - Register ring, north
+     - 550 ps on `ring_clk`
+     - more than 9 ns of the 10 ns period
+   * - Scan, north
+     - 40% of the period in `shift`
+     - 6 ns of the 10 ns period
+
+
+Clock tree
+----------
+
+The `clk` tree has its root near the `clk` pin on the south edge. Its mean
+insertion is at most 200 ps at SS, which follows from the crossbar budget. The
+`xb_sel` and `xb_sel_valid` registers hang on the earliest branches, at 150 to
+190 ps, and every port register stays within 55 ps of the mean. Clock buffers
+are LVT or SLVT and count towards the SLVT share. Clock wires run on M5 to M7.
+Port registers are not clock-gated.
+
+The clock pins of the RAMs are hung on the register tree after it is built.
+Each RAM has two clock pins of 25 fF, together the load of about 110 `SDFHx1`
+clock pins. Each pair gets its own buffer, tapped where the arrival equals
+that of the registers of its ingress unit. This keeps 32 heavy pins with a
+typical-only view out of the tree's balance, and it keeps the hold buffering
+on the RAM inputs to the figure above.
+
+The sign-off limit on clock-pin slew at TT is 60 ps. `ring_clk` drives only
+the ring node and its synchronizers, on a small tree in the north band.
+
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The die is a rectangle with height to width of 1.5 to 1. It is sized for 50%
+utilization at the start of placement, counting the standard cells after scan
+insertion and the RAMs over the core area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Estimate
+   * - Scan flip-flops, about 12,300 at 0.3645 um2 (`SDFHx1`)
+     - 4,480 um2
+   * - Other cells, about 40,200 at an average of 0.08 um2
+     - 3,220 um2
+   * - RAMs, 16 at 8.36 um by 33.6 um
+     - 4,490 um2
+   * - Core at 50%
+     - 24,400 um2
+   * - Width and height at 1.5 to 1
+     - 128 um by 191 um
+
+The tall side carries the west and east edges, because each holds 952 pins
+and the two columns of four RAMs fit along it (4 x 33.6 = 134.4 um). The
+outline is fixed at RTL freeze from the measured cell area.
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Contents
+   * - West and east sides
+     - On each side, two columns of four RAMs. Each RAM's pin edge faces its
+       own ingress unit, which sits between that edge and its port's pin
+       band. The outer column stands off the die edge by a channel for the
+       outer ingress units, and a second channel between the columns holds
+       the inner ones.
+   * - Centre
+     - Matcher stage registers, arbiters and the reservation unit, between
+       the two inner RAM columns.
+   * - South band
+     - The 16 egress trackers and select registers, beside the crossbar
+       pins, and the clock root.
+   * - North band
+     - Credit tracker beside the credit-return pins, register file, ring node
+       and scan ports.
+
+On the west side, RAM row r (r = 0 to 3 from the south) holds port 2r in the
+outer column and port 2r+1 in the inner column. The east side holds ports
+8+2r and 9+2r in the same way. The RAM's pins lie on one long edge, which is
+west in the LEF, so the west RAMs are placed R0 and the east RAMs MY.
+
+Each channel is sized from one ingress unit. A unit has about 420 flip-flops
+(skid buffer 142, occupancy 192, class pointers 32, grant register 47, issue
+7) and 640 other cells, plus its share of the hold buffers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Estimate
+   * - 420 flip-flops at 0.3645 um2
+     - 153 um2
+   * - 640 other cells at 0.08 um2
+     - 51 um2
+   * - 94 hold buffers at 0.058 um2
+     - 5 um2
+   * - Cell area of one unit
+     - 209 um2
+   * - Area at 55% local utilization
+     - 380 um2
+   * - Width over the RAM's 33.6 um
+     - 11.3 um
+   * - Width with a 1.5 um strip kept free along the RAM's pin edge
+     - about 13 um
+
+The RAM has 210 signal pins on that edge, one every 0.16 um, so the strip
+keeps M3 and M4 free for pin access. The sides take 2 x (13 + 8.36) = 42.7 um
+each, which leaves about 42 um of width for the centre. The centre holds the
+matcher at about 28% utilization, which leaves room for its all-to-all wires.
+
+The bands share the 191 - 134.4 = 56.6 um of height left by the RAM columns.
+The north band holds about twice the cell area of the south band (about
+1,850 um2 against 880 um2), so the columns are placed to give it about 38 um
+and the south band about 18 um, both near 38% utilization.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 12 16
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layer
+   * - West
+     - ingress and grant of ports 0 to 7, each port in a band beside its RAM
+       row
+     - 952
+     - M4, M6
+   * - East
+     - the same for ports 8 to 15
+     - 952
+     - M4, M6
+   * - South
+     - `clk`, `rst_n`, `core_ready` near the centre, crossbar ports
+     - 99
+     - M5
+   * - North
+     - credit return, register ring with `ring_ready`, scan ports
+     - 294
+     - M5
+
+Each RAM row's 33.6 um of edge carries the 2 x 119 pins of its two ports. The
+outer port's pins are on M4 and the inner port's on M6, each spread over the
+row at about 0.28 um. The inner port's nets then stay on the layer that
+crosses the outer RAM.
+
+Tracks over the RAMs
+~~~~~~~~~~~~~~~~~~~~
+
+Over a RAM, M1 to M4 are blocked and M5 and M7 run vertically, so a horizontal
+net can cross a RAM only on M6. The M8 straps of the power grid must cover no
+more than 10% of the height over the RAMs, because the via stacks from M5 to
+M8 under them block M6.
+
+Each ingress unit has 57 inward nets that head for the centre: request 16,
+commit 5, cancel 5, issue 7, and the 24 bits of length and credit need from its
+RAM. The handle goes only back to its own unit. The other 75 nets of a unit
+(eligibility flags 64, class enables 4, credit waits 4, full-VOQ wait, reset,
+scan enable) come from the north band and run vertically in the channels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Per RAM row
+     - Tracks
+     - Share of usable
+   * - M6 tracks over 33.6 um at 0.064 um pitch
+     - 525
+     -
+   * - Blocked under the M8 straps, at most 10%
+     - 52
+     -
+   * - Usable at 70% of the rest
+     - 331
+     - 100%
+   * - Outer RAM: 119 port nets of the inner unit and 57 inward nets of the
+       outer unit
+     - 176
+     - 53%
+   * - Inner RAM: 57 inward nets of each unit
+     - 114
+     - 34%
+   * - Worst case, every net of both units across one RAM
+     - 264
+     - 80%
+
+Macros are placed by a script that computes their sites and orientation from
+the outline and the port order, not by the macro placer. Pins are placed by a
+script that finds the ports by name, puts each interface on its edge and each
+ingress port in its band.
+
+
+Power grid
+----------
+
+The grid has these layers:
+
+* M1 and M2 followpins on the standard-cell rows
+* M5 straps over the RAMs, crossing their horizontal M4 supply pins
+* sparse vertical M7 straps
+* horizontal M8 and vertical M9 straps
+* block power pins on M9
+
+Signal routing stops at M7. The static drop must stay within 2% of the supply
+on each rail, which is 14 mV at TT (0.7 V). The block is flat with no level
+below it, so this 2% is its whole share. Each RAM is taken at 2.5 mW, an
+estimate, because its view is typical-only and its power figures are
+placeholders. The 16 RAMs then draw 40 mW, or 57 mA at 0.7 V, about 3.6 mA
+each. The power of the standard cells
+comes from the workload run on the final netlist and is measured later.
+
+
+Scan and clock gating
+---------------------
+
+Every flip-flop except the two in each reset synchronizer is a scan flip-flop
+(`SDFH`). They form 16 chains, `scan_in[k]` to `scan_out[k]`, stitched by
+placement after global placement. Chains 0 to 14 are on `clk` and hold about
+810 flip-flops each. Chain 15 is on `ring_clk` and holds the ring node's
+flip-flops, about 150, so no chain crosses a domain. No chain starts or ends on
+the first stage of a synchronizer. In the RTL, `scan_out` is tied low and
+`scan_in` is unused.
+
+Each clock gate is an ICG cell behind `sched_clock_gate`, and its test enable
+is `scan_en`. Clock gates are planned for each occupancy bank of an ingress
+unit, each egress port's group of credit counters, each group of event
+counters and the configuration registers.
+
+
+Size estimate
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Unit
+     - Cells at N = 3
+     - Flip-flops
+   * - Ingress units (16)
+     - 17,000
+     - 6,700
+   * - Matcher, 4,000 per iteration
+     - 12,000
+     - 1,350
+   * - Reservation unit and cancel
+     - 2,000
+     - 240
+   * - Credit tracker (64 counters of 12 and 16 bits, one return adder and
+       one debit subtractor per egress port)
+     - 8,000
+     - 1,860
+   * - Egress trackers and read-data multiplexers (16)
+     - 9,000
+     - 560
+   * - Register file, ring node, counters
+     - 3,000
+     - 1,550
+   * - Hold buffers on the 1,280 RAM inputs
+     - 1,500
+     -
+   * - Total
+     - 52,500
+     - 12,260
+
+The credit tracker shares its arithmetic, because an egress port returns
+credits of one class per cycle and a held output takes at most one grant. The
+reservation unit is counted from its contents: 16 wait counts of 10 bits with
+their compares against `WAIT_LIMIT`, 16 watch pointers with a 16-input select
+each, one round-robin choice and the request mask. The register file row is
+the least certain, because its 36 event counters alone hold 1,152
+flip-flops and need a 32-bit incrementer each.
+
+`ITERATIONS` is set from 2 to 4 after the first synthesis, to the value whose
+count comes nearest 50,000 cells. On this estimate the totals are 48,500 at
+N = 2, 52,500 at N = 3 and 56,500 at N = 4, which favours N = 2. The measured
+count decides.
+
+.. admonition:: First synthesis
+
+   `ITERATIONS`: set at the first synthesis.
+
+   Measured cells and flip-flops by unit: to be entered here from the run
+   record of the first synthesis.
+
+
+Verification
+------------
+
+The specification and a cycle-level reference model come before the RTL. The
+self-checking testbench is written from the specification, apart from the RTL,
+and checks every output against the model. Each run is selected with
+`+test=NAME` and ends with `BENCH PASS` or `BENCH FAIL`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it drives and checks
+   * - `workload`
+     - A fixed permutation of uncontended flows with packets of N+6 beats or
+       more at release distance N+5. Prints `FIGURE xbar_utilization_pct`
+       (share of cycles in which each output sends a beat, from every
+       output's first grant on), `FIGURE rematch_cycles` (from a phase at
+       release distance 0, last beat to the first cycle of the new select) and `FIGURE iterations`
+       (read from `CAPABILITY`). Its activity gives the power.
+   * - `rematch`
+     - A freed, uncontended output is selected again within N+4 cycles while
+       other ports contend.
+   * - `contention`
+     - 1-beat packets from several inputs to one output, with credits at the
+       threshold.
+   * - `credits`
+     - Thresholds, a return and a debit on one counter in one cycle,
+       saturation, the overflow and underflow flags, `CREDIT_STALL_COUNT`.
+   * - `voq_full`
+     - A descriptor to a full VOQ: the stall of every class of the port,
+       `ERR_VOQ_FULL` and `VOQ_FULL_STALL_COUNT`.
+   * - `core_reset`
+     - `rst_n` alone at random phases in mid-traffic and during a ring access
+       at each handshake phase, with transfers in the first cycle of
+       `core_ready`. The bench's ingress and egress models follow the
+       neighbours' restart rules.
+   * - `ring_reset`
+     - `ring_rst_n` alone in mid-traffic and mid-frame, with a ring access in
+       the first cycle of `ring_ready`.
+   * - `registers`
+     - Reset values, every register's access, write-one-to-clear and counter
+       clearing, unmapped and read-only addresses, frames for other nodes.
+   * - `idle_beat`
+     - `xb_beat_sent` on an output that is not selected, and `ERR_IDLE_BEAT`.
+   * - `long_distance`
+     - A release distance longer than the packets, and mixed lengths back to
+       back at distance N+5.
+   * - `waiting`
+     - Two staggered steady flows that starve the crossed pairs without the
+       waiting limit, and a class disabled or a threshold raised between the
+       request and the class choice.
+   * - `random`
+     - Random traffic, lengths, classes, credits and register writes
+       (`+test=random +seed=1`).
+
+These assertions hold in every run:
+
+* No credit counter goes below zero.
+* Each descriptor is granted once.
+* Each select stays valid for exactly its packet's beats.
+* No two outputs select one input.
+* Every grant's packet is sent.
+* No transfer completes on an edge at which its domain is in reset.
+* No descriptor targets a full VOQ (all runs except `voq_full`).
+
+The bench does not override parameters. A script of the project therefore
+builds the design at `ITERATIONS` 2 and 4 and runs `contention` and `rematch`
+at each.
+
+The project's own scripts cover what the sign-off command does not measure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Script
+     - Checks
+     - Limit
+   * - Scan shift simulation
+     - shifts a pattern through every chain of the scan-inserted netlist in
+       mode `shift`
+     - each pattern comes out intact
+   * - Reset simulation (Icarus, four-state)
+     - applies both resets to the netlist
+     - no control output unknown after reset
+   * - Utilization, clock skew and insertion report
+     - utilization per region, mean insertion, insertion of the crossbar
+       registers and of every port register
+     - mean at most 200 ps, crossbar registers at 150 to 190 ps, port
+       registers within 55 ps of the mean
+   * - SLVT share
+     - SLVT instances over all instances
+     - at most 32%
+   * - Extraction correlation
+     - wire capacitance from global routing against extraction, nets over
+       20 um, per layer pair, with the fitted layer RC table
+     - median within 10%, 95th percentile within 25%
+   * - Stage margins
+     - post-CTS and post-route worst slack, margins included, against
+       sign-off's
+     - within 30 ps and never more optimistic
+   * - Floorplan and scan targets (CI)
+     - utilization, keep-outs, pin sides, macro orientation, chains, routing
+       layers
+     - as in this plan
+
+
+Sign-off
+--------
+
+The level `sched` is signed off by `signoff run signoff/sched.toml`, which
+includes the locked limits of the level. The block is flat, with no level
+below it, so no check of a lower level or of flat timing across a hierarchy
+applies. The design is signed off when one clean run of `make signoff` gives
+`SIGNOFF PASS` and the scripts above pass. Until then each miss stands in the
+pending list with its figure.
+
+CI runs `signoff run --only lock,design,bench`, with mutants from the first
+landing whose testbench passes, the flow through global placement, `signoff
+run --early` on the placed database, and the floorplan and scan target check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 28 20 16
+
+   * - Target
+     - Limit
+     - Checked by
+     - Measured
+   * - Setup at SS with OCV, hold at SS and FF
+     - 900 MHz, 33 and 8 ps uncertainty
+     - sign-off
+     - measured later
+   * - Port budgets and port-register skew
+     - as in `Port budgets`_
+     - sign-off
+     - measured later
+   * - Throughput of the workload
+     - 100% utilization
+     - sign-off goal
+     - measured later
+   * - Rematch latency
+     - at most N+6 cycles
+     - sign-off goal
+     - measured later
+   * - Static IR drop
+     - 2% per rail
+     - sign-off
+     - measured later
+   * - Routing layers
+     - signals M1 to M7, power M8 and M9
+     - sign-off
+     - measured later
+   * - Outline and utilization
+     - 1.5 to 1, 50%
+     - own check
+     - measured later
+   * - SLVT share
+     - at most 32%
+     - own script
+     - measured later
+   * - Extraction correlation
+     - 10% median, 25% at the 95th percentile
+     - own script
+     - measured later
+   * - Stage margins
+     - 30 ps of sign-off, never more optimistic
+     - own script
+     - measured later
