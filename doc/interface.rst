@@ -272,7 +272,9 @@ next cycle it either shows the next packet or falls.
 Two egress ports never select one ingress port in the same cycle.
 
 A pulse of `xb_beat_sent[o]` in a cycle in which `xb_sel_valid[o]` is low is
-ignored, and sets the port's bit of `ERR_IDLE_BEAT`.
+ignored, and sets the port's bit of `ERR_IDLE_BEAT` at the end of the next
+cycle. The beat arrives late in its cycle, so the flag is registered once on
+the way.
 
 
 Credit return interface
@@ -280,8 +282,10 @@ Credit return interface
 
 In each cycle in which `cr_valid[o]` is high and `core_ready` is high,
 `cr_hdr[o]` header credits and `cr_data[o]` data credits of class
-`cr_class[o]` are added to egress port `o`'s counters. An egress port returns
-credits of one class per cycle, at most 15 header and 255 data credits.
+`cr_class[o]` are taken, and they are added to egress port `o`'s counters at
+the end of the next cycle. An egress port returns credits of one class per
+cycle, at most 15 header and 255 data credits. A return taken in cycle t
+therefore makes its class eligible from cycle t+3 on (see `Credits`_).
 
 The counters of each egress port and class are 12 bits (header) and 16 bits
 (data) wide and start at zero after a core reset. The egress port must
@@ -590,8 +594,9 @@ TLP of the class, so a grant never drives a counter below zero. A debit larger
 than the counter leaves it at zero and sets the port's bit of
 `ERR_CREDIT_UNDERFLOW`.
 
-A return and a debit on one counter in one cycle both take effect: the counter
-becomes its value plus the return minus the debit, limited as above.
+A return and a debit that reach one counter in the same cycle (the return
+taken in the cycle before) both take effect: the counter becomes its value
+plus the return minus the debit, limited once, as above.
 
 Waiting limit
 ~~~~~~~~~~~~~
@@ -624,7 +629,8 @@ These are the outcomes where two requests meet on one resource.
 
 * Two ingress ports on one egress port: the grant step picks one, by the
   round-robin order above. The other is requested again in later rounds.
-* A debit and a return on one credit counter in one cycle: both apply.
+* A debit and a return on one credit counter in one cycle: both apply (see
+  `Credits`_).
 * A descriptor write and a grant on one VOQ in one cycle: the write is
   checked against the occupancy at the start of the cycle. Into a VOQ with a
   head and no next descriptor the write fills the next slot, and the grant

@@ -119,6 +119,7 @@ module sched_model (
   logic [11:0] hdr_threshold [4];
   logic [15:0] data_threshold [4];
   logic [15:0] err_idle_beat;
+  logic [15:0] idle_beat_taken;
   logic [15:0] err_credit_overflow;
   logic [15:0] err_credit_underflow;
   logic [15:0] err_voq_full;
@@ -288,6 +289,7 @@ module sched_model (
       credit_stall_count[c] = 32'h0;
     end
     err_idle_beat = 16'h0;
+    idle_beat_taken = 16'h0;
     err_credit_overflow = 16'h0;
     err_credit_underflow = 16'h0;
     err_voq_full = 16'h0;
@@ -756,7 +758,9 @@ module sched_model (
       else if (access_address >= 8'h40 && access_address <= 8'h4F)
         voq_full_stall_count[access_address[3:0]] = 32'h0;
     end
-    err_idle_beat = err_idle_beat | idle_beat;
+    // An idle beat sets its flag at the end of the cycle after it
+    err_idle_beat = err_idle_beat | idle_beat_taken;
+    idle_beat_taken = idle_beat;
     err_credit_overflow = err_credit_overflow | overflow;
     err_credit_underflow = err_credit_underflow | underflow;
     err_voq_full = err_voq_full | voq_full_wait;

@@ -31,3 +31,5 @@ reason = "scan flip-flops are swapped in after floorplan and stitched into chain
 
 [power]
 workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

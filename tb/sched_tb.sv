@@ -178,7 +178,7 @@ module sched_tb;
   item_t       grant_store [16][$];
   logic        xb_active [16];
   int          xb_in [16];
-  int          xb_len [16];
+  int          xb_length [16];
   int          xb_beats [16];
   item_t       xb_item [16];
   int          stall_pct = 0;
@@ -229,12 +229,11 @@ module sched_tb;
   int   first_cycle_descriptors = 0;
   int   first_cycle_returns = 0;
   int   first_cycle_beats = 0;
-  int   core_resets_seen = 0;
 
   // Traffic generation
   int   gen_mode = 0;
-  int   gen_len_min = 1;
-  int   gen_len_max = 8;
+  int   gen_length_min = 1;
+  int   gen_length_max = 8;
   int   gen_class_mask = 4'hF;
   int   gen_hdr_max = 1;
   int   gen_prob = 100;
@@ -355,7 +354,7 @@ module sched_tb;
     if (!xb_sel_valid[o])
       return 0;
     if (xb_active[o])
-      return xb_len[o] - xb_beats[o];
+      return xb_length[o] - xb_beats[o];
     in = int'(xb_sel[4*o +: 4]);
     if (grant_store[in].size() > 0)
       return int'(grant_store[in][0].desc[7:0]);
@@ -400,7 +399,6 @@ module sched_tb;
 
   // Restart the neighbours after a core reset
   task automatic on_core_reset();
-    core_resets_seen++;
     for (int k = 0; k < 16; k++) begin
       item_t rebuilt [$];
       rebuilt = presented[k];
@@ -504,7 +502,7 @@ module sched_tb;
           fail($sformatf("egress port %0d selects ingress port %0d, whose grant is for egress port %0d", o, in, xb_item[o].queue[5:2]));
         xb_active[o] = 1'b1;
         xb_in[o] = in;
-        xb_len[o] = int'(xb_item[o].desc[7:0]);
+        xb_length[o] = int'(xb_item[o].desc[7:0]);
         xb_beats[o] = 0;
         if (measure_rematch[o] && last_end_cycle[o] >= 0) begin
           int latency;
@@ -520,7 +518,7 @@ module sched_tb;
         xb_beats[o]++;
         if (window_start >= 0 && cycle >= window_start && cycle <= window_end)
           window_beats++;
-        if (xb_beats[o] == xb_len[o]) begin
+        if (xb_beats[o] == xb_length[o]) begin
           xb_active[o] = 1'b0;
           packets_sent++;
           last_end_cycle[o] = cycle;
@@ -536,7 +534,7 @@ module sched_tb;
       end
     end else begin
       if (xb_active[o])
-        fail($sformatf("select of egress port %0d fell after %0d of %0d beats", o, xb_beats[o], xb_len[o]));
+        fail($sformatf("select of egress port %0d fell after %0d of %0d beats", o, xb_beats[o], xb_length[o]));
       if (xb_beat_sent[o])
         idle_beat_seen[o] = 1'b1;
     end
@@ -651,7 +649,7 @@ module sched_tb;
         c = random_range(0, 3);
         while (!gen_class_mask[c])
           c = random_range(0, 3);
-        length = random_range(gen_len_min, gen_len_max);
+        length = random_range(gen_length_min, gen_length_max);
         if (gen_zero_data && c == 1 && random_pct() < 50)
           add_packet(k, o, c, length, random_range(0, gen_hdr_max), 0);
         else
@@ -965,8 +963,8 @@ module sched_tb;
     gen_mode = 1;
     gen_multiplier = 5;
     gen_shift = 3;
-    gen_len_min = iterations + 6;
-    gen_len_max = max_length;
+    gen_length_min = iterations + 6;
+    gen_length_max = max_length;
     gen_depth = 3;
     return_delay_min = 4;
     return_delay_max = 8;
@@ -1166,11 +1164,12 @@ module sched_tb;
     expect_register(8'h80 + 8'(4 * 10 + 3), {4'h0, 12'd4090, 16'd65515});
     expect_register(8'h11, 32'h0);
     combined_return(9, 10, 3, 65535);
+    expect_register(8'h80 + 8'(4 * 10 + 3), {4'h0, 12'd4095, 16'd65535});
     expect_register(8'h11, 32'h0000_0400);
     ring_write(8'h11, 32'h0000_0400);
   endtask
 
-  // Send one packet and a return of 15 and 255 credits at the edge of its debit
+  // Send one packet and a return of 15 and 255 credits that meets its debit
   task automatic combined_return(input int k, input int o, input int c, input int data_after);
     int waited;
     waited = 0;
@@ -1181,11 +1180,12 @@ module sched_tb;
     end
     hold_returns[o] = 1'b1;
     add_packet(k, o, c, 10, 10, 40);
+    // A return taken in the class choice cycle reaches the counter with the debit
     waited = 0;
-    while (!model.issue_valid[k]) begin
+    while (!model.commit_valid[k]) begin
       step();
       if (++waited > 200)
-        fail("the packet for the combined return was not issued");
+        fail("the packet for the combined return was not committed");
     end
     give_credits(o, c, 15, 255);
     hold_returns[o] = 1'b0;
@@ -1290,8 +1290,8 @@ module sched_tb;
     $display("core_reset: random traffic with three core resets");
     ring_write(8'h02, 32'd3);
     gen_mode = 2;
-    gen_len_min = 1;
-    gen_len_max = 16;
+    gen_length_min = 1;
+    gen_length_max = 16;
     gen_prob = 50;
     gen_depth = 3;
     stall_pct = 10;
@@ -1414,8 +1414,8 @@ module sched_tb;
     ring_write(8'h03, 32'h50);
     ring_write(8'h01, 32'hF);
     gen_mode = 2;
-    gen_len_min = 1;
-    gen_len_max = 20;
+    gen_length_min = 1;
+    gen_length_max = 20;
     gen_prob = 40;
     gen_depth = 2;
     stall_pct = 5;
@@ -1609,6 +1609,17 @@ module sched_tb;
       expect_register(8'(a), 32'h0);
     end
 
+    // An idle beat sets its flag one cycle later, so a beat one cycle before the
+    // clearing write, or in its cycle, is kept
+    clear_with_beat(2, 0);
+    expect_register(8'h10, 32'h4);
+    ring_write(8'h10, 32'h4);
+    expect_register(8'h10, 32'h0);
+    clear_with_beat(2, 1);
+    expect_register(8'h10, 32'h4);
+    ring_write(8'h10, 32'h4);
+    expect_register(8'h10, 32'h0);
+
     $display("registers: frames for other nodes");
     frame_mark = tx_frame_cycle.size();
     send_frame(8'h05, 8'h00, 8'h02, 32'h1122_3344);
@@ -1683,13 +1694,35 @@ module sched_tb;
     rx_frame_cycle.delete();
   endtask
 
+  // Write a one to a bit of ERR_IDLE_BEAT, with one idle beat on that port in the
+  // cycle before the write takes effect (offset 0) or in its cycle (offset 1)
+  task automatic clear_with_beat(input int o, input int offset);
+    int waited;
+    fork
+      ring_write(8'h10, 32'(1 << o));
+      begin
+        waited = 0;
+        while (!model.request_sync[0]) begin
+          step();
+          if (++waited > 200)
+            fail("the ring request did not arrive");
+        end
+        if (offset > 0)
+          wait_cycles(offset);
+        force_idle_beat[o] = 1'b1;
+        $display("idle beat on egress port %0d in cycle %0d, clearing write at the end of cycle %0d",
+                 o, cycle, cycle + 1 - offset);
+      end
+    join
+  endtask
+
   // Idle beats are ignored and flagged
   task automatic run_idle_beat();
     logic [31:0] value;
     $display("idle_beat: random traffic with beats on idle outputs");
     gen_mode = 2;
-    gen_len_min = 1;
-    gen_len_max = 12;
+    gen_length_min = 1;
+    gen_length_max = 12;
     gen_prob = 40;
     gen_depth = 2;
     idle_beat_pct = 30;
@@ -1716,8 +1749,8 @@ module sched_tb;
       add_packet(0, 11, 2, 1);
     end
     gen_mode = 2;
-    gen_len_min = 1;
-    gen_len_max = 8;
+    gen_length_min = 1;
+    gen_length_max = 8;
     gen_prob = 50;
     gen_depth = 2;
     stall_pct = 10;
@@ -1733,8 +1766,8 @@ module sched_tb;
     gen_mode = 1;
     gen_multiplier = 1;
     gen_shift = 3;
-    gen_len_min = 1;
-    gen_len_max = 40;
+    gen_length_min = 1;
+    gen_length_max = 40;
     gen_prob = 100;
     gen_depth = 3;
     wait_cycles(1200);
@@ -1775,8 +1808,8 @@ module sched_tb;
     gen_mode = 1;
     gen_multiplier = 1;
     gen_shift = 0;
-    gen_len_min = length;
-    gen_len_max = length;
+    gen_length_min = length;
+    gen_length_max = length;
     gen_class_mask = 4'h1;
     gen_depth = 2;
     gen_in_mask = 16'h0001;
@@ -1888,23 +1921,27 @@ module sched_tb;
       ring_write(8'h08 + 8'(c), 32'd96);
     end
 
-    // Move every class pointer over random sets of waiting classes
-    $display("random: class choice over random sets of classes");
+    // Set each class pointer, then offer classes that it must skip to reach
+    $display("random: class choice from every pointer position");
     for (int round = 0; round < 16; round++) begin
-      for (int k = 0; k < 16; k++) begin
-        int classes;
-        classes = random_range(1, 15);
-        for (int c = 0; c < 4; c++)
-          if (classes[c])
-            add_packet(k, (k + 1) % 16, c, 2, 1, 8);
-      end
+      int pointer;
+      int offsets;
+      pointer = round / 4;
+      offsets = round % 4 == 0 ? 4'b1000 : round % 4 == 1 ? 4'b0100 : round % 4 == 2 ? 4'b1100 : 4'b0010;
+      for (int k = 0; k < 16; k++)
+        add_packet(k, (k + 1) % 16, (pointer + 3) % 4, 2, 1, 8);
+      wait_drain();
+      for (int k = 0; k < 16; k++)
+        for (int j = 0; j < 4; j++)
+          if (offsets[j])
+            add_packet(k, (k + 1) % 16, (pointer + j) % 4, 2, 1, 8);
       wait_drain();
     end
 
     $display("random: mixed traffic");
     gen_mode = 2;
-    gen_len_min = 1;
-    gen_len_max = 24;
+    gen_length_min = 1;
+    gen_length_max = 24;
     gen_hdr_max = 3;
     gen_prob = 30;
     gen_depth = 3;
@@ -1952,7 +1989,7 @@ module sched_tb;
     for (int o = 0; o < 16; o++) begin
       xb_active[o] = 1'b0;
       xb_in[o] = 0;
-      xb_len[o] = 0;
+      xb_length[o] = 0;
       xb_beats[o] = 0;
       hold_beats[o] = 1'b0;
       hold_last[o] = 1'b0;
