@@ -11,14 +11,16 @@ module sched_egress #(
   input  wire [63:0]  issue_out,
   input  wire [127:0] issue_length,
   input  wire [255:0] active_inputs,
-  input  wire [15:0]  beat_ending,
+  input  wire [15:0]  beats,
+  input  wire [15:0]  last_beats,
   input  wire         port_reset,
   output reg  [3:0]   xb_sel,
   output wire         xb_sel_valid,
   output wire         out_release,
-  output wire [15:0]  in_release,
+  output wire [15:0]  in_release_on_beat,
+  output wire [15:0]  in_release_on_idle,
   output wire [15:0]  active_input_out,
-  output wire         ending,
+  output wire         last_beat_out,
   output reg          idle_beat,
   output wire         granted
 );
@@ -70,13 +72,16 @@ module sched_egress #(
   wire       release_on_idle = active & ~released & (remaining <= release_distance);
   wire [7:0] remaining_after_beat = remaining - {7'd0, active};
 
-  // Resolve the beat
+  // Resolve the beat. The ingress port's release is resolved in the top,
+  // where the beats of all egress ports meet.
   wire release_now = beat_sent ? release_on_beat : release_on_idle;
+  wire ending = beat_sent & last_beat;
 
-  assign ending = beat_sent & last_beat;
   assign out_release = release_now;
-  assign in_release = active_input & {16{release_now}};
+  assign in_release_on_beat = active_input & {16{release_on_beat}};
+  assign in_release_on_idle = active_input & {16{release_on_idle}};
   assign active_input_out = active_input;
+  assign last_beat_out = last_beat;
 
   // Activate the stored or the arriving pending match
   wire        candidate_valid = pending_valid | incoming_valid;
@@ -93,8 +98,18 @@ module sched_egress #(
     end
   endgenerate
 
-  wire        candidate_blocked = |(holder & ~beat_ending);
-  wire        activate = candidate_valid & ~candidate_blocked & (~active | ending);
+  // Decide the activation for each value of the two beats that matter, the
+  // own one and the holder's, and let those beats select last
+  wire holder_any = |holder;
+  wire holder_ends = |(holder & last_beats);
+  wire holder_beat = |(holder & beats);
+  wire free_on_holder_beat = ~holder_any | holder_ends;
+  wire free_on_holder_idle = ~holder_any;
+  wire ready_on_beat = candidate_valid & (~active | last_beat);
+  wire ready_on_idle = candidate_valid & ~active;
+  wire ready = beat_sent ? ready_on_beat : ready_on_idle;
+  wire free = holder_beat ? free_on_holder_beat : free_on_holder_idle;
+  wire activate = ready & free;
   reg  [3:0]  candidate_index;
 
   always @* begin
