@@ -39,12 +39,15 @@ module sched #(
 
   // Synchronize the resets
   wire core_reset;
-  wire core_port_reset;
+  wire [16:0] core_port_reset;
   wire ring_reset;
   wire ring_port_reset;
   wire handshake_reset;
 
-  sched_reset_sync u_core_reset (
+  // One port copy per crossbar valid output, and one for core_ready
+  sched_reset_sync #(
+    .PORT_COPIES(17)
+  ) u_core_reset (
     .clk(clk),
     .reset_n(rst_n),
     .reset(core_reset),
@@ -67,7 +70,7 @@ module sched #(
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  assign core_ready = ~core_port_reset;
+  assign core_ready = ~core_port_reset[16];
   assign ring_ready = ~ring_port_reset;
 
   // Tie off scan until the chains are stitched
@@ -200,7 +203,7 @@ module sched #(
         .active_inputs(active_inputs),
         .beats(xb_beat_sent),
         .last_beats(last_beats),
-        .port_reset(core_port_reset),
+        .port_reset(core_port_reset[n]),
         .xb_sel(xb_sel[4*n +: 4]),
         .xb_sel_valid(xb_sel_valid[n]),
         .out_release(out_release[n]),
