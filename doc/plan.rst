@@ -17,7 +17,7 @@ and credit trackers. A partition boundary would cut these paths, which is why
 no level sits below `sched`.
 
 The sizing parameter `ITERATIONS`, written N below, is the number of matching
-iterations per round. It is planned at 3 and may be set from 2 to 4 (see
+iterations per round. It was planned at 3, may be set from 2 to 4, and is set to 2 (see
 `Size estimate`_).
 
 
@@ -688,10 +688,19 @@ count decides.
 
 .. admonition:: First synthesis
 
-   `ITERATIONS`: set at the first synthesis.
+   The first synthesis of the full RTL (run record *First synthesis count*)
+   gave 125,438 cells at N = 3, against the estimate of 52,500. The ingress
+   units (43,558), the credit tracker (33,178), the matcher (27,816) and the
+   register file with the ring node (11,918) are each two to four times their
+   rows above. The flip-flop count (12,477) matches the estimate, so the
+   difference lies in the logic per flip-flop. ASAP7 has no multiplexer or
+   enable flip-flop, every hold and select costs logic, and about 9,500
+   inverters follow flip-flops whose scan twin has only an inverted output.
 
-   Measured cells and flip-flops by unit: to be entered here from the run
-   record of the first synthesis.
+   `ITERATIONS` is set to 2, which gives 119,749 cells and is the allowed
+   value nearest 50,000 (131,193 at N = 4). No function was added or removed
+   to move the count. The outline follows from the measured area, not from
+   this estimate.
 
 
 Verification
@@ -762,8 +771,8 @@ These assertions hold in every run:
 * No descriptor targets a full VOQ (all runs except `voq_full`).
 
 The bench does not override parameters. A script of the project therefore
-builds the design at `ITERATIONS` 2 and 4 and runs `contention` and `rematch`
-at each.
+builds the design at `ITERATIONS` 2, 3 and 4 and runs `contention` and
+`rematch` at each.
 
 The project's own scripts cover what the sign-off command does not measure:
 
