@@ -4,7 +4,7 @@ Design review
 Each row below is a fault shown by a worked case, with the change that fixed
 it and the bench run, assertion or flow run that covers it. Run names are
 those of the testbench (`+test=NAME`). The script that builds the design at
-`ITERATIONS` 2 and 4 and runs `contention` and `rematch` at each is called the
+`ITERATIONS` 2, 3 and 4 and runs `contention` and `rematch` at each is called the
 iterations script here.
 
 

@@ -507,15 +507,18 @@ Cycle        Work
              round commit at the end of cycle N+1.
 N+2          The ingress port chooses the class and reads the head
              descriptor. The VOQ's occupancy is updated.
-N+3          The credits are debited, `PACKET_COUNT` counts, and the egress
-             port takes the match as its pending match.
-N+4          `ing_gnt_valid` is shown for one cycle. `xb_sel` and
-             `xb_sel_valid` show the match if the egress port and the ingress
-             port have both finished their previous packets.
+N+3          The RAM returns the descriptor, which is registered beside the
+             RAM.
+N+4          `ing_gnt_valid` is shown for one cycle. The credits are
+             debited, `PACKET_COUNT` counts, and the egress port takes the
+             match as its pending match.
+N+5          `xb_sel` and `xb_sel_valid` show the match if the egress port
+             and the ingress port have both finished their previous
+             packets.
 ===========  ================================================================
 
 From a release on an egress port to the first cycle of the next select on it,
-with no contention, the latency is N+4 cycles. From the last beat of a packet
+with no contention, the latency is N+5 cycles. From the last beat of a packet
 (release distance 0) to the next select it is the same.
 
 Matching
@@ -557,8 +560,8 @@ class. Class pointers reset to 0.
 
 Software can disable a class or raise a threshold between the request and the
 class choice. If no class qualifies in cycle N+2, the match is cancelled: both
-its ports are free from the next cycle on, and no descriptor is read, no
-credit is debited and no grant or select is shown for it. Only software can
+its ports are free from cycle N+4 on, and no descriptor is read, no credit is
+debited and no grant or select is shown for it. Only software can
 cause a cancel, because only grants take descriptors or credits.
 
 Select and release
@@ -579,9 +582,9 @@ the first cycle in which its remaining count, after that cycle's beat, is at
 most `RELEASE_DISTANCE`. A packet no longer than the distance releases them in
 its first active cycle. A pending match is never released.
 
-With a distance of at least N+3, back-to-back packets of an uncontended pair
+With a distance of at least N+4, back-to-back packets of an uncontended pair
 follow each other on the crossbar with no idle cycle, provided that every
-packet is at least N+4 beats long. The plan uses N+5 and packets of N+6
+packet is at least N+5 beats long. The plan uses N+5 and packets of N+6
 beats or more.
 
 Credits

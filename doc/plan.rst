@@ -136,35 +136,43 @@ release distance.
      - The ingress unit chooses the class or cancels, presents the RAM read
        address and updates the VOQ's occupancy.
    * - N+3
-     - RAM read data. The credit tracker debits, `PACKET_COUNT` counts, the
-       egress tracker takes the pending match and length, and the ingress unit
-       registers the grant.
+     - RAM read data, registered beside the RAM in the ingress unit. The
+       ingress unit registers the grant.
    * - N+4
-     - `ing_gnt_valid` is shown. `xb_sel` and `xb_sel_valid` show the match
-       once both its ports have finished their previous packets.
+     - `ing_gnt_valid` is shown. The credit tracker debits, `PACKET_COUNT`
+       counts and the egress tracker takes the pending match and length.
+   * - N+5
+     - `xb_sel` and `xb_sel_valid` show the match once both its ports have
+       finished their previous packets.
 
 The rematch latency, from the release to the first cycle of the new select on
-an uncontended output, is N+4 cycles. The specification's bound is N+6, so the
-block has two spare cycles at any N.
+an uncontended output, is N+5 cycles. The specification's bound is N+6, so one
+spare cycle remains at any N.
 
 =====  ========  =====  =====
 N      Latency   Bound  Spare
 =====  ========  =====  =====
-2      6         8      2
-3      7         9      2
-4      8         10     2
+2      7         8      1
+3      8         9      1
+4      9         10     1
 =====  ========  =====  =====
 
-The spare cycles may be spent only where placed timing needs them, for
-example on a register after the RAM read data. Back-to-back packets need a
-release distance of at least the latency less one. A distance of N+5 serves
-any latency within the bound, and a packet of N+6 beats or more is then
-released no later than its first beat.
+One of the two spare cycles of the bound is spent on the register after the
+RAM read data. Global placement of the full design showed the read data of
+the outer RAMs reaching the credit tracker's debit arithmetic 351 ps late, and
+the register moves that wire into a cycle of its own (run record *Placement
+of the first netlists*). The same record shows the cancel, whose eligibility
+comes from the credit tracker, crossing the die twice before the matcher's
+busy flags, so a cancel frees its ports one cycle later, from N+4 on.
 
-The debit at N+3 reaches the counter at the end of that cycle and the
-eligibility flags in cycle N+5. The earliest cycle in which the same output can
-be free again is also N+5 (a packet that becomes active at the end of N+3 and
-is released at the end of N+4). The eligibility flags are therefore exactly in
+Back-to-back packets need a release distance of at least the latency less
+one. A distance of N+5 serves any latency within the bound, and a packet of
+N+6 beats or more is then released no later than its first beat.
+
+The debit at N+4 reaches the counter at the end of that cycle and the
+eligibility flags in cycle N+6. The earliest cycle in which the same output can
+be free again is also N+6 (a packet that becomes active at the end of N+4 and
+is released at the end of N+5). The eligibility flags are therefore exactly in
 time, and no stage may be added between the RAM read and the debit unless the
 select and the release move by the same cycle.
 
@@ -725,7 +733,7 @@ and checks every output against the model. Each run is selected with
        release distance 0, last beat to the first cycle of the new select) and `FIGURE iterations`
        (read from `CAPABILITY`). Its activity gives the power.
    * - `rematch`
-     - A freed, uncontended output is selected again within N+4 cycles while
+     - A freed, uncontended output is selected again within N+5 cycles while
        other ports contend.
    * - `contention`
      - 1-beat packets from several inputs to one output, with credits at the

@@ -71,6 +71,12 @@ module sched_model (
   logic [3:0]  issue_out [16];
   logic [1:0]  issue_class [16];
   logic [63:0] issue_desc [16];
+  logic        late_valid [16];
+  logic [3:0]  late_out [16];
+  logic [1:0]  late_class [16];
+  logic [63:0] late_desc [16];
+  logic [15:0] cancel_in_late;
+  logic [15:0] cancel_out_late;
   logic        grant_valid [16];
   logic [5:0]  grant_queue [16];
   logic [39:0] grant_handle [16];
@@ -238,6 +244,10 @@ module sched_model (
       issue_out[i] = 4'd0;
       issue_class[i] = 2'd0;
       issue_desc[i] = 64'h0;
+      late_valid[i] = 1'b0;
+      late_out[i] = 4'd0;
+      late_class[i] = 2'd0;
+      late_desc[i] = 64'h0;
       grant_valid[i] = 1'b0;
       grant_queue[i] = 6'd0;
       grant_handle[i] = 40'h0;
@@ -290,6 +300,8 @@ module sched_model (
     end
     err_idle_beat = 16'h0;
     idle_beat_taken = 16'h0;
+    cancel_in_late = 16'h0;
+    cancel_out_late = 16'h0;
     err_credit_overflow = 16'h0;
     err_credit_underflow = 16'h0;
     err_voq_full = 16'h0;
@@ -382,24 +394,28 @@ module sched_model (
       debit_hdr[o] = 0;
       debit_data[o] = 0;
     end
+    // The grant is shown in cycle N+4; the read data is registered once
+    // more, so the debit and the pending match follow in cycle N+4 too
     for (int i = 0; i < 16; i++) begin
       next_grant_queue[i] = grant_queue[i];
       next_grant_handle[i] = grant_handle[i];
-      if (issue_valid[i]) begin
+      if (late_valid[i]) begin
         int o;
-        o = int'(issue_out[i]);
+        o = int'(late_out[i]);
         if (candidate_valid[o] || pending_valid[o]) begin
           $display("MODEL ERROR: second pending match on egress port %0d", o);
           model_errors++;
         end
         candidate_valid[o] = 1'b1;
         candidate_in[o] = 4'(i);
-        candidate_length[o] = int'(issue_desc[i][7:0]);
+        candidate_length[o] = int'(late_desc[i][7:0]);
         debit_valid[o] = 1'b1;
-        debit_class[o] = issue_class[i];
-        debit_hdr[o] = int'(issue_desc[i][11:8]);
-        debit_data[o] = int'(issue_desc[i][23:12]);
+        debit_class[o] = late_class[i];
+        debit_hdr[o] = int'(late_desc[i][11:8]);
+        debit_data[o] = int'(late_desc[i][23:12]);
         granted[o] = 1'b1;
+      end
+      if (issue_valid[i]) begin
         next_grant_valid[i] = 1'b1;
         next_grant_queue[i] = {issue_out[i], issue_class[i]};
         next_grant_handle[i] = issue_desc[i][63:24];
@@ -643,22 +659,30 @@ module sched_model (
 
     // Free and hold ports
     for (int p = 0; p < 16; p++) begin
-      if ((release_in[p] || cancel_in[p]) && commit_in_mask[p]) begin
+      if ((release_in[p] || cancel_in_late[p]) && commit_in_mask[p]) begin
         $display("MODEL ERROR: ingress port %0d freed and committed at one edge", p);
         model_errors++;
       end
-      if ((release_out[p] || cancel_out[p]) && commit_out_mask[p]) begin
+      if ((release_out[p] || cancel_out_late[p]) && commit_out_mask[p]) begin
         $display("MODEL ERROR: egress port %0d freed and committed at one edge", p);
         model_errors++;
       end
-      in_busy[p] = (in_busy[p] && !release_in[p] && !cancel_in[p]) || commit_in_mask[p];
-      out_busy[p] = (out_busy[p] && !release_out[p] && !cancel_out[p]) || commit_out_mask[p];
+      in_busy[p] = (in_busy[p] && !release_in[p] && !cancel_in_late[p]) || commit_in_mask[p];
+      out_busy[p] = (out_busy[p] && !release_out[p] && !cancel_out_late[p]) || commit_out_mask[p];
     end
+
+    // A cancel frees its ports one cycle after the class choice
+    cancel_in_late = cancel_in;
+    cancel_out_late = cancel_out;
 
     // Move the pipeline registers
     for (int i = 0; i < 16; i++) begin
       commit_valid[i] = commit_in_mask[i];
       commit_out[i] = commit_in_mask[i] ? 4'(commit_to[i]) : 4'd0;
+      late_valid[i] = issue_valid[i];
+      late_out[i] = issue_out[i];
+      late_class[i] = issue_class[i];
+      late_desc[i] = issue_desc[i];
       issue_valid[i] = next_issue_valid[i];
       issue_out[i] = next_issue_out[i];
       issue_class[i] = next_issue_class[i];

@@ -148,6 +148,8 @@ module sched #(
         .issue_valid(issue_valid[n]),
         .issue_out(issue_out[4*n +: 4]),
         .issue_class(issue_class[2*n +: 2]),
+        .issue_length(issue_length[8*n +: 8]),
+        .issue_need(issue_need[16*n +: 16]),
         .ing_gnt_valid(ing_gnt_valid[n]),
         .ing_gnt_queue(ing_gnt_queue[6*n +: 6]),
         .ing_gnt_handle(ing_gnt_handle[40*n +: 40]),
@@ -165,9 +167,6 @@ module sched #(
         .read_data(ram_read_data)
       );
 
-      // Send length and credit need to the egress and credit units
-      assign issue_length[8*n +: 8] = ram_read_data[7:0];
-      assign issue_need[16*n +: 16] = ram_read_data[23:8];
     end
   endgenerate
 

@@ -14,8 +14,8 @@ module sched_ingress (
   input  wire [63:0] ram_read_data,
   output wire        ing_ready,
   output wire [15:0] want,
-  output wire        cancel,
-  output wire [3:0]  cancel_out,
+  output reg         cancel,
+  output reg  [3:0]  cancel_out,
   output wire        ram_write_enable,
   output wire [6:0]  ram_write_address,
   output wire [63:0] ram_write_data,
@@ -24,6 +24,8 @@ module sched_ingress (
   output reg         issue_valid,
   output reg  [3:0]  issue_out,
   output reg  [1:0]  issue_class,
+  output reg  [7:0]  issue_length,
+  output reg  [15:0] issue_need,
   output wire        ing_gnt_valid,
   output reg  [5:0]  ing_gnt_queue,
   output reg  [39:0] ing_gnt_handle,
@@ -150,8 +152,19 @@ module sched_ingress (
 
   assign ram_read_enable = commit_valid & commit_found;
   assign ram_read_address = {commit_out, commit_class, commit_slot};
-  assign cancel = commit_valid & ~commit_found;
-  assign cancel_out = commit_out;
+
+  // Register the cancel. The eligibility behind it comes from the credit
+  // tracker, so it frees the ports one cycle later, off that long path.
+  always @(posedge clk) begin
+    if (reset)
+      cancel <= 1'b0;
+    else
+      cancel <= commit_valid & ~commit_found;
+  end
+
+  always @(posedge clk) begin
+    cancel_out <= commit_out;
+  end
 
   wire [63:0] grant_hit;
 
@@ -186,17 +199,38 @@ module sched_ingress (
     end
   end
 
-  // Issue stage
+  // Read stage
+  reg       read_valid;
+  reg [3:0] read_out;
+  reg [1:0] read_class;
+
+  always @(posedge clk) begin
+    if (reset)
+      read_valid <= 1'b0;
+    else
+      read_valid <= ram_read_enable;
+  end
+
+  always @(posedge clk) begin
+    read_out <= commit_out;
+    read_class <= commit_class;
+  end
+
+  // Issue stage. The read data is registered beside the RAM before it
+  // travels to the egress and credit trackers, which spends one of the two
+  // spare cycles of the rematch bound.
   always @(posedge clk) begin
     if (reset)
       issue_valid <= 1'b0;
     else
-      issue_valid <= ram_read_enable;
+      issue_valid <= read_valid;
   end
 
   always @(posedge clk) begin
-    issue_out <= commit_out;
-    issue_class <= commit_class;
+    issue_out <= read_out;
+    issue_class <= read_class;
+    issue_length <= ram_read_data[7:0];
+    issue_need <= ram_read_data[23:8];
   end
 
   // Grant to the ingress port
@@ -204,11 +238,11 @@ module sched_ingress (
     if (reset)
       grant_valid <= 1'b0;
     else
-      grant_valid <= issue_valid;
+      grant_valid <= read_valid;
   end
 
   always @(posedge clk) begin
-    ing_gnt_queue <= {issue_out, issue_class};
+    ing_gnt_queue <= {read_out, read_class};
     ing_gnt_handle <= ram_read_data[63:24];
   end
 

@@ -1180,13 +1180,15 @@ module sched_tb;
     end
     hold_returns[o] = 1'b1;
     add_packet(k, o, c, 10, 10, 40);
-    // A return taken in the class choice cycle reaches the counter with the debit
+    // A return taken in the cycle after the class choice reaches the counter
+    // with the debit
     waited = 0;
     while (!model.commit_valid[k]) begin
       step();
       if (++waited > 200)
         fail("the packet for the combined return was not committed");
     end
+    step();
     give_credits(o, c, 15, 255);
     hold_returns[o] = 1'b0;
     step();

@@ -1,0 +1,72 @@
+Placement of the first netlists
+===============================
+
+Two global placements of the full design were run with the flow as it stood
+(`make global_place`, 4 threads, timing-driven, density target 0.60, ideal
+clocks at SS in the `func` mode). Both reached the checkpoint
+`3_gpl.odb` with every constraint, macro and supply check passing, and both
+missed setup by far. They decided four RTL changes.
+
+Runs
+----
+
+======================  ===============  =============  =======  ===========
+Netlist                 ITERATIONS       Cells          WNS ps   TNS ns
+======================  ===============  =============  =======  ===========
+first timing fixes      3                126,854        -286.7   -194.8
+late beats select last  2                122,043        -622.5   -339.4
+======================  ===============  =============  =======  ===========
+
+The die of the second run is 162.7 um by 244.1 um (core 158.4 um by
+239.8 um), at 50.4% utilization of 14,640 um2 of cells after the scan swap
+plus 4,494 um2 of RAMs.
+
+First run
+---------
+
+The worst paths all started at `xb_beat_sent`::
+
+     -286.7  port xb          u_egress_gen     u_egress_gen[14].u_egress.remaining[2]_reg/D
+     -281.4  port xb          u_matcher        u_matcher.in_blocked[13]_reg/D
+
+The beat reached the egress select registers through 16 levels, because the
+activation of one egress port waited for every other port's beat, merged
+through an OR of 16. The ingress release reached the matcher through the
+same kind of merge. The activation is now decided from registers for each
+value of the egress port's own beat and of the beat of the port that holds
+its candidate input, and the release of each ingress port is a choice, per
+egress port, between two precomputed vectors. The beats only select.
+
+The shared port copy of the core reset fanned out along the south edge into
+every `xb_sel_valid` gate (-137.8 ps before the tree's launch latency). Each
+crossbar valid output and `core_ready` now has its own copy of the
+synchronizer's last stage.
+
+Second run
+----------
+
+================================  =========  ========
+Start to end                      Endpoints  Worst ps
+================================  =========  ========
+credit tracker to matcher         255        -622.5
+credit tracker to ingress units   298        -448.9
+crossbar port to egress trackers  496        -409.8
+crossbar port to matcher          26         -386.9
+ingress units to register file    105        -362.1
+ingress units to credit tracker   1,389      -351.1
+================================  =========  ========
+
+The credit tracker's eligibility flags feed the class choice of every ingress
+unit, and the cancel that the class choice makes went straight to the
+matcher's busy flags, so the path crossed the die twice in one cycle. The
+cancel is now registered, and frees its ports one cycle later. The RAM read
+data of the outer RAMs reached the credit tracker's debit arithmetic 351 ps
+late. The read data is now registered beside its RAM, which spends one of the
+two spare cycles of the rematch bound: the latency is N+5 (7 at N = 2,
+against the bound of 8), and the bench measures 7.
+
+Both runs were judged before placement repair, with ideal clocks, so the
+crossbar inputs had no credit for the capture clock's insertion delay and
+nets had no repair buffers yet. The buffer chains on the eligibility nets (a
+single inverter with a 312 ps slew on a 20 fF net) show how much of the miss
+repair recovers, which only the detailed-placement run with repair measures.
