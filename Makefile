@@ -1,0 +1,172 @@
+# Build of sched
+
+THREADS ?= 4
+export THREADS
+export TMPDIR ?= /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export QT_QPA_PLATFORM = offscreen
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+FLOW := build/flow
+STAMPS := $(FLOW)/stamps
+LOGS := $(FLOW)/logs
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys
+
+RTL := $(sort $(wildcard rtl/*.v))
+TIMING_FILES := flow/scripts/timing_setup.tcl flow/scripts/common.tcl \
+	$(sort $(wildcard flow/tech/*.tcl)) flow/cells/dont_use_layout.txt \
+	constraints/sched_func.sdc /opt/signoff/sdc.tcl
+
+.PHONY: all synth floorplan scan pdn global_place place ci-flow check-floorplan \
+	check-floorplan-selftest signoff-early signoff-ci ci bench clean-flow FORCE
+
+all: place
+
+# Content stamps
+# A stage's stamp holds the sha256 of each input file, the settings that the
+# stage reads, the tool version and the thread count. It is rewritten only
+# when that content changes, so make reruns a stage on new content and never
+# on new file dates alone.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@{ sha256sum $(2); tclsh flow/scripts/settings_digest.tcl $(1); $(3); \
+	   echo "THREADS=$(THREADS) FLOW_CHECKS=$(FLOW_CHECKS) FLOW_OVERRIDE=$(FLOW_OVERRIDE)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+endef
+
+# Run one OpenROAD stage with its log and run time
+define run_openroad
+	@echo "$(1): running flow/scripts/$(1).tcl"
+	@start=$$(date +%s); \
+	$(OPENROAD) -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(LOGS)/$(2).log | { grep --line-buffered "^CHECK" || true; }; \
+	status=$${PIPESTATUS[0]}; \
+	echo "$$(( $$(date +%s) - start )) s" > $(LOGS)/$(2).time; \
+	echo "$(1): exit $$status after $$(cat $(LOGS)/$(2).time), log $(LOGS)/$(2).log"; \
+	exit $$status
+endef
+
+OPENROAD_VERSION := openroad -version 2>&1 | tail -1
+
+# Synthesis
+synth: $(FLOW)/synth/sched.v
+
+$(STAMPS)/synth.sha256: FORCE
+	$(call stamp,synth,$(RTL) flow/scripts/synth.tcl flow/cells/dont_use_synthesis.txt,$(YOSYS) -V)
+
+$(FLOW)/synth/sched.v: $(STAMPS)/synth.sha256
+	@echo "synth: running flow/scripts/synth.tcl"
+	@start=$$(date +%s); \
+	$(YOSYS) -c flow/scripts/synth.tcl > $(LOGS)/0_synth.log 2>&1; \
+	status=$$?; \
+	echo "$$(( $$(date +%s) - start )) s" > $(LOGS)/0_synth.time; \
+	echo "synth: exit $$status after $$(cat $(LOGS)/0_synth.time), log $(LOGS)/0_synth.log"; \
+	exit $$status
+
+# Floorplan, RAMs, pins and taps
+floorplan: $(FLOW)/1_floorplan.odb
+
+$(STAMPS)/floorplan.sha256: $(FLOW)/synth/sched.v FORCE
+	$(call stamp,floorplan,$< flow/scripts/floorplan.tcl flow/scripts/macros.tcl flow/scripts/units.tcl flow/scripts/pins.tcl $(TIMING_FILES),$(OPENROAD_VERSION))
+
+$(FLOW)/1_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call run_openroad,floorplan,1_floorplan)
+
+# Scan flop swap
+scan: $(FLOW)/1_scan.odb
+
+$(STAMPS)/scan.sha256: $(FLOW)/1_floorplan.odb FORCE
+	$(call stamp,scan,$< flow/scripts/scan_swap.tcl $(TIMING_FILES),$(OPENROAD_VERSION))
+
+$(FLOW)/1_scan.odb: $(STAMPS)/scan.sha256
+	$(call run_openroad,scan_swap,1_scan)
+
+# Power grid
+pdn: $(FLOW)/2_pdn.odb
+
+$(STAMPS)/pdn.sha256: $(FLOW)/1_scan.odb FORCE
+	$(call stamp,pdn,$< flow/scripts/pdn.tcl $(TIMING_FILES),$(OPENROAD_VERSION))
+
+$(FLOW)/2_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call run_openroad,pdn,2_pdn)
+
+# Global placement
+global_place: $(FLOW)/3_gpl.odb
+
+$(STAMPS)/global_place.sha256: $(FLOW)/2_pdn.odb FORCE
+	$(call stamp,global_place,$< flow/scripts/global_place.tcl flow/scripts/reports.tcl $(TIMING_FILES),$(OPENROAD_VERSION))
+
+$(FLOW)/3_gpl.odb: $(STAMPS)/global_place.sha256
+	$(call run_openroad,global_place,3_gpl)
+
+# Port buffers, repair, detailed placement and the placed report
+place: $(FLOW)/3_place.odb $(FLOW)/images/3_place.png
+
+$(STAMPS)/place.sha256: $(FLOW)/3_gpl.odb FORCE
+	$(call stamp,place,$< flow/scripts/place.tcl flow/scripts/reports.tcl $(TIMING_FILES),$(OPENROAD_VERSION))
+
+$(FLOW)/3_place.odb: $(STAMPS)/place.sha256
+	$(call run_openroad,place,3_place)
+
+# Picture of the placed cells by unit
+$(STAMPS)/picture.sha256: $(FLOW)/3_place.odb FORCE
+	$(call stamp,picture,$< flow/scripts/picture.tcl flow/scripts/units.tcl,$(OPENROAD_VERSION))
+
+$(FLOW)/images/3_place.png: $(STAMPS)/picture.sha256
+	$(call run_openroad,picture,3_picture)
+
+# Continuous integration through global placement
+# Each stage stops on its own failed checks; the reports are read once more
+# here so that a check that printed FAIL can never pass unnoticed.
+ci-flow: $(FLOW)/3_gpl.odb
+	@if [ "$(FLOW_CHECKS)" = "warn" ]; then echo "ci-flow: FLOW_CHECKS=warn is not allowed here"; exit 1; fi
+	@reports="$(FLOW)/reports/1_floorplan.rpt $(FLOW)/reports/1_scan.rpt $(FLOW)/reports/2_pdn.rpt $(FLOW)/reports/3_gpl.rpt"; \
+	for report in $$reports; do [ -f $$report ] || { echo "ci-flow: missing $$report"; exit 1; }; done; \
+	if grep -H "^  FAIL" $$reports; then echo "ci-flow: FAIL"; exit 1; fi; \
+	grep -h "^  PASS" $$reports; \
+	echo "ci-flow: $$(grep -h '^  PASS' $$reports | wc -l) passed, 0 failed"
+
+# Floorplan and scan targets on the placed design
+# CI holds the globally placed database to them; the full flow holds the
+# detailed placement.
+CHECK_STAGE ?= $(FLOW)/3_place.odb
+
+check-floorplan: $(CHECK_STAGE)
+	@echo "check-floorplan: scripts/check_floorplan.tcl on $<"
+	@CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL|check_floorplan)"
+
+# The check must fail on a known bad input
+check-floorplan-selftest: $(CHECK_STAGE)
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	  echo "check-floorplan-selftest: $$case should fail on: $$expect"; \
+	  if CHECK_DB=$< FLOW_OVERRIDE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/selftest.log 2>&1; then \
+	    echo "check-floorplan-selftest: $$case passed the check"; exit 1; fi; \
+	  grep -q "^FAIL $$expect" $(LOGS)/selftest.log || { echo "check-floorplan-selftest: no FAIL $$expect"; exit 1; }; \
+	  echo "check-floorplan-selftest: $$case failed as expected"; \
+	done
+
+# Testbench runs on the RTL
+bench:
+	scripts/run_bench.sh
+
+# Sign-off on the placed design and on the front end
+signoff-early: $(CHECK_STAGE)
+	signoff run signoff/sched.toml --early $< --out build/signoff_early
+
+signoff-ci:
+	signoff run signoff/sched.toml --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# The test command of continuous integration
+ci:
+	$(MAKE) signoff-ci
+	$(MAKE) ci-flow
+	$(MAKE) CHECK_STAGE=$(FLOW)/3_gpl.odb signoff-early check-floorplan check-floorplan-selftest
+
+clean-flow:
+	rm -rf $(FLOW)/*.odb $(STAMPS)
+
+FORCE:

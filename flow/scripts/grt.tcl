@@ -1,0 +1,127 @@
+# Global routing
+
+source flow/settings.tcl
+source flow/settings_late.tcl
+source flow/scripts/common.tcl
+source flow/scripts/late_common.tcl
+source flow/scripts/reports.tcl
+
+load_routed_stage [late_file 4_cts.odb]
+set block [ord::get_db_block]
+set report [open_late_report 5_1_grt]
+set congestion_file [file join $late(flow_dir) reports 5_1_grt_congestion.rpt]
+
+# Overflow by layer from the router's last congestion table, as
+# {layer {usage overflow} ... total overflow}
+proc overflow_table {text} {
+    set rows {}
+    set total -1
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(M\d+)\s+\d+\s+\d+\s+([\d.]+)%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $line -> layer usage horizontal vertical overflow]} {
+            dict set rows $layer [list $usage $overflow]
+        } elseif {[regexp {^\s*Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow]} {
+            set total $overflow
+        }
+    }
+    return [list $rows $total]
+}
+
+proc route_and_measure {args} {
+    tee -variable route_text [list global_route {*}$args]
+    return [overflow_table $route_text]
+}
+
+proc report_overflow {report title table} {
+    lassign $table rows total
+    puts $report "\n$title"
+    puts $report [format "  %-6s %10s %10s" layer "usage %" overflow]
+    dict for {layer values} $rows {
+        puts $report [format "  %-6s %10s %10s" $layer {*}$values]
+    }
+    puts $report [format "  %-6s %10s %10s" total "" $total]
+}
+
+# Set the layers and their adjustments
+# M2 takes most of the pin access under the dense ingress channels, so it
+# keeps half its tracks for the detailed router.
+set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
+foreach {layer adjustment} $grt(layer_adjustments) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+set table [route_and_measure -congestion_iterations $grt(congestion_iterations) \
+    -congestion_report_file $congestion_file -allow_congestion]
+report_overflow $report "Global route, overflow by layer" $table
+lassign $table rows overflow
+if {$overflow != 0} {
+    save_congestion_image [file join $late(flow_dir) images 5_1_grt_congestion.png]
+    check_result $report "no overflow" 0 "$overflow overflow, see $congestion_file"
+    close $report
+    puts "grt: global route ends with $overflow overflow, so detailed routing would not converge. Read $congestion_file and the picture in [file join $late(flow_dir) images], then change the layer adjustments or the placement density."
+    exit 1
+}
+
+# Repair on global-route parasitics
+# Each repair moves cells, so the nets that they touch are routed again.
+estimate_parasitics -global_routing
+report_corner_timing $report "Timing at global route, before repair"
+if {$grt(repair_timing)} {
+    global_route -start_incremental
+    repair_design
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $congestion_file
+    estimate_parasitics -global_routing
+
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $cts(setup_margin) -skip_last_gasp
+    repair_timing -hold -hold_margin $cts(hold_margin)
+    detailed_placement
+    set table [route_and_measure -end_incremental -congestion_report_file $congestion_file]
+    report_overflow $report "After repair, overflow by layer" $table
+    lassign $table rows overflow
+    estimate_parasitics -global_routing
+    report_corner_timing $report "Timing at global route, after repair"
+}
+global_connect
+set placement_failed [catch {check_placement -verbose} placement_message]
+
+# Check antennas
+# The technology LEF has antenna rules only on some kits, and the library a
+# diode cell only on some, so a repair runs where both exist.
+set diodes {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[$master getType] eq "CORE_ANTENNACELL"} {
+            lappend diodes [$master getName]
+        }
+    }
+}
+set antenna_rules 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer hasDefaultAntennaRule]} {
+        incr antenna_rules
+    }
+}
+tee -variable antenna_text -quiet {check_antennas}
+set antenna_nets 0
+regexp {Found (\d+) net violations} $antenna_text -> antenna_nets
+if {$antenna_nets > 0 && [llength $diodes] > 0} {
+    repair_antennas [lindex $diodes 0] -iterations $grt(antenna_iterations)
+    tee -variable antenna_text -quiet {check_antennas}
+    regexp {Found (\d+) net violations} $antenna_text -> antenna_nets
+}
+
+puts $report "\nAntennas"
+puts $report "  layers with antenna rules  [format %10d $antenna_rules]"
+puts $report "  diode cells                [format %10s [expr {[llength $diodes] ? [lindex $diodes 0] : "none"}]]"
+
+puts $report "\nGlobal route checks"
+check_result $report "no overflow" [expr {$overflow == 0}] "$overflow overflow"
+check_result $report "antennas" [expr {$antenna_nets == 0}] "$antenna_nets nets over the ratio"
+check_result $report "legal placement" [expr {!$placement_failed}] [expr {$placement_failed ? $placement_message : "check_placement clean"}]
+
+save_congestion_image [file join $late(flow_dir) images 5_1_grt_congestion.png]
+
+close $report
+finish_stage [late_file 5_1_grt.odb]
