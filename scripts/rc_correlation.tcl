@@ -1,0 +1,464 @@
+# Extraction correlation and layer RC fit
+
+set min_length_um 20.0
+set median_limit_pct 10.0
+set p95_limit_pct 25.0
+set min_nets 10
+set layer_pairs {M2-M3 {M1 M2 M3} M4-M5 {M4 M5} M6-M7 {M6 M7}}
+set fitted_layers {M1 M2 M3 M4 M5 M6 M7}
+
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+set input [setting RC_CORRELATION_DB build/flow/6_final.odb]
+set table_file [setting RC_CORRELATION_TABLE flow/tech/layer_rc_table.tcl]
+set setup [setting RC_CORRELATION_SETUP flow/scripts/timing_setup.tcl]
+set out [setting RC_CORRELATION_OUT build/checks/rc_correlation]
+set rules [setting RC_CORRELATION_RULES $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules]
+set failures 0
+
+proc give_up {message} {
+    puts "FAIL rc_correlation: $message"
+    exit 1
+}
+
+proc result {ok name detail} {
+    global failures
+    puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
+    if {!$ok} {
+        incr failures
+    }
+}
+
+proc percentile {values fraction} {
+    set sorted [lsort -real $values]
+    set index [expr {min([llength $sorted] - 1, int(ceil($fraction * [llength $sorted])) - 1)}]
+    return [lindex $sorted [expr {max(0, $index)}]]
+}
+
+proc median {values} {
+    set sorted [lsort -real $values]
+    set count [llength $sorted]
+    if {$count % 2} {
+        return [lindex $sorted [expr {$count / 2}]]
+    }
+    return [expr {([lindex $sorted [expr {$count / 2 - 1}]] + [lindex $sorted [expr {$count / 2}]]) / 2.0}]
+}
+
+puts "rc_correlation: $input, layer RC from $table_file"
+foreach file [list $input $table_file $setup $rules] {
+    if {![file exists $file]} {
+        give_up "missing input $file"
+    }
+}
+file mkdir $out
+
+# Load the routed database and the layer RC under test
+if {[catch {read_db $input} message]} {
+    give_up "read_db: $message"
+}
+if {[catch {uplevel #0 [list source $setup]} message]} {
+    give_up "timing set-up $setup: $message"
+}
+if {[catch {uplevel #0 [list source $table_file]} message]} {
+    give_up "layer RC table $table_file: $message"
+}
+dict for {layer values} $layer_rc {
+    lassign $values resistance capacitance
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
+dict for {via resistance} $via_rc {
+    set_layer_rc -via $via -resistance $resistance
+}
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+set scene [sta::find_scene ss]
+if {$scene eq "NULL" || $scene eq ""} {
+    give_up "no scene ss in the timing set-up"
+}
+
+# Index the routing layers as the router's per-layer lengths list them
+set layer_index [dict create]
+set index 0
+foreach layer [[ord::get_db_tech] getLayers] {
+    dict set layer_index [$layer getName] $index
+    incr index
+}
+foreach layer $fitted_layers {
+    if {![dict exists $layer_index $layer]} {
+        give_up "no layer $layer in the technology"
+    }
+}
+
+# Estimate from the stored global route
+if {![grt::have_routes]} {
+    give_up "$input holds no global route"
+}
+puts "rc_correlation: estimating parasitics from the global route"
+estimate_parasitics -global_routing
+
+# Keep the routed signal and clock nets, with their global route length per
+# layer, which also decides whether a net is over the length limit
+set nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        continue
+    }
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+        continue
+    }
+    # A net inside one routing cell has no global route, and no lengths
+    set lengths [grt::route_layer_lengths $net]
+    set layer_lengths {}
+    foreach layer $fitted_layers {
+        set length [lindex $lengths [dict get $layer_index $layer]]
+        lappend layer_lengths [expr {$length eq "" ? 0.0 : $length / double($scale)}]
+    }
+    set routed [tcl::mathop::+ {*}$layer_lengths]
+    set via_resistance 0.0
+    dict for {via resistance} $via_rc {
+        if {[dict exists $layer_index $via]} {
+            set cuts [lindex $lengths [dict get $layer_index $via]]
+            if {$cuts ne ""} {
+                set via_resistance [expr {$via_resistance + $cuts * $resistance}]
+            }
+        }
+    }
+    set estimate [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
+    lappend nets [list $net $routed $layer_lengths $estimate $via_resistance]
+}
+if {[llength $nets] == 0} {
+    give_up "no routed signal net in $input"
+}
+puts "rc_correlation: [llength $nets] routed nets"
+
+# Extract with OpenRCX and time on the extracted parasitics
+puts "rc_correlation: extracting with $rules"
+define_process_corner -ext_model_index 0 X
+if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+    give_up "extract_parasitics: $message"
+}
+write_spef $out/extracted.spef
+read_spef -corner ss $out/extracted.spef
+
+# Pair the estimate with the extraction, nets over the length limit only
+set samples {}
+foreach entry $nets {
+    lassign $entry net routed layer_lengths estimate via_resistance
+    set sta_net [get_nets -quiet [$net getName]]
+    set extracted [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
+    set resistance [expr {[rsz::sum_parasitic_network_resist $sta_net] / 1000.0 - $via_resistance}]
+    lappend samples [list [$net getName] $routed $layer_lengths $estimate $extracted $resistance]
+}
+
+# Sort each net to the layer pair that carries most of its route
+proc pair_of {layer_lengths} {
+    global layer_pairs fitted_layers
+    set best ""
+    set best_length -1.0
+    foreach {pair layers} $layer_pairs {
+        set length 0.0
+        foreach layer $layers {
+            set length [expr {$length + [lindex $layer_lengths [lsearch -exact $fitted_layers $layer]]}]
+        }
+        if {$length > $best_length} {
+            set best $pair
+            set best_length $length
+        }
+    }
+    return $best
+}
+
+set errors [dict create]
+set long_nets 0
+set unextracted 0
+foreach sample $samples {
+    lassign $sample name routed layer_lengths estimate extracted
+    if {$routed <= $min_length_um} {
+        continue
+    }
+    if {$extracted <= 0.0} {
+        incr unextracted
+        continue
+    }
+    incr long_nets
+    dict lappend errors [pair_of $layer_lengths] [expr {100.0 * ($estimate - $extracted) / $extracted}]
+}
+if {$unextracted > 0} {
+    give_up "$unextracted nets over $min_length_um um have no extracted capacitance"
+}
+
+# Check each layer pair
+# The median is of the signed error, so it shows the bias of the estimate.
+# The 95th percentile is of the error's size, so it shows the spread.
+puts "\nWire capacitance, global-route estimate against extraction, nets over $min_length_um um"
+puts [format "  %-6s %7s %10s %10s" pair nets "median %" "p95 |%|"]
+set table_rows {}
+foreach {pair layers} $layer_pairs {
+    set values [expr {[dict exists $errors $pair] ? [dict get $errors $pair] : {}}]
+    if {[llength $values] < $min_nets} {
+        lappend table_rows [list $pair [llength $values] "" ""]
+        continue
+    }
+    set sizes [lmap value $values {expr {abs($value)}}]
+    lappend table_rows [list $pair [llength $values] [median $values] [percentile $sizes 0.95]]
+}
+foreach row $table_rows {
+    lassign $row pair count middle spread
+    if {$middle eq ""} {
+        puts [format "  %-6s %7d %10s %10s" $pair $count - -]
+    } else {
+        puts [format "  %-6s %7d %10.1f %10.1f" $pair $count $middle $spread]
+    }
+}
+puts ""
+foreach row $table_rows {
+    lassign $row pair count middle spread
+    if {$middle eq ""} {
+        result 0 "$pair nets" "$count nets over $min_length_um um, at least $min_nets needed to judge"
+        continue
+    }
+    result [expr {abs($middle) <= $median_limit_pct}] "$pair median error" \
+        [format "%+.1f%% over %d nets, limit %g%%" $middle $count $median_limit_pct]
+    result [expr {$spread <= $p95_limit_pct}] "$pair 95th percentile" \
+        [format "%.1f%% over %d nets, limit %g%%" $spread $count $p95_limit_pct]
+}
+
+# Fit per-layer capacitance and resistance to the extraction
+# Each net's extracted value is taken as its per-layer route lengths times
+# the layer's value per um, solved by least squares on the relative error.
+# A layer with little route keeps its value from the table, and so does one
+# whose fit comes out at or below zero.
+proc fit_layers {samples column current} {
+    global fitted_layers min_length_um
+    set count [llength $fitted_layers]
+    set totals [lrepeat $count 0.0]
+    foreach sample $samples {
+        set lengths [lindex $sample 2]
+        for {set i 0} {$i < $count} {incr i} {
+            lset totals $i [expr {[lindex $totals $i] + [lindex $lengths $i]}]
+        }
+    }
+    set all [tcl::mathop::+ {*}$totals]
+    set free {}
+    for {set i 0} {$i < $count} {incr i} {
+        if {$all > 0 && [lindex $totals $i] > 0.005 * $all} {
+            lappend free $i
+        }
+    }
+    while {[llength $free] > 0} {
+        set size [llength $free]
+        set matrix {}
+        for {set r 0} {$r < $size} {incr r} {
+            lappend matrix [lrepeat [expr {$size + 1}] 0.0]
+        }
+        foreach sample $samples {
+            if {[lindex $sample 1] <= $min_length_um} {
+                continue
+            }
+            set target [lindex $sample $column]
+            if {$target <= 0.0} {
+                continue
+            }
+            set lengths [lindex $sample 2]
+            set fixed 0.0
+            for {set i 0} {$i < $count} {incr i} {
+                if {[lsearch -exact $free $i] < 0} {
+                    set fixed [expr {$fixed + [lindex $lengths $i] * [lindex $current $i]}]
+                }
+            }
+            set weight [expr {1.0 / ($target * $target)}]
+            for {set r 0} {$r < $size} {incr r} {
+                set lr [lindex $lengths [lindex $free $r]]
+                for {set c 0} {$c < $size} {incr c} {
+                    set lc [lindex $lengths [lindex $free $c]]
+                    lset matrix $r $c [expr {[lindex $matrix $r $c] + $weight * $lr * $lc}]
+                }
+                lset matrix $r $size [expr {[lindex $matrix $r $size] + $weight * $lr * ($target - $fixed)}]
+            }
+        }
+        set solution [solve $matrix]
+        if {$solution eq ""} {
+            return ""
+        }
+        set negative {}
+        foreach i $free value $solution {
+            if {$value <= 0.0} {
+                lappend negative $i
+            }
+        }
+        if {[llength $negative] == 0} {
+            set fitted $current
+            foreach i $free value $solution {
+                lset fitted $i $value
+            }
+            return $fitted
+        }
+        set kept {}
+        foreach i $free {
+            if {$i ni $negative} {
+                lappend kept $i
+            }
+        }
+        set free $kept
+    }
+    return $current
+}
+
+# Gaussian elimination with partial pivoting on an augmented matrix
+proc solve {matrix} {
+    set size [llength $matrix]
+    for {set c 0} {$c < $size} {incr c} {
+        set pivot $c
+        for {set r [expr {$c + 1}]} {$r < $size} {incr r} {
+            if {abs([lindex $matrix $r $c]) > abs([lindex $matrix $pivot $c])} {
+                set pivot $r
+            }
+        }
+        if {abs([lindex $matrix $pivot $c]) < 1e-30} {
+            return ""
+        }
+        set row [lindex $matrix $pivot]
+        lset matrix $pivot [lindex $matrix $c]
+        lset matrix $c $row
+        for {set r 0} {$r < $size} {incr r} {
+            if {$r == $c} {
+                continue
+            }
+            set factor [expr {[lindex $matrix $r $c] / [lindex $matrix $c $c]}]
+            for {set k $c} {$k <= $size} {incr k} {
+                lset matrix $r $k [expr {[lindex $matrix $r $k] - $factor * [lindex $matrix $c $k]}]
+            }
+        }
+    }
+    set solution {}
+    for {set r 0} {$r < $size} {incr r} {
+        lappend solution [expr {[lindex $matrix $r $size] / [lindex $matrix $r $r]}]
+    }
+    return $solution
+}
+
+# Estimate errors with another capacitance table, by layer pair, scaling
+# each net's estimate by the ratio of its route's capacitance in both tables
+proc refitted_errors {samples old new} {
+    global min_length_um
+    set found [dict create]
+    foreach sample $samples {
+        lassign $sample name routed layer_lengths estimate extracted
+        if {$routed <= $min_length_um || $extracted <= 0.0} {
+            continue
+        }
+        set old_model 0.0
+        set new_model 0.0
+        foreach length $layer_lengths c0 $old c1 $new {
+            set old_model [expr {$old_model + $length * $c0}]
+            set new_model [expr {$new_model + $length * $c1}]
+        }
+        if {$old_model <= 0.0} {
+            continue
+        }
+        set refitted [expr {$estimate * $new_model / $old_model}]
+        dict lappend found [pair_of $layer_lengths] [expr {100.0 * ($refitted - $extracted) / $extracted}]
+    }
+    return $found
+}
+
+set old_resistance [lmap layer $fitted_layers {lindex [dict get $layer_rc $layer] 0}]
+set old_capacitance [lmap layer $fitted_layers {lindex [dict get $layer_rc $layer] 1}]
+set new_capacitance [fit_layers $samples 4 $old_capacitance]
+set new_resistance [fit_layers $samples 5 $old_resistance]
+if {$new_capacitance eq "" || $new_resistance eq ""} {
+    give_up "the layer fit has no solution"
+}
+
+set route_totals [lrepeat [llength $fitted_layers] 0.0]
+foreach sample $samples {
+    set i 0
+    foreach length [lindex $sample 2] {
+        lset route_totals $i [expr {[lindex $route_totals $i] + $length}]
+        incr i
+    }
+}
+
+# Centre each pair's median
+# The fit on relative error leans low, so each pair's routed layers are
+# scaled until the pair's median error is near zero.
+for {set pass 0} {$pass < 3} {incr pass} {
+    dict for {pair values} [refitted_errors $samples $old_capacitance $new_capacitance] {
+        set factor [expr {1.0 / (1.0 + [median $values] / 100.0)}]
+        foreach layer [dict get $layer_pairs $pair] {
+            set i [lsearch -exact $fitted_layers $layer]
+            if {[lindex $route_totals $i] > 0.0} {
+                lset new_capacitance $i [expr {[lindex $new_capacitance $i] * $factor}]
+            }
+        }
+    }
+}
+
+# Show the fit and what it would give on the same routes
+puts "\nFitted layer RC, per um"
+puts [format "  %-5s %12s %12s %12s %12s %10s" layer "R table" "R fitted" "C table" "C fitted" "route um"]
+foreach layer $fitted_layers r0 $old_resistance r1 $new_resistance c0 $old_capacitance c1 $new_capacitance total $route_totals {
+    puts [format "  %-5s %12.5g %12.5g %12.5g %12.5g %10.0f" $layer $r0 $r1 $c0 $c1 $total]
+}
+puts "\nWith the fitted table, scaled from this estimate"
+puts [format "  %-6s %7s %10s %10s" pair nets "median %" "p95 |%|"]
+dict for {pair values} [refitted_errors $samples $old_capacitance $new_capacitance] {
+    set sizes [lmap value $values {expr {abs($value)}}]
+    puts [format "  %-6s %7d %+10.1f %10.1f" $pair [llength $values] [median $values] [percentile $sizes 0.95]]
+}
+
+# Write the fitted table for review
+set signal_layers {M2 M3 M4 M5 M6 M7}
+set signal_length 0.0
+set signal_resistance 0.0
+set signal_capacitance 0.0
+foreach layer $fitted_layers r $new_resistance c $new_capacitance total $route_totals {
+    dict set layer_rc $layer [list $r $c]
+    if {$layer in $signal_layers} {
+        set signal_length [expr {$signal_length + $total}]
+        set signal_resistance [expr {$signal_resistance + $total * $r}]
+        set signal_capacitance [expr {$signal_capacitance + $total * $c}]
+    }
+}
+if {$signal_length <= 0.0} {
+    give_up "no route on $signal_layers"
+}
+set fitted_file $out/layer_rc_table.tcl
+set channel [open $fitted_file w]
+puts $channel "# Layer RC table"
+puts $channel "# Resistance in kohm per um (kohm per cut for vias), capacitance in fF per um."
+puts $channel "# M1 to M7 are fitted to OpenRCX extraction of [file tail $input] over $long_nets nets longer"
+puts $channel "# than $min_length_um um, with each layer pair's median error centred. The via"
+puts $channel "# resistance is taken off each net's extracted resistance before the fit."
+puts $channel "# Vias, M8 and M9 keep the values of [file tail $table_file].\n"
+puts $channel "# Routing layers: resistance, capacitance"
+puts $channel "set layer_rc \{"
+dict for {layer values} $layer_rc {
+    puts $channel [format "  %s {%.5e %.5e}" $layer {*}$values]
+}
+puts $channel "\}\n"
+puts $channel "# Via resistance per cut"
+puts $channel "set via_rc \{"
+dict for {via resistance} $via_rc {
+    puts $channel "  $via $resistance"
+}
+puts $channel "\}\n"
+puts $channel "# Wire estimates before routing"
+puts $channel "# Signal wires take the mix of M2 to M7 that this route used."
+puts $channel [format "set signal_wire_rc {%.5e %.5e}" [expr {$signal_resistance / $signal_length}] [expr {$signal_capacitance / $signal_length}]]
+puts $channel "set clock_wire_layers \{$clock_wire_layers\}"
+close $channel
+puts "rc_correlation: fitted table written to $fitted_file"
+
+puts "rc_correlation: $failures failed"
+exit [expr {$failures > 0}]

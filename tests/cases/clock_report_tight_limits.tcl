@@ -1,0 +1,3 @@
+# Mean insertion limit far below any built tree
+# Expect: mean insertion
+set limits(mean_ps) 20

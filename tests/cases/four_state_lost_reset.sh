@@ -1,0 +1,12 @@
+#!/bin/sh
+# Egress tracker whose remaining-beat count loses its reset
+# Expect: xb_sel_valid
+set -e
+file=$1/sched_egress.v
+cp "$file" "$file.orig"
+sed -i '/^ *remaining <= 8.d0;$/d' "$file"
+if cmp -s "$file" "$file.orig"; then
+  echo "four_state_lost_reset: the reset term was not found in $file"
+  exit 1
+fi
+rm "$file.orig"
