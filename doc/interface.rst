@@ -466,7 +466,9 @@ port whose class `c` is not eligible (see `Credits`_).
 `VOQ_FULL_STALL_COUNT[k]` counts the cycles in which the oldest descriptor of
 ingress port `k`'s skid buffer waits because its VOQ is full.
 `PACKET_COUNT[o]` counts once for every grant to egress port `o`, in the cycle
-in which the grant's credits are debited.
+in which the grant's credits are debited. The two stall counters, and the bits
+of `ERR_VOQ_FULL`, take each stall cycle one cycle later, because the stall is
+registered beside its ingress unit before it travels to the register file.
 
 The thresholds reset to the largest need that a descriptor can carry, so
 nothing can drive a counter below zero before software programs them.

@@ -126,6 +126,8 @@ module sched_model (
   logic [15:0] data_threshold [4];
   logic [15:0] err_idle_beat;
   logic [15:0] idle_beat_taken;
+  logic [3:0]  credit_wait_taken;
+  logic [15:0] voq_full_wait_taken;
   logic [15:0] err_credit_overflow;
   logic [15:0] err_credit_underflow;
   logic [15:0] err_voq_full;
@@ -300,6 +302,8 @@ module sched_model (
     end
     err_idle_beat = 16'h0;
     idle_beat_taken = 16'h0;
+    credit_wait_taken = 4'h0;
+    voq_full_wait_taken = 16'h0;
     cancel_in_late = 16'h0;
     cancel_out_late = 16'h0;
     err_credit_overflow = 16'h0;
@@ -750,11 +754,12 @@ module sched_model (
     for (int o = 0; o < 16; o++)
       if (granted[o])
         packet_count[o] = packet_count[o] + 32'd1;
+    // Stall events are counted one cycle after the stall
     for (int c = 0; c < 4; c++)
-      if (credit_wait[c])
+      if (credit_wait_taken[c])
         credit_stall_count[c] = credit_stall_count[c] + 32'd1;
     for (int i = 0; i < 16; i++)
-      if (voq_full_wait[i])
+      if (voq_full_wait_taken[i])
         voq_full_stall_count[i] = voq_full_stall_count[i] + 32'd1;
     if (access && access_write) begin
       if (access_address == 8'h01)
@@ -787,7 +792,9 @@ module sched_model (
     idle_beat_taken = idle_beat;
     err_credit_overflow = err_credit_overflow | overflow;
     err_credit_underflow = err_credit_underflow | underflow;
-    err_voq_full = err_voq_full | voq_full_wait;
+    err_voq_full = err_voq_full | voq_full_wait_taken;
+    credit_wait_taken = credit_wait;
+    voq_full_wait_taken = voq_full_wait;
   endtask
 
   // Pack the registered outputs

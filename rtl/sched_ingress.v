@@ -29,8 +29,8 @@ module sched_ingress (
   output wire        ing_gnt_valid,
   output reg  [5:0]  ing_gnt_queue,
   output reg  [39:0] ing_gnt_handle,
-  output wire [3:0]  credit_wait,
-  output wire        voq_full_wait
+  output reg  [3:0]  credit_wait,
+  output reg         voq_full_wait
 );
 
   genvar o;
@@ -87,7 +87,6 @@ module sched_ingress (
   assign ram_write_enable = skid_valid0 & ~skid_voq_full;
   assign ram_write_address = {skid_queue0, skid_slot};
   assign ram_write_data = skid_desc0;
-  assign voq_full_wait = skid_valid0 & skid_voq_full;
 
   wire [63:0] write_hit = {63'd0, ram_write_enable} << skid_queue0;
 
@@ -104,10 +103,27 @@ module sched_ingress (
       assign want[o] = |qualified[4*o+3:4*o];
     end
 
+  endgenerate
+
+  // Register the stall events. They travel to the register file's counters
+  // and clock gates, so they are counted one cycle after the stall.
+  wire [3:0] credit_wait_now;
+
+  generate
     for (c = 0; c < 4; c = c + 1) begin : g_credit_wait
-      assign credit_wait[c] = |waiting_by_class[16*c+15:16*c];
+      assign credit_wait_now[c] = |waiting_by_class[16*c+15:16*c];
     end
   endgenerate
+
+  always @(posedge clk) begin
+    if (reset) begin
+      credit_wait <= 4'd0;
+      voq_full_wait <= 1'b0;
+    end else begin
+      credit_wait <= credit_wait_now;
+      voq_full_wait <= skid_valid0 & skid_voq_full;
+    end
+  end
 
   // Choose the class of every egress port ahead of the commit
   wire [15:0] commit_hit = {15'd0, commit_valid} << commit_out;
