@@ -70,3 +70,32 @@ crossbar inputs had no credit for the capture clock's insertion delay and
 nets had no repair buffers yet. The buffer chains on the eligibility nets (a
 single inverter with a 312 ps slew on a 20 fF net) show how much of the miss
 repair recovers, which only the detailed-placement run with repair measures.
+
+Detailed placement
+------------------
+
+The second netlist was then placed in detail with repair (`make place`). The
+checkpoint is legal, the congestion estimate has no overflow on any layer,
+and 26,725 buffers were added (145,208 cells, 16,777 um2, 57% of the core).
+
+================================  =========  ========
+Start to end                      Endpoints  Worst ps
+================================  =========  ========
+crossbar port to egress trackers  496        -227.5
+ingress units to register file    81         -220.6
+crossbar port to matcher          60         -203.1
+ingress units to credit tracker   1,381      -179.1
+ingress units to ingress units    173        -174.9
+credit tracker to ingress units   31         -141.7
+credit tracker to register file   60         -137.2
+matcher to matcher                25         -118.3
+================================  =========  ========
+
+Setup WNS is -227.5 ps and TNS -156.0 ns, hold at FF -14.6 ps. The crossbar
+inputs are timed here with ideal clocks, so their capture registers get none
+of the insertion delay that the budget against the clock pin counts on
+(planned 150 to 190 ps at the crossbar registers). The ingress units reached
+the register file's error clock gate through the full-VOQ stall, which is
+now registered at its source (72cbeb2), and the paths into the credit tracker
+are the RAM read data that 72cbeb2's parent registers beside the RAM. The
+placed timing of that RTL is the next run.
