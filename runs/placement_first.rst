@@ -97,5 +97,5 @@ of the insertion delay that the budget against the clock pin counts on
 (planned 150 to 190 ps at the crossbar registers). The ingress units reached
 the register file's error clock gate through the full-VOQ stall, which is
 now registered at its source (72cbeb2), and the paths into the credit tracker
-are the RAM read data that 72cbeb2's parent registers beside the RAM. The
-placed timing of that RTL is the next run.
+are the RAM read data, which e428557 registers beside the RAM. The placed
+timing of that RTL is the next run.
