@@ -48,7 +48,7 @@
   "model": "model/sched_model.sv",
   "macros": ["fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sched_func.sdc", "constraints/sched_shift.sdc"]},
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/sched_func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
