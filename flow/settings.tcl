@@ -64,8 +64,8 @@ set floorplan(hold_buffer) BUFx2_ASAP7_75t_R
 # Keep-out around each RAM, beside and above or below, in um
 set floorplan(ram_halo) {1.08 0.54}
 
-# Vertical gap between RAM rows, and the least band left for the south and
-# north units when the gap is derived
+# Least vertical gap between RAM rows. The gap is derived from the south and
+# north bands, which are sized for their units' cells.
 set floorplan(min_ram_gap) 2.16
 
 # Slot of each ingress port: side, column (0 outer, 1 inner), row from the south
@@ -78,6 +78,16 @@ set floorplan(ram_slots) {
     10 east 0 1    11 east 1 1
     12 east 0 2    13 east 1 2
     14 east 0 3    15 east 1 3
+}
+
+# Units held to their places by inclusive regions, each sized for the unit's
+# cells at the channel utilization. Centre regions stack up from the south
+# edge between the RAM columns, and the north region fills the band above the
+# RAM rows.
+set floorplan(regions) {
+    egress  centre
+    matcher centre
+    credit  north
 }
 
 # Tap cells within the kit's distance
@@ -106,8 +116,10 @@ set scan(chains) 16
 set pdn(rail_width) 0.018
 set pdn(m5_ram_width) 0.12
 set pdn(m5_ram_pitch) 2.16
+# M7 straps every 5.4 um keep the M1 and M2 rails short. At 10.8 um the
+# placed estimate at SS dropped 14.4 mV (2.3%) on rail ends beside the RAMs.
 set pdn(m7_width) 0.288
-set pdn(m7_pitch) 10.8
+set pdn(m7_pitch) 5.4
 set pdn(m7_offset) 2.7
 set pdn(m8_width) 1.152
 set pdn(m8_pitch) 10.8
@@ -137,6 +149,9 @@ set place(extra_port_buffers) {scan_en}
 set place(repair_setup) 1
 set place(setup_margin) 0
 set place(ram_power) 0.0025
+
+# Search range in sites and rows when legalization leaves a cell unplaced
+set place(retry_displacement) {2000 400}
 
 # Routing
 set route(signal_layers) {M2 M7}

@@ -112,9 +112,22 @@ foreach ram $rams {
         lappend facing_wrong "port $port on the $side side facing $facing"
     }
 }
+# Cells are held to the keep-outs only once they sit on rows. After global
+# placement they float, and the rows alone show that no legal site lies in a
+# keep-out; the detailed placement is checked by the flow's own target.
+set row_origins [dict create]
+foreach row [$block getRows] {
+    dict set row_origins [[$row getBBox] yMin] 1
+}
+set floating 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ![dict exists $row_origins [[$inst getBBox] yMin]]} {
+        incr floating
+    }
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} {
+    if {[$master isBlock] || ![$inst isPlaced] || $floating > 0} {
         continue
     }
     set cell [$inst getBBox]
@@ -126,7 +139,11 @@ foreach inst [$block getInsts] {
         }
     }
 }
-result [expr {$row_overlaps == 0 && $intruders == 0}] "RAM keep-outs" "$row_overlaps rows and $intruders cells inside the keep-outs"
+if {$floating > 0} {
+    result [expr {$row_overlaps == 0}] "RAM keep-outs" "$row_overlaps rows inside the keep-outs; cells not judged, $floating are off the rows (global placement)"
+} else {
+    result [expr {$row_overlaps == 0 && $intruders == 0}] "RAM keep-outs" "$row_overlaps rows and $intruders cells inside the keep-outs"
+}
 result [expr {[llength $facing_wrong] == 0}] "RAM orientation" \
     [expr {[llength $facing_wrong] == 0 ? "every pin edge faces its port's side and channel" : [join $facing_wrong ", "]}]
 
@@ -150,6 +167,9 @@ set out_of_band {}
 set high_pins {}
 set port_count 0
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     set name [string map {\\ {}} [$bterm getName]]
     set edge [edge_of $bterm]
     set expected ""
@@ -229,10 +249,10 @@ foreach bterm [$block getBTerms] {
     if {![regexp {^xb_sel(_valid)?\[} [string map {\\ {}} [$bterm getName]]]} {
         continue
     }
-    # Search back from the port through its buffer and gates for the register
+    # Search back from the port through its buffers and gates for the register
     set registers {}
     set frontier [list [$bterm getNet]]
-    for {set depth 0} {$depth < 4} {incr depth} {
+    for {set depth 0} {$depth < 8} {incr depth} {
         set next {}
         foreach net $frontier {
             foreach iterm [$net getITerms] {

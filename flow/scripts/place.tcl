@@ -35,7 +35,14 @@ if {$place(repair_setup)} {
 
 # Legalize
 set_placement_padding -global -left $place(pad) -right $place(pad)
-detailed_placement
+if {[catch {detailed_placement} message]} {
+    puts $report "Detailed placement failed ($message), so it was repeated with a wider search"
+    if {[catch {detailed_placement -max_displacement $place(retry_displacement)} message]} {
+        check_result $report "detailed placement" 0 $message
+        close $report
+        finish_stage build/flow/3_place.odb
+    }
+}
 improve_placement
 optimize_mirroring
 global_connect
