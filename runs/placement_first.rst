@@ -99,3 +99,37 @@ the register file's error clock gate through the full-VOQ stall, which is
 now registered at its source (72cbeb2), and the paths into the credit tracker
 are the RAM read data, which e428557 registers beside the RAM. The placed
 timing of that RTL is the next run.
+
+Detailed placement of the registered read data
+----------------------------------------------
+
+The RTL of 72cbeb2 (read data and cancel registered, stall events
+registered, one reset copy per crossbar valid output) was placed in a clean
+checkout with 6 threads. Repair took setup from -506 ps to -76 ps before
+legalization; legalization then failed on one buffer (DPL-0036), and the
+retry with a wider search placed it but left 26 cells of the egress trackers
+outside their inclusive region (DPL-0008), so the stage's legality check
+failed. Timing after legalization:
+
+================================  =========  ========
+Start to end                      Endpoints  Worst ps
+================================  =========  ========
+crossbar port to matcher          55         -118.0
+crossbar port to egress trackers  496        -112.7
+core reset to ingress ports       9          -92.6
+matcher to matcher                47         -90.5
+ingress units to register file    10         -87.7
+ingress units to ingress units    349        -81.4
+core reset to crossbar ports      3          -64.5
+ingress units to credit tracker   176        -64.1
+================================  =========  ========
+
+Setup WNS is -118.0 ps, TNS -53.0 ns and 1,177 endpoints fail, against the
+target of -55 ps; hold at FF is -14.3 ps. The paths into the credit tracker
+went from -179 ps to -64 ps with the read-data register. The crossbar inputs
+lead, timed with ideal clocks; the clock tree's planned 150 to 190 ps at
+their capture registers is what their pin-referenced budget counts on, and
+only a run after the tree shows it. The next causes to remove are the
+ingress ready outputs gated by the core reset's main tree (a port copy per
+output, as the crossbar valid outputs have), one matcher iteration with its
+wires, and the legality failure of the egress region.

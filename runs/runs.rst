@@ -61,3 +61,13 @@ named in the last column.
      - not routed
      - 16,777
      - *Placement of the first netlists*
+   * - detailed placement 2, N = 2
+     - 72cbeb2 (flow of b22e9fc but macro script of 88b9a37)
+     - detailed placement with repair, legality check failed
+     - -118.0
+     - -53.0
+     - -14.3
+     - 0 (estimate)
+     - not routed
+     - 16,921
+     - *Placement of the first netlists*

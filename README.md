@@ -11,8 +11,14 @@ through the project's own Yosys and OpenROAD Tcl flow.
 
 ![Placed layout](runs/layout_placed.png)
 
-The block is **not signed off**. The design is placed; clock tree, routing
-and the full sign-off run are still open (see "Status").
+The picture is the detailed placement of RTL f08ea9b (run "detailed
+placement 1" in `runs/runs.rst`): ingress units blue, egress trackers orange,
+matcher green, credit tracker magenta, register file and ring node cyan, RAMs
+yellow.
+
+The block is **not signed off**. The design is placed, with setup still
+118 ps short before the clock tree; clock tree, routing and the full sign-off
+run are still open (see "Status").
 
 Targets and results
 -------------------
@@ -29,7 +35,7 @@ the figure has not been measured on this commit yet.
 | Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, e428557 |
 | Line and branch coverage | 90% | passed | `signoff run --only coverage`, e428557 |
 | Mutants caught | 26 of 30, 14 of 20 in control | passed | `signoff run --only mutants`, e428557 |
-| Placed setup slack at SS, `func` | no worse than -55 ps | __PLACED__ | `make place` |
+| Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | -118.0 ps (not met); the placement also left 26 cells outside the egress region | `make place`, 72cbeb2 |
 | Core clock after routing at SS with OCV | 1.111 ns, hold also at FF | open | not routed |
 | Static IR drop per rail | 2% | open | not routed |
 | SLVT share of instances | at most 32% | 16.4% after the scan swap | `scripts/vt_share.tcl` on `1_scan.odb` |
@@ -43,8 +49,11 @@ Status
   unit at full size, the reference model and the testbench (12 runs, all
   passing, with coverage and mutants), and the flow through placement with
   its checks.
-* Open: placed timing (see the table), the clock tree, routing, GDS and a
-  whole sign-off run. The clock tree, routing, finishing and ECO stages are
+* Open: placed timing (see the table; the worst paths are the crossbar
+  inputs, timed before the clock tree without the capture insertion that
+  their budget against the clock pin counts on, then the ingress ready
+  outputs behind the core reset tree and one matcher iteration), the clock
+  tree, routing, GDS and a whole sign-off run. The clock tree, routing, finishing and ECO stages are
   written (`flow/scripts/cts.tcl` onwards) and have been tried on copies of
   earlier checkpoints only.
 * The cell count is 2.4 times the plan's estimate of 50,000. The count by
