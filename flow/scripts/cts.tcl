@@ -11,79 +11,32 @@ set report [open_late_report 4_cts]
 set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
 estimate_parasitics -placement
 
-# Strengthen the clock gates
-# The RTL's gates are weak RVT cells, and each gated branch would add their
-# delay to the whole tree's balance.
-set gate_master [[ord::get_db] findMaster $cts(gate_master)]
-set gates 0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[string match ICG* $name] && $name ne $cts(gate_master)} {
-        $inst swapMaster $gate_master
-        incr gates
-    }
+proc iterm_name {iterm} {
+    return "[plain_name [$iterm getInst]]/[[$iterm getMTerm] getName]"
 }
-puts "cts: $gates clock gates on $cts(gate_master)"
-
-# Take the RAM clock pins off the tree
-# Each RAM's two clock pins (25 fF each) are hung on the register tree after
-# it is built, so that the tree balances registers only.
-set ram_pins [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $design(ram_master)} {
-        continue
-    }
-    foreach pin {rclk wclk} {
-        set iterm [$inst findITerm $pin]
-        dict lappend ram_pins $inst [list $iterm [$iterm getNet]]
-        $iterm disconnect
-    }
-}
-
-# Take the crossbar registers off the tree
-# They go on early taps of the finished tree, one buffer for each egress
-# port's select and valid registers.
-set crossbar [dict create]
-dict for {egress insts} [crossbar_registers] {
-    foreach inst $insts {
-        set iterm [$inst findITerm CLK]
-        dict lappend crossbar $egress [list $iterm [$iterm getNet]]
-        $iterm disconnect
-    }
-}
-puts "cts: [dict size $ram_pins] RAMs and [llength [concat {*}[dict values $crossbar]]] crossbar registers held off the tree"
-
-# Build the trees of clk and ring_clk
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
-    -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-    -sink_clustering_max_diameter $cts(cluster_diameter) \
-    -balance_levels -repair_clock_nets -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 # Tap candidates: the input of every buffer of a clock's tree, found from its
-# port through buffers, with its place and arrival at SS. Branches behind a
-# clock gate are left out, since the RAMs and the crossbar registers must
-# never lose their clock.
+# port through buffers, with its net, place and arrival at SS. Branches behind
+# a clock gate are left out, since the RAMs and the crossbar registers must
+# never lose their clock, and so are the tap buffers themselves.
 proc clock_taps {clock} {
+    sta::worst_slack_cmd max
     set taps {}
     set nets [list [[[ord::get_db_block] findBTerm $clock] getNet]]
     while {[llength $nets] > 0} {
         set next {}
         foreach net $nets {
             foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
+                    || [string match clock_tap_* [$inst getName]]} {
                     continue
                 }
-                set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match BUF* $master]} {
-                    set arrival [pin_arrival [get_pins [$inst getName]/A]]
-                    if {[dict exists $arrival $clock ss]} {
-                        lappend taps [list $net {*}[pin_location $iterm] [dict get $arrival $clock ss]]
-                    }
-                    lappend next [[$inst findITerm Y] getNet]
+                set arrival [pin_arrival [get_pins [iterm_name $iterm]]]
+                if {[dict exists $arrival $clock ss]} {
+                    lappend taps [list $net {*}[pin_location $iterm] [dict get $arrival $clock ss]]
                 }
+                lappend next [[$inst findITerm Y] getNet]
             }
         }
         set nets [lsearch -all -inline -not -exact $next NULL]
@@ -109,42 +62,8 @@ proc best_tap {taps location target delay} {
     return $best
 }
 
-# Hang loads on a new buffer at their centre, tapped on the tree
-proc hang_loads {name master loads taps target delay} {
-    set block [ord::get_db_block]
-    set xs {}
-    set ys {}
-    foreach iterm $loads {
-        lassign [pin_location $iterm] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set location [list [expr {int([mean $xs])}] [expr {int([mean $ys])}]]
-    set tap [best_tap $taps $location $target $delay]
-    set buffer [odb::dbInst_create $block $master $name]
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $tap 0]
-    [$buffer findITerm Y] connect $output
-    foreach iterm $loads {
-        $iterm connect $output
-    }
-    $buffer setLocation {*}$location
-    $buffer setPlacementStatus PLACED
-    $buffer setSourceType TIMING
-    return [list $buffer [lindex $tap 3]]
-}
-
-proc retap {buffer taps target delay} {
-    set location [pin_location [$buffer findITerm A]]
-    set tap [best_tap $taps $location $target $delay]
-    set input [$buffer findITerm A]
-    $input disconnect
-    $input connect [lindex $tap 0]
-    return [lindex $tap 3]
-}
-
 proc mean_arrival {pins clock} {
+    sta::worst_slack_cmd max
     set values {}
     foreach pin $pins {
         set arrival [pin_arrival [get_pins $pin]]
@@ -155,60 +74,168 @@ proc mean_arrival {pins clock} {
     return [mean $values]
 }
 
-proc iterm_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Find the arrival of each ingress unit's registers
-set taps [clock_taps clk]
-set arrivals [clock_arrivals]
-set unit_arrival [dict create]
-dict for {pin corners} [dict get $arrivals clk] {
-    if {[regexp {^u_ingress_gen\\?\[(\d+)\\?\]\.} $pin -> port]} {
-        dict lappend unit_arrival $port [dict get $corners ss]
+# Hang each group of clock pins on its own buffer at the group's centre,
+# tapped on the clk tree where the buffer's output reaches the group's target
+# arrival at SS. The taps are then corrected by the delay that each buffer
+# shows. Every entry is {pins target}.
+proc hang_on_taps {kind master entries estimate} {
+    global cts
+    set block [ord::get_db_block]
+    set taps [clock_taps clk]
+    set placed {}
+    set index 0
+    foreach entry $entries {
+        lassign $entry loads target
+        set xs {}
+        set ys {}
+        foreach iterm $loads {
+            lassign [pin_location $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set location [list [expr {int([mean $xs])}] [expr {int([mean $ys])}]]
+        set tap [best_tap $taps $location $target $estimate]
+        set buffer [odb::dbInst_create $block $master clock_tap_${kind}_$index]
+        $buffer setLocation {*}$location
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block clock_tap_${kind}_$index]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [lindex $tap 0]
+        [$buffer findITerm Y] connect $output
+        foreach iterm $loads {
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect $output
+        }
+        lappend placed [list $buffer [lmap iterm $loads {iterm_name $iterm}] $target $location]
+        incr index
     }
-}
-
-# Hang each RAM's clock pins where its ingress unit's registers are clocked
-set ram_master [[ord::get_db] findMaster $cts(ram_buffer)]
-set ram_buffers {}
-dict for {inst clock_pins} $ram_pins {
-    regexp {\[(\d+)\]} [plain_name $inst] -> port
-    set target [mean [dict get $unit_arrival $port]]
-    set loads [lmap pin $clock_pins {lindex $pin 0}]
-    lassign [hang_loads ram_clock_buffer_$port $ram_master $loads $taps $target 30.0] buffer tap_arrival
-    lappend ram_buffers [list $buffer $loads $target $tap_arrival]
-}
-
-# Hang each egress port's crossbar registers on an early tap
-set crossbar_master [[ord::get_db] findMaster $cts(crossbar_buffer)]
-lassign $cts(crossbar_window) window_low window_high
-set crossbar_target [expr {($window_low + $window_high) / 2.0}]
-set crossbar_buffers {}
-dict for {egress registers} $crossbar {
-    set loads [lmap register $registers {lindex $register 0}]
-    lassign [hang_loads crossbar_clock_buffer_$egress $crossbar_master $loads $taps $crossbar_target 30.0] buffer tap_arrival
-    lappend crossbar_buffers [list $buffer $loads $crossbar_target $tap_arrival]
-}
-
-# Correct each new buffer's tap by the delay that it shows
-for {set pass 0} {$pass < 3} {incr pass} {
-    estimate_parasitics -placement
-    set moved 0
-    foreach entry [concat $ram_buffers $crossbar_buffers] {
-        lassign $entry buffer loads target tap_arrival
-        set arrival [mean_arrival [lmap iterm $loads {iterm_name $iterm}] clk]
-        set delay [expr {$arrival - $tap_arrival}]
-        if {abs($arrival - $target) > 10.0} {
-            set tap_arrival [retap $buffer $taps $target $delay]
-            incr moved
+    for {set pass 0} {$pass < $cts(tap_passes)} {incr pass} {
+        estimate_parasitics -placement
+        set taps [clock_taps clk]
+        set moved 0
+        set errors {}
+        foreach entry $placed {
+            lassign $entry buffer pins target location
+            set arrival [mean_arrival $pins clk]
+            lappend errors [expr {$arrival - $target}]
+            if {abs($arrival - $target) <= $cts(tap_tolerance)} {
+                continue
+            }
+            set input [$buffer findITerm A]
+            set delay [expr {$arrival - [dict get [pin_arrival [get_pins [iterm_name $input]]] clk ss]}]
+            set tap [best_tap $taps $location $target $delay]
+            if {[lindex $tap 0] ne [$input getNet]} {
+                $input disconnect
+                $input connect [lindex $tap 0]
+                incr moved
+            }
+        }
+        puts [format "cts: %s taps, pass %d, worst error %.1f ps, %d moved" $kind $pass \
+            [tcl::mathfunc::max {*}[lmap error $errors {expr {abs($error)}}]] $moved]
+        if {$moved == 0} {
+            break
         }
     }
-    puts "cts: tap pass $pass moved $moved buffers"
-    if {$moved == 0} {
-        break
+    return $placed
+}
+
+# Strengthen the clock gates
+# The RTL's gates are weak RVT cells, and each gated branch would add their
+# delay to the whole tree's balance.
+set gate_master [[ord::get_db] findMaster $cts(gate_master)]
+set gates 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match ICG* $name]} {
+        if {$name ne $cts(gate_master)} {
+            $inst swapMaster $gate_master
+        }
+        incr gates
     }
 }
+puts "cts: $gates clock gates on $cts(gate_master)"
+
+# Take the RAM clock pins off the tree
+# Each RAM's two clock pins (25 fF each) are hung on the register tree after
+# it is built, so that the tree balances registers only.
+set ram_pins [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $design(ram_master)} {
+        foreach pin {rclk wclk} {
+            set iterm [$inst findITerm $pin]
+            dict lappend ram_pins $inst $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# Take the crossbar registers off the tree
+# They go on early taps of the finished tree, one buffer for each egress
+# port's select and valid registers.
+set crossbar [dict create]
+dict for {egress insts} [crossbar_registers] {
+    foreach inst $insts {
+        set iterm [$inst findITerm CLK]
+        dict lappend crossbar $egress $iterm
+        $iterm disconnect
+    }
+}
+puts "cts: [dict size $ram_pins] RAMs and [llength [concat {*}[dict values $crossbar]]] crossbar registers held off the tree"
+
+# Build the register trees of clk and ring_clk
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+    -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Move each root buffer to its clock pin
+# The builder places the root at the centre of its sinks, which leaves the
+# port's driver a long wire (about 55 ps at SS against 11 at the pin).
+set core [$block getCoreArea]
+foreach port {clk ring_clk} {
+    set box [[$block findBTerm $port] getBBox]
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$box xMin]))}]
+        set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$box yMin]))}]
+        $inst setLocation $x $y
+    }
+}
+estimate_parasitics -placement
+
+# Hang each RAM's clock pins where its ingress unit's registers are clocked
+set unit_values [dict create]
+dict for {pin corners} [dict get [clock_arrivals] clk] {
+    if {[regexp {^u_ingress_gen\[(\d+)\]\.} $pin -> port]} {
+        dict lappend unit_values $port [dict get $corners ss]
+    }
+}
+set entries {}
+dict for {inst iterms} $ram_pins {
+    regexp {\[(\d+)\]} [plain_name $inst] -> port
+    lappend entries [list $iterms [mean [dict get $unit_values $port]]]
+}
+set ram_taps [hang_on_taps ram [[ord::get_db] findMaster $cts(ram_buffer)] $entries 30.0]
+
+# Hang each egress port's crossbar registers on an early tap
+# The target lies in the crossbar window and within the port register window
+# of the mean. Where the two do not meet, the port window wins, because the
+# sign-off checks it.
+set register_mean [mean [lmap {pin corners} [dict get [clock_arrivals] clk] {dict get $corners ss}]]
+lassign $cts(crossbar_window) window_low window_high
+set low [expr {max($window_low, $register_mean - $cts(port_register_window) + $cts(tap_tolerance))}]
+set high [expr {min($window_high, $register_mean + $cts(port_register_window) - $cts(tap_tolerance))}]
+set crossbar_target [expr {$low <= $high ? ($low + $high) / 2.0 : $low}]
+puts [format "cts: register mean %.1f ps, crossbar target %.1f ps" $register_mean $crossbar_target]
+set entries {}
+dict for {egress iterms} $crossbar {
+    lappend entries [list $iterms $crossbar_target]
+}
+set crossbar_taps [hang_on_taps crossbar [[ord::get_db] findMaster $cts(crossbar_buffer)] $entries 30.0]
 
 # Legalize the tree
 detailed_placement

@@ -42,22 +42,23 @@ proc report_corner_timing {report title} {
 
 # Clock arrival at every register clock pin, in ps, as
 # {clock {pin {corner ps}}}, by the sign-off's own latency measure. Clock
-# gates and the RAMs are no registers there.
+# gates and the RAMs are no registers there. Pin names are plain, without
+# the netlist's escapes.
 proc clock_arrivals {} {
     set found {}
     dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict for {pin corners} $pins {
             dict for {corner seconds} $corners {
-                dict set found $clock [sta::get_full_name $pin] $corner [expr {$seconds * 1e12}]
+                dict set found $clock [string map {\\ {}} [sta::get_full_name $pin]] $corner [expr {$seconds * 1e12}]
             }
         }
     }
     return $found
 }
 
-# Rising clock arrival at one pin, in ps, as {clock {corner ps}}
+# Rising clock arrival at one pin, in ps, as {clock {corner ps}}. The timer
+# must be up to date, as after sta::worst_slack_cmd.
 proc pin_arrival {pin} {
-    sta::worst_slack_cmd max
     set found {}
     dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
         dict for {corner seconds} $corners {
@@ -180,7 +181,7 @@ proc port_register_pins {} {
                     dict set visited $inst 1
                     set master [$inst getMaster]
                     if {[$master isSequential]} {
-                        dict set registers [$inst getName] 1
+                        dict set registers [plain_name $inst] 1
                         continue
                     }
                     if {[$master isBlock]} {
@@ -208,10 +209,13 @@ proc report_clock_insertion {report} {
     set crossbar_names {}
     dict for {egress insts} [crossbar_registers] {
         foreach inst $insts {
-            lappend crossbar_names [$inst getName]/CLK
+            lappend crossbar_names [plain_name $inst]/CLK
         }
     }
-    set port_cells [port_register_pins]
+    set port_cells [dict create]
+    foreach name [port_register_pins] {
+        dict set port_cells $name 1
+    }
     puts $report "\nClock insertion, ps"
     puts $report [format "  %-9s %-6s %7s %8s %8s %8s %8s" clock corner sinks mean min max spread]
     set figures [dict create]
@@ -229,7 +233,7 @@ proc report_clock_insertion {report} {
                 if {$pin in $crossbar_names} {
                     lappend crossbar_values $value
                 }
-                if {[regsub {/[^/]+$} $pin {}] in $port_cells} {
+                if {[dict exists $port_cells [regsub {/[^/]+$} $pin {}]]} {
                     lappend port_values $value
                 }
             }
@@ -267,7 +271,7 @@ proc report_clock_insertion {report} {
     puts $report "\nRAM clock pins against their ingress unit's registers at SS, ps"
     set unit_values [dict create]
     dict for {pin corners} [dict get $arrivals clk] {
-        if {[regexp {^u_ingress_gen\\?\[(\d+)\\?\]\.} $pin -> port] && [dict exists $corners ss]} {
+        if {[regexp {^u_ingress_gen\[(\d+)\]\.} $pin -> port] && [dict exists $corners ss]} {
             dict lappend unit_values $port [dict get $corners ss]
         }
     }
@@ -280,7 +284,7 @@ proc report_clock_insertion {report} {
         regexp {\[(\d+)\]} [plain_name $inst] -> port
         set unit [mean [dict get $unit_values $port]]
         foreach pin {rclk wclk} {
-            set arrival [pin_arrival [get_pins [$inst getName]/$pin]]
+            set arrival [pin_arrival [get_pins [plain_name $inst]/$pin]]
             if {![dict exists $arrival clk ss]} {
                 incr unclocked_rams
                 puts $report [format "  RAM %2d %s unclocked" $port $pin]

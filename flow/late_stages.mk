@@ -1,0 +1,108 @@
+# Stages after placement
+# The Makefile includes this file. LATE_FLOW runs these stages on a copy of
+# the placed database in another folder, for example
+# make LATE_FLOW=build/flow_late cts, with 3_place.odb copied there first.
+
+LATE_FLOW ?= $(FLOW)
+LATE_STAMPS := $(LATE_FLOW)/stamps
+LATE_LOGS := $(LATE_FLOW)/logs
+HANDOFF := build/handoff
+HANDOFF_SOURCE ?= 6_final
+LATE_FILES := $(TIMING_FILES) flow/settings_late.tcl flow/scripts/late_common.tcl \
+	flow/scripts/settings_late_digest.tcl
+
+.PHONY: scan_stitch cts grt drt route finish handoff eco
+
+# Content stamps of the late stages, as for the stages before
+define late_stamp
+	@mkdir -p $(LATE_STAMPS) $(LATE_LOGS)
+	@{ sha256sum $(2); tclsh flow/scripts/settings_late_digest.tcl $(1); $(3); \
+	   echo "THREADS=$(THREADS) FLOW_CHECKS=$(FLOW_CHECKS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) $(4)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+endef
+
+# Run one late stage in LATE_FLOW, with its log, run time and peak memory
+define run_late
+	@echo "$(1): running flow/scripts/$(1).tcl in $(LATE_FLOW)"
+	@start=$$(date +%s); \
+	env FLOW_DIR=$(LATE_FLOW) $(3) /usr/bin/time -f "%M kB" -o $(LATE_LOGS)/$(2).memory \
+	  $(OPENROAD) -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(LATE_LOGS)/$(2).log | \
+	  { grep --line-buffered -E "^(CHECK|TIMING)" || true; }; \
+	status=$${PIPESTATUS[0]}; \
+	echo "$$(( $$(date +%s) - start )) s" > $(LATE_LOGS)/$(2).time; \
+	echo "$(1): exit $$status after $$(cat $(LATE_LOGS)/$(2).time), peak $$(tail -1 $(LATE_LOGS)/$(2).memory), log $(LATE_LOGS)/$(2).log"; \
+	exit $$status
+endef
+
+# Scan chains stitched by placement
+scan_stitch: $(LATE_FLOW)/3_stitch.odb
+
+$(LATE_STAMPS)/scan_stitch.sha256: $(LATE_FLOW)/3_place.odb FORCE
+	$(call late_stamp,scan_stitch,$< flow/scripts/scan_stitch.tcl $(LATE_FILES),$(OPENROAD_VERSION))
+
+$(LATE_FLOW)/3_stitch.odb: $(LATE_STAMPS)/scan_stitch.sha256
+	$(call run_late,scan_stitch,3_stitch)
+
+# Clock trees and repair in both corners
+cts: $(LATE_FLOW)/4_cts.odb
+
+$(LATE_STAMPS)/cts.sha256: $(LATE_FLOW)/3_stitch.odb FORCE
+	$(call late_stamp,cts,$< flow/scripts/cts.tcl $(LATE_FILES),$(OPENROAD_VERSION))
+
+$(LATE_FLOW)/4_cts.odb: $(LATE_STAMPS)/cts.sha256
+	$(call run_late,cts,4_cts)
+
+# Global routing, stopped on any overflow
+grt: $(LATE_FLOW)/5_1_grt.odb
+
+$(LATE_STAMPS)/grt.sha256: $(LATE_FLOW)/4_cts.odb FORCE
+	$(call late_stamp,grt,$< flow/scripts/grt.tcl flow/scripts/reports.tcl $(LATE_FILES),$(OPENROAD_VERSION))
+
+$(LATE_FLOW)/5_1_grt.odb: $(LATE_STAMPS)/grt.sha256
+	$(call run_late,grt,5_1_grt)
+
+# Detailed routing on its own pinned thread count
+drt: $(LATE_FLOW)/5_2_route.odb
+route: drt
+
+$(LATE_STAMPS)/drt.sha256: $(LATE_FLOW)/5_1_grt.odb FORCE
+	$(call late_stamp,drt,$< flow/scripts/drt.tcl $(LATE_FILES),$(OPENROAD_VERSION))
+
+$(LATE_FLOW)/5_2_route.odb: $(LATE_STAMPS)/drt.sha256
+	$(call run_late,drt,5_2_route)
+
+# Fill, final database, DEF and GDS
+finish: $(LATE_FLOW)/6_final.gds
+
+$(LATE_STAMPS)/finish.sha256: $(LATE_FLOW)/5_2_route.odb FORCE
+	$(call late_stamp,finish,$< flow/scripts/finish.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
+
+$(LATE_FLOW)/6_final.odb: $(LATE_STAMPS)/finish.sha256
+	$(call run_late,finish,6_final)
+
+$(LATE_FLOW)/6_final.def $(LATE_FLOW)/6_final.gds: $(LATE_FLOW)/6_final.odb ;
+
+# Hand-off views: netlist, SPEF, LEF and SDC in one session, then the
+# Liberty of each corner in a session of its own
+handoff: $(HANDOFF)/sched_ss.lib $(HANDOFF)/sched_ff.lib
+
+$(LATE_STAMPS)/handoff.sha256: $(LATE_FLOW)/$(HANDOFF_SOURCE).odb FORCE
+	$(call late_stamp,handoff,$< flow/scripts/handoff.tcl flow/scripts/handoff_liberty.tcl $(LATE_FILES),$(OPENROAD_VERSION),HANDOFF_SOURCE=$(HANDOFF_SOURCE))
+
+$(HANDOFF)/sched.spef: $(LATE_STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF)
+	$(call run_late,handoff,handoff,HANDOFF_SOURCE=$(HANDOFF_SOURCE))
+
+$(HANDOFF)/sched.v $(HANDOFF)/sched.lef $(HANDOFF)/sched_func.sdc $(HANDOFF)/sched_model.sdc: $(HANDOFF)/sched.spef ;
+
+$(HANDOFF)/sched_%.lib: $(HANDOFF)/sched.spef
+	$(call run_late,handoff_liberty,handoff_$*,HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_CORNER=$*)
+
+# Timing ECO on the routed database
+eco: $(LATE_FLOW)/7_eco.odb
+
+$(LATE_STAMPS)/eco.sha256: $(LATE_FLOW)/6_final.odb FORCE
+	$(call late_stamp,eco,$< flow/scripts/eco.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
+
+$(LATE_FLOW)/7_eco.odb: $(LATE_STAMPS)/eco.sha256
+	$(call run_late,eco,7_eco)

@@ -1,0 +1,71 @@
+# Flow settings after placement
+
+# Stage folder
+# Every stage from scan stitching on reads and writes its checkpoints and
+# reports here. FLOW_DIR moves a run onto a copy of the placed database.
+set late(flow_dir) build/flow
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
+    set late(flow_dir) $::env(FLOW_DIR)
+}
+set late(handoff_dir) build/handoff
+
+# Scan stitching
+# Chains per clock, in the order of their scan ports. Each clock's flops are
+# cut into strips across the die, one a chain, and each strip is walked in an
+# even number of serpentine bands so that its chain starts and ends at the
+# north edge beside its scan ports.
+set stitch(clock_chains) {clk 15 ring_clk 1}
+set stitch(bands) 4
+set stitch(first_stage_pattern) {*_sync.capture_reg}
+
+# Scan enable tree: each buffer drives at most this many pins of one area
+set stitch(enable_buffer) BUFx4_ASAP7_75t_R
+set stitch(enable_fanout) 24
+
+# Clock tree
+set cts(root_buffer) BUFx24_ASAP7_75t_SL
+set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts(cluster_size) 20
+set cts(cluster_diameter) 20
+set cts(gate_master) ICGx4_ASAP7_75t_L
+
+# RAM clock pins and crossbar registers hang on taps of the register tree,
+# each group on its own buffer. A tap is moved until the group's arrival at
+# SS lies within the tolerance of its target, in ps.
+set cts(ram_buffer) BUFx6f_ASAP7_75t_SL
+set cts(tap_tolerance) 8
+set cts(tap_passes) 3
+
+# Crossbar registers, one buffer for each egress port's five
+set cts(crossbar_buffer) BUFx4_ASAP7_75t_SL
+set cts(crossbar_window) {150 190}
+
+# Clock targets at SS, in ps
+set cts(mean_limit) 200
+set cts(port_register_window) 55
+
+# Repair after the tree, in ps
+set cts(setup_margin) 0
+set cts(hold_margin) 10
+
+# Global routing
+set grt(signal_layers) M2-M7
+set grt(clock_layers) M5-M7
+set grt(layer_adjustments) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set grt(congestion_iterations) 100
+set grt(repair_timing) 1
+set grt(antenna_iterations) 3
+
+# Detailed routing
+# The router's result follows its thread count, so the count is fixed here.
+set drt(threads) 8
+set drt(end_iteration) 64
+
+# Fill and streaming
+set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set finish(empty_cells) {fakeregfile_.*}
+
+# Engineering change
+set eco(input) 6_final.odb
+set eco(setup_margin) 0
+set eco(hold_margin) 5
