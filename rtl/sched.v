@@ -39,14 +39,15 @@ module sched #(
 
   // Synchronize the resets
   wire core_reset;
-  wire [16:0] core_port_reset;
+  wire [32:0] core_port_reset;
   wire ring_reset;
   wire ring_port_reset;
   wire handshake_reset;
 
-  // One port copy per crossbar valid output, and one for core_ready
+  // One port copy per crossbar valid output, one for core_ready, and one per
+  // ingress port for its ready and grant valid outputs
   sched_reset_sync #(
-    .PORT_COPIES(17)
+    .PORT_COPIES(33)
   ) u_core_reset (
     .clk(clk),
     .reset_n(rst_n),
@@ -127,6 +128,7 @@ module sched #(
       sched_ingress u_ingress (
         .clk(clk),
         .reset(core_reset),
+        .port_reset(core_port_reset[17 + n]),
         .scan_en(scan_en),
         .ing_valid(ing_valid[n]),
         .ing_queue(ing_queue[6*n +: 6]),

@@ -3,6 +3,7 @@
 module sched_ingress (
   input  wire        clk,
   input  wire        reset,
+  input  wire        port_reset,
   input  wire        scan_en,
   input  wire        ing_valid,
   input  wire [5:0]  ing_queue,
@@ -54,7 +55,7 @@ module sched_ingress (
   wire push = ing_valid & ing_ready;
   wire pop = ram_write_enable;
 
-  assign ing_ready = ~skid_valid1 & ~reset;
+  assign ing_ready = ~skid_valid1 & ~port_reset;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -262,6 +263,6 @@ module sched_ingress (
     ing_gnt_handle <= ram_read_data[63:24];
   end
 
-  assign ing_gnt_valid = grant_valid & ~reset;
+  assign ing_gnt_valid = grant_valid & ~port_reset;
 
 endmodule
