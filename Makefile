@@ -136,7 +136,7 @@ CHECK_STAGE ?= $(FLOW)/3_place.odb
 
 check-floorplan: $(CHECK_STAGE)
 	@echo "check-floorplan: scripts/check_floorplan.tcl on $<"
-	@CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL|check_floorplan)"
+	@CHECK_DB=$< $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log | grep -E "^(PASS|FAIL|NOTE|check_floorplan)"
 
 # The check must fail on a known bad input
 check-floorplan-selftest: $(CHECK_STAGE)

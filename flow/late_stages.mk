@@ -1,12 +1,13 @@
 # Stages after placement
 # The Makefile includes this file. LATE_FLOW runs these stages on a copy of
 # the placed database in another folder, for example
-# make LATE_FLOW=build/flow_late cts, with 3_place.odb copied there first.
+# make LATE_FLOW=build/flow_late cts with 3_place.odb copied there first, and
+# the hand-off views then go to that folder too.
 
 LATE_FLOW ?= $(FLOW)
 LATE_STAMPS := $(LATE_FLOW)/stamps
 LATE_LOGS := $(LATE_FLOW)/logs
-HANDOFF := build/handoff
+HANDOFF := $(if $(filter $(FLOW),$(LATE_FLOW)),build/handoff,$(LATE_FLOW)/handoff)
 HANDOFF_SOURCE ?= 6_final
 LATE_FILES := $(TIMING_FILES) flow/settings_late.tcl flow/scripts/late_common.tcl \
 	flow/scripts/settings_late_digest.tcl
@@ -27,7 +28,7 @@ define run_late
 	@start=$$(date +%s); \
 	env FLOW_DIR=$(LATE_FLOW) $(3) /usr/bin/time -f "%M kB" -o $(LATE_LOGS)/$(2).memory \
 	  $(OPENROAD) -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(LATE_LOGS)/$(2).log | \
-	  { grep --line-buffered -E "^(CHECK|TIMING)" || true; }; \
+	  { grep --line-buffered -E "^(CHECK|TIMING|CLOCK)" || true; }; \
 	status=$${PIPESTATUS[0]}; \
 	echo "$$(( $$(date +%s) - start )) s" > $(LATE_LOGS)/$(2).time; \
 	echo "$(1): exit $$status after $$(cat $(LATE_LOGS)/$(2).time), peak $$(tail -1 $(LATE_LOGS)/$(2).memory), log $(LATE_LOGS)/$(2).log"; \

@@ -82,12 +82,13 @@ set floorplan(ram_slots) {
 
 # Units held to their places by inclusive regions, each sized for the unit's
 # cells at the channel utilization. Centre regions stack up from the south
-# edge between the RAM columns, and the north region fills the band above the
-# RAM rows.
+# edge between the RAM columns, and a north region fills the band above the
+# RAM rows. Only the egress trackers are held. Holding the matcher in the
+# centre and the credit tracker in the north band as well cost 1.2 ns at
+# global placement, on paths from the ingress units into the credit tracker,
+# which takes RAM read data and issue fields from all 16 of them.
 set floorplan(regions) {
-    egress  centre
-    matcher centre
-    credit  north
+    egress centre
 }
 
 # Tap cells within the kit's distance

@@ -1,13 +1,15 @@
 # Flow settings after placement
 
-# Stage folder
+# Stage folders
 # Every stage from scan stitching on reads and writes its checkpoints and
-# reports here. FLOW_DIR moves a run onto a copy of the placed database.
+# reports here. FLOW_DIR moves a run onto a copy of the placed database, with
+# its hand-off views beside it.
 set late(flow_dir) build/flow
-if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne ""} {
-    set late(flow_dir) $::env(FLOW_DIR)
-}
 set late(handoff_dir) build/handoff
+if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" && $::env(FLOW_DIR) ne $late(flow_dir)} {
+    set late(flow_dir) $::env(FLOW_DIR)
+    set late(handoff_dir) [file join $::env(FLOW_DIR) handoff]
+}
 
 # Scan stitching
 # Chains per clock, in the order of their scan ports. Each clock's flops are
@@ -44,8 +46,11 @@ set cts(crossbar_window) {150 190}
 set cts(mean_limit) 200
 set cts(port_register_window) 55
 
-# Repair after the tree, in ps
+# Repair after the tree, margins in ps. Setup repair is bounded by its move
+# count. It is off for now: on this design it stayed at its first move for
+# over ten minutes, with a clock gate's enable as the worst endpoint.
 set cts(setup_margin) 0
+set cts(setup_iterations) 0
 set cts(hold_margin) 10
 
 # Global routing
@@ -54,6 +59,7 @@ set grt(clock_layers) M5-M7
 set grt(layer_adjustments) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set grt(congestion_iterations) 100
 set grt(repair_timing) 1
+set grt(setup_iterations) 2000
 set grt(antenna_iterations) 3
 
 # Detailed routing
@@ -68,4 +74,10 @@ set finish(empty_cells) {fakeregfile_.*}
 # Engineering change
 set eco(input) 6_final.odb
 set eco(setup_margin) 0
+set eco(setup_iterations) 2000
 set eco(hold_margin) 5
+
+# Local overrides, such as a run on a copy
+if {[info exists ::env(FLOW_OVERRIDE)] && $::env(FLOW_OVERRIDE) ne ""} {
+    source $::env(FLOW_OVERRIDE)
+}

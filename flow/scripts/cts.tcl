@@ -253,11 +253,13 @@ report_corner_timing $report "Timing after the tree, before repair"
 # paths are cut, so that hold repair also sees the shift paths from each flop
 # into the next one's scan input, which the functional case analysis hides.
 repair_design
-repair_timing -setup -setup_margin $cts(setup_margin) -skip_last_gasp
+if {$cts(setup_iterations) > 0} {
+    repair_timing -setup -setup_margin $cts(setup_margin) -skip_last_gasp -max_iterations $cts(setup_iterations)
+}
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_timing -hold -hold_margin $cts(hold_margin)
-set shift_hold [worst_slack_ps min ff]
+set shift_hold [corner_worst_slack min ff]
 set_case_analysis 0 [get_ports scan_en]
 
 # Legalize

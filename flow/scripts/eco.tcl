@@ -52,7 +52,7 @@ remove_fillers
 global_route -start_incremental
 lassign [snapshot] cells_before nets_before
 repair_design
-repair_timing -setup -setup_margin $eco(setup_margin) -skip_last_gasp
+repair_timing -setup -setup_margin $eco(setup_margin) -skip_last_gasp -max_iterations $eco(setup_iterations)
 repair_timing -hold -hold_margin $eco(hold_margin)
 
 # Legalize with every unchanged cell locked, so that only new and resized

@@ -54,7 +54,13 @@ set table [route_and_measure -congestion_iterations $grt(congestion_iterations) 
     -congestion_report_file $congestion_file -allow_congestion]
 report_overflow $report "Global route, overflow by layer" $table
 lassign $table rows overflow
-if {$overflow != 0} {
+if {$overflow < 0} {
+    check_result $report "no overflow" 0 "no congestion table in the router's output"
+    close $report
+    puts "grt: the router printed no congestion table, so the overflow is unknown"
+    exit 1
+}
+if {$overflow > 0} {
     save_congestion_image [file join $late(flow_dir) images 5_1_grt_congestion.png]
     check_result $report "no overflow" 0 "$overflow overflow, see $congestion_file"
     close $report
@@ -74,7 +80,7 @@ if {$grt(repair_timing)} {
     estimate_parasitics -global_routing
 
     global_route -start_incremental
-    repair_timing -setup -setup_margin $cts(setup_margin) -skip_last_gasp
+    repair_timing -setup -setup_margin $cts(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
     repair_timing -hold -hold_margin $cts(hold_margin)
     detailed_placement
     set table [route_and_measure -end_incremental -congestion_report_file $congestion_file]

@@ -23,7 +23,6 @@ set_thread_count $thread_count
 # Load this corner's libraries alone
 # With both corners in one session, the fast model took the slow corner's
 # clock-to-output, which hides hold misses at the next level.
-read_db [late_file $source.odb]
 define_corners $corner
 set kit_corner [dict get {ss SS ff FF} $corner]
 foreach flavour $vt_flavours {
@@ -32,6 +31,7 @@ foreach flavour $vt_flavours {
     }
 }
 read_liberty $design(platform)/lib/NLDM/$design(ram_master).lib
+read_db [late_file $source.odb]
 
 # Read the parasitics and the constraints without port drivers
 read_spef $folder/$top.spef

@@ -27,17 +27,26 @@ proc is_buffer {master} {
     return [string match BUF* [$master getName]]
 }
 
+# Worst slack of one corner over every path group, in ps
+proc corner_worst_slack {min_max corner} {
+    set worst 1e9
+    foreach path [find_timing_paths -path_delay $min_max -scenes $corner -group_path_count 1 -endpoint_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
 # Setup and hold per corner, in ps
 proc report_corner_timing {report title} {
     puts $report "\n$title"
     puts $report [format "  %-6s %12s %14s %12s %14s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
     foreach corner {ss ff} {
         puts $report [format "  %-6s %12.1f %14.1f %12.1f %14.1f" $corner \
-            [worst_slack_ps max $corner] [total_negative_slack_ps max $corner] \
-            [worst_slack_ps min $corner] [total_negative_slack_ps min $corner]]
+            [corner_worst_slack max $corner] [total_negative_slack_ps max $corner] \
+            [corner_worst_slack min $corner] [total_negative_slack_ps min $corner]]
     }
     puts [format "TIMING %s: setup WNS %.1f ps at SS, hold WNS %.1f ps at FF, %.1f ps at SS" $title \
-        [worst_slack_ps max ss] [worst_slack_ps min ff] [worst_slack_ps min ss]]
+        [corner_worst_slack max ss] [corner_worst_slack min ff] [corner_worst_slack min ss]]
 }
 
 # Clock arrival at every register clock pin, in ps, as

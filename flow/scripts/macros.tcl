@@ -122,30 +122,41 @@ if {[dict size $ram_slot] != 16} {
     error "found [dict size $ram_slot] RAMs of $design(ram_master), expected 16"
 }
 
-# Keep the egress trackers at the south end of the centre
+# Keep units where the data flow puts them
 # The crossbar budgets leave about 390 ps inside the block at each end, so the
-# select registers and the beat-sent logic must sit beside their pins, and
-# the select registers near the clock root at the centre of the south edge.
-# Wire length alone pulls these units up to the middle of the RAM stack, where
-# the RAM read data that they take meets. The region spans the centre between
-# the RAM columns, so the sending vector that every egress unit shares with
-# the others stays short.
+# egress trackers' select registers and beat-sent logic sit at the south end
+# of the centre, beside their pins and near the clock root. The matcher's
+# all-to-all request and grant wiring meets the 16 ingress units half way, in
+# the centre above them. The credit tracker takes the credit returns at the
+# north edge. Wire length alone pulls the egress and credit trackers to the
+# middle of the RAM stack, where the RAM read data that they take meets, and
+# pushes the matcher out among the ingress channels.
 set centre_x0 [expr {$core_x0 + $inner_offset + $ram_width + $halo_x}]
 set centre_x1 [expr {$core_x1 - $inner_offset - $ram_width - $halo_x}]
-set egress_need [expr {[value_of $unit_area egress] * (1.0 + $scan_delta / $std_area) / $band_util}]
-set egress_top [expr {$core_y0 + $egress_need / ($centre_x1 - $centre_x0)}]
-set region [odb::dbRegion_create $block egress_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [dbu $centre_x0] [dbu $core_y0] [dbu $centre_x1] [dbu $egress_top]
-set group [odb::dbGroup_create $region egress_region]
-set members 0
-foreach inst [$block getInsts] {
-    set id [$inst getId]
-    if {[dict exists $unit_of $id] && [dict get $unit_of $id] eq "egress"} {
-        $group addInst $inst
-        incr members
+set centre_y $core_y0
+set north_y0 [expr {$stack_y0 + $stack_height + $halo_y}]
+set core_y1 [expr {$core_y0 + $core_height}]
+puts $report "\nRegions (inclusive)"
+foreach {unit location} $floorplan(regions) {
+    set need [expr {[value_of $unit_area $unit] * (1.0 + $scan_delta / $std_area) / $band_util}]
+    if {$location eq "centre"} {
+        set box [list $centre_x0 $centre_y $centre_x1 [expr {$centre_y + $need / ($centre_x1 - $centre_x0)}]]
+        set centre_y [lindex $box 3]
+    } else {
+        set box [list $core_x0 $north_y0 $core_x1 $core_y1]
     }
+    set region [odb::dbRegion_create $block ${unit}_region]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    set group [odb::dbGroup_create $region ${unit}_region]
+    set members 0
+    foreach inst [$block getInsts] {
+        set id [$inst getId]
+        if {[dict exists $unit_of $id] && [dict get $unit_of $id] eq $unit} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts $report [format "  %-8s %-6s %8.3f %8.3f %8.3f %8.3f um, %6d cells, %.1f um2 at %.0f %%" \
+        $unit $location {*}$box $members $need [expr {100 * $band_util}]]
 }
-puts $report "\nEgress region (inclusive)"
-puts $report [format "  box                        %.3f %.3f %.3f %.3f um" $centre_x0 $core_y0 $centre_x1 $egress_top]
-puts $report [format "  egress cells               %10d, %.1f um2 at %.0f %%" $members $egress_need [expr {100 * $band_util}]]

@@ -33,6 +33,16 @@ if {$place(repair_setup)} {
     repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp
 }
 
+# Release the regions, which have steered global placement. Legalization
+# then moves no cell across a region edge, and a region that repair buffers
+# have filled cannot stop it.
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Legalize
 set_placement_padding -global -left $place(pad) -right $place(pad)
 if {[catch {detailed_placement} message]} {
@@ -45,6 +55,13 @@ if {[catch {detailed_placement} message]} {
 }
 improve_placement
 optimize_mirroring
+
+# Recover the slack that legalization cost, and legalize the changes
+if {$place(repair_setup)} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $place(setup_margin) -skip_last_gasp
+    detailed_placement -incremental
+}
 global_connect
 set placement_failed [catch {check_placement -verbose} placement_message]
 estimate_parasitics -placement
@@ -88,11 +105,12 @@ puts $report [format "  port buffers               %10d beside buffer_ports" $po
 
 # Report timing at SS (setup) and FF (hold)
 puts $report "\nTiming (mode $timing_mode, placement parasitics, ideal clocks)"
-puts $report [format "  setup WNS at SS            %10.1f ps" [worst_slack_ps max]]
-puts $report [format "  setup TNS at SS            %10.1f ps" [total_negative_slack_ps max]]
-puts $report [format "  hold WNS at FF             %10.1f ps" [worst_slack_ps min ff]]
-puts $report [format "  hold TNS at FF             %10.1f ps" [total_negative_slack_ps min ff]]
-puts $report [format "  setup endpoints failing    %10d" [llength [find_timing_paths -path_delay max -scenes ss -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]]
+puts $report [format "  setup WNS at SS            %10.1f ps" [expr {[sta::worst_slack_scene ss max] * 1e12}]]
+puts $report [format "  setup TNS at SS            %10.1f ps" [expr {[sta::total_negative_slack_scene_cmd ss max] * 1e12}]]
+puts $report [format "  hold WNS at FF             %10.1f ps" [expr {[sta::worst_slack_scene ff min] * 1e12}]]
+puts $report [format "  hold TNS at FF             %10.1f ps" [expr {[sta::total_negative_slack_scene_cmd ff min] * 1e12}]]
+puts $report [format "  setup endpoints failing    %10d" [sta::endpoint_violation_count max]]
+puts $report [format "  hold endpoints failing     %10d" [sta::endpoint_violation_count min]]
 report_unit_paths $report 20
 
 # Estimate congestion by global routing
