@@ -65,7 +65,10 @@ late. The read data is now registered beside its RAM, which spends one of the
 two spare cycles of the rematch bound: the latency is N+5 (7 at N = 2,
 against the bound of 8), and the bench measures 7.
 
-Both runs were judged before placement repair, with ideal clocks, so the
+The second run also held the egress trackers in a band across the whole
+south edge, which scrambled the placement of the other units, so its -622 ps
+comes from that band as well as from the netlist. Both runs were judged
+before placement repair, with ideal clocks, so the
 crossbar inputs had no credit for the capture clock's insertion delay and
 nets had no repair buffers yet. The buffer chains on the eligibility nets (a
 single inverter with a 312 ps slew on a 20 fF net) show how much of the miss
@@ -133,3 +136,36 @@ only a run after the tree shows it. The next causes to remove are the
 ingress ready outputs gated by the core reset's main tree (a port copy per
 output, as the crossbar valid outputs have), one matcher iteration with its
 wires, and the legality failure of the egress region.
+
+Final placement of this session
+-------------------------------
+
+The RTL of 8767c55 (a reset port copy per ingress port too) was placed with
+the flow of b0d533e: the egress trackers are held in a region at the south
+end of the centre, beside the crossbar pins, which steers global placement
+and is removed before legalization, and a second setup repair follows
+detailed placement, which recovers the 60 ps that legalization cost. Holding
+the matcher in the centre and the credit tracker in the north band as well
+cost 1.2 ns at global placement, because the credit tracker takes read data
+and issue fields from all 16 ingress units, so neither is held.
+
+=========================================  =========  ========
+Start to end                               Endpoints  Worst ps
+=========================================  =========  ========
+crossbar port to matcher busy registers    28         -46.3
+crossbar port to egress trackers           306        -39.0
+core reset to an ingress port              1          -14.4
+every other group                                     above -7
+=========================================  =========  ========
+
+Setup WNS at SS is -46.3 ps and TNS -4.86 ns (344 endpoints), within the
+target of -55 ps; hold at FF is -14.6 ps with ideal clocks and no hold repair
+yet. The placement is legal, the global-route estimate has no overflow on any
+layer (36% of the resources used, M3 the highest at 60%), and the static drop
+estimate at SS with 2.5 mW per RAM is 7.3 mV on VDD and 7.0 mV on VSS (about
+1.1%, placement parasitics and default activity; sign-off judges the real
+figure). The die is 164.16 um by 246.24 um at 50.0% utilization, with
+146,107 cells (25,937 buffers). The remaining misses are the crossbar inputs,
+whose capture registers get the clock tree's insertion only after the tree.
+The matcher was placed in the west channels rather than the centre, which
+lengthens the beat's path to its busy registers.

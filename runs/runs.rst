@@ -71,3 +71,13 @@ named in the last column.
      - not routed
      - 16,921
      - *Placement of the first netlists*
+   * - detailed placement 3, N = 2
+     - 8767c55 (flow of b0d533e)
+     - detailed placement with repair, legal
+     - -46.3
+     - -4.9
+     - -14.6
+     - 0 (estimate)
+     - not routed
+     - 16,964
+     - *Placement of the first netlists*

@@ -11,14 +11,14 @@ through the project's own Yosys and OpenROAD Tcl flow.
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the detailed placement of RTL f08ea9b (run "detailed
-placement 1" in `runs/runs.rst`): ingress units blue, egress trackers orange,
+The picture is the detailed placement of RTL 8767c55 with the flow of
+b0d533e (run "detailed placement 3" in `runs/runs.rst`): ingress units blue, egress trackers orange,
 matcher green, credit tracker magenta, register file and ring node cyan, RAMs
 yellow.
 
-The block is **not signed off**. The design is placed, with setup still
-118 ps short before the clock tree; clock tree, routing and the full sign-off
-run are still open (see "Status").
+The block is **not signed off**. The design is placed within the placed
+timing target; clock tree, routing and the full sign-off run are still open
+(see "Status").
 
 Targets and results
 -------------------
@@ -35,11 +35,11 @@ the figure has not been measured on this commit yet.
 | Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, e428557 |
 | Line and branch coverage | 90% | passed | `signoff run --only coverage`, e428557 |
 | Mutants caught | 26 of 30, 14 of 20 in control | passed | `signoff run --only mutants`, e428557 |
-| Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | -118.0 ps (not met); the placement also left 26 cells outside the egress region | `make place`, 72cbeb2 |
+| Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | -46.3 ps (TNS -4.86 ns); hold at FF -14.6 ps before hold repair | `make place`, RTL 8767c55, flow b0d533e |
 | Core clock after routing at SS with OCV | 1.111 ns, hold also at FF | open | not routed |
 | Static IR drop per rail | 2% | open | not routed |
 | SLVT share of instances | at most 32% | 16.4% after the scan swap | `scripts/vt_share.tcl` on `1_scan.odb` |
-| Outline | 1.5:1 at 50% utilization | 162.7 x 244.1 um die, 50.4% | `make floorplan`, aba825c |
+| Outline | 1.5:1 at 50% utilization | 164.2 x 246.2 um die, 50.0% | `make floorplan`, RTL 8767c55, flow b0d533e |
 | Release to new select, uncontended | N + 6 cycles (8) | 7 | `signoff run --only bench`, e428557 |
 
 Status
@@ -49,11 +49,11 @@ Status
   unit at full size, the reference model and the testbench (12 runs, all
   passing, with coverage and mutants), and the flow through placement with
   its checks.
-* Open: placed timing (see the table; the worst paths are the crossbar
-  inputs, timed before the clock tree without the capture insertion that
-  their budget against the clock pin counts on, then the ingress ready
-  outputs behind the core reset tree and one matcher iteration), the clock
-  tree, routing, GDS and a whole sign-off run. The clock tree, routing, finishing and ECO stages are
+* Open: the clock tree, routing, GDS and a whole sign-off run. The worst
+  placed paths are the crossbar inputs, timed before the clock tree without
+  the capture insertion that their budget against the clock pin counts on.
+  Scan chains are not stitched yet, and hold is not repaired before the
+  tree. The clock tree, routing, finishing and ECO stages are
   written (`flow/scripts/cts.tcl` onwards) and have been tried on copies of
   earlier checkpoints only.
 * The cell count is 2.4 times the plan's estimate of 50,000. The count by
