@@ -56,7 +56,12 @@ Status
   tree. The clock tree, routing, finishing and ECO stages are
   written (`flow/scripts/cts.tcl` onwards) and have been tried on copies of
   earlier checkpoints only.
-* The cell count is 2.4 times the plan's estimate of 50,000. The count by
+* `make ci` takes about 40 minutes on this machine against an aim of 20,
+  most of it in timing-driven global placement (clean clone with an empty
+  HOME, commit b0d533e).
+* The cell count is 2.4 times the plan's estimate of 50,000, and above the
+  100,000 that the specification's limits name as the ceiling; sign-off's
+  size bar (1.5 times the limit) holds. The count by
   unit and the reasons are in `runs/synth_count.rst` and in the plan's size
   section. No function was added or cut to move it.
 
