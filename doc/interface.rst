@@ -469,6 +469,8 @@ ingress port `k`'s skid buffer waits because its VOQ is full.
 in which the grant's credits are debited. The two stall counters, and the bits
 of `ERR_VOQ_FULL`, take each stall cycle one cycle later, because the stall is
 registered beside its ingress unit before it travels to the register file.
+`ERR_CREDIT_OVERFLOW` and `ERR_CREDIT_UNDERFLOW` likewise take each limit event
+one cycle later, because the flags are registered in the credit tracker.
 
 The thresholds reset to the largest need that a descriptor can carry, so
 nothing can drive a counter below zero before software programs them.

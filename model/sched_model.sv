@@ -127,6 +127,8 @@ module sched_model (
   logic [15:0] err_idle_beat;
   logic [15:0] idle_beat_taken;
   logic [3:0]  credit_wait_taken;
+  logic [15:0] overflow_taken;
+  logic [15:0] underflow_taken;
   logic [15:0] voq_full_wait_taken;
   logic [15:0] err_credit_overflow;
   logic [15:0] err_credit_underflow;
@@ -303,6 +305,8 @@ module sched_model (
     err_idle_beat = 16'h0;
     idle_beat_taken = 16'h0;
     credit_wait_taken = 4'h0;
+    overflow_taken = 16'h0;
+    underflow_taken = 16'h0;
     voq_full_wait_taken = 16'h0;
     cancel_in_late = 16'h0;
     cancel_out_late = 16'h0;
@@ -790,8 +794,10 @@ module sched_model (
     // An idle beat sets its flag at the end of the cycle after it
     err_idle_beat = err_idle_beat | idle_beat_taken;
     idle_beat_taken = idle_beat;
-    err_credit_overflow = err_credit_overflow | overflow;
-    err_credit_underflow = err_credit_underflow | underflow;
+    err_credit_overflow = err_credit_overflow | overflow_taken;
+    err_credit_underflow = err_credit_underflow | underflow_taken;
+    overflow_taken = overflow;
+    underflow_taken = underflow;
     err_voq_full = err_voq_full | voq_full_wait_taken;
     credit_wait_taken = credit_wait;
     voq_full_wait_taken = voq_full_wait;

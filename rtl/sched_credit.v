@@ -17,13 +17,16 @@ module sched_credit (
   output wire [63:0]   elig,
   output wire [767:0]  hdr_count,
   output wire [1023:0] data_count,
-  output wire [15:0]   overflow,
-  output wire [15:0]   underflow
+  output reg  [15:0]   overflow,
+  output reg  [15:0]   underflow
 );
 
   genvar o;
   genvar c;
   genvar i;
+
+  wire [15:0] overflow_now;
+  wire [15:0] underflow_now;
 
   // Add two 18-bit words and a carry in a parallel-prefix adder. The need from
   // the descriptor RAM and the credit return both arrive late in the cycle, and
@@ -170,8 +173,8 @@ module sched_credit (
       wire return_only = return_valid & ~(debit_valid & same_class);
       wire return_high = (|return_hdr_sum[17:12]) | (|return_data_sum[17:16]);
 
-      assign overflow[o] = (return_only & return_high) | (debit_valid & (debit_hdr_high | debit_data_high));
-      assign underflow[o] = debit_valid & (debit_hdr_low | debit_data_low);
+      assign overflow_now[o] = (return_only & return_high) | (debit_valid & (debit_hdr_high | debit_data_high));
+      assign underflow_now[o] = debit_valid & (debit_hdr_low | debit_data_low);
 
       // Gate the counter group
       wire group_enable = reset | return_valid | debit_valid;
@@ -218,5 +221,18 @@ module sched_credit (
       end
     end
   endgenerate
+
+  // Register the limit flags
+  // They set the error registers one cycle later, so that the sum and the
+  // limit test stay out of the error group's clock gate enable.
+  always @(posedge clk) begin
+    if (reset) begin
+      overflow <= 16'd0;
+      underflow <= 16'd0;
+    end else begin
+      overflow <= overflow_now;
+      underflow <= underflow_now;
+    end
+  end
 
 endmodule
