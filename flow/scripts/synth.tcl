@@ -45,6 +45,13 @@ dict for {name value} $synth_parameters {
 read_slang -j $thread_count --keep-hierarchy --top $synth_top {*}$parameter_args {*}[lsort [glob $flow_root/rtl/*.v]]
 hierarchy -check -top $synth_top
 
+# Keep the reset copies apart
+# Every copy of a released reset has the same input, so the optimizer would
+# merge them into one flip-flop that drives the whole reset tree and the
+# output gates. Each bit is mapped to a flip-flop of its own and kept.
+simplemap {sched_reset_sync*/t:$adff}
+setattr -set keep 1 {sched_reset_sync*/t:$_DFF_*}
+
 # Map to generic gates by unit
 synth -top $synth_top -run :fine
 synth -top $synth_top -noabc -run fine:check
