@@ -166,6 +166,8 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) CHECK_STAGE=$(FLOW)/3_gpl.odb signoff-early check-floorplan check-floorplan-selftest
 
+include flow/late_stages.mk
+
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(STAMPS)
 

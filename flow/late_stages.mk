@@ -5,6 +5,9 @@
 # the hand-off views then go to that folder too.
 
 LATE_FLOW ?= $(FLOW)
+# The late stages run on their own pinned thread count, so that a change of
+# THREADS for the stages before does not rerun them, and the reverse.
+LATE_THREADS ?= 8
 LATE_STAMPS := $(LATE_FLOW)/stamps
 LATE_LOGS := $(LATE_FLOW)/logs
 HANDOFF := $(if $(filter $(FLOW),$(LATE_FLOW)),build/handoff,$(LATE_FLOW)/handoff)
@@ -18,7 +21,7 @@ LATE_FILES := $(TIMING_FILES) flow/settings_late.tcl flow/scripts/late_common.tc
 define late_stamp
 	@mkdir -p $(LATE_STAMPS) $(LATE_LOGS)
 	@{ sha256sum $(2); tclsh flow/scripts/settings_late_digest.tcl $(1); $(3); \
-	   echo "THREADS=$(THREADS) FLOW_CHECKS=$(FLOW_CHECKS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) $(4)"; } > $@.new
+	   echo "THREADS=$(LATE_THREADS) FLOW_CHECKS=$(FLOW_CHECKS) FLOW_OVERRIDE=$(FLOW_OVERRIDE) $(4)"; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
@@ -27,7 +30,7 @@ define run_late
 	@echo "$(1): running flow/scripts/$(1).tcl in $(LATE_FLOW)"
 	@start=$$(date +%s); \
 	env FLOW_DIR=$(LATE_FLOW) $(3) /usr/bin/time -f "%M kB" -o $(LATE_LOGS)/$(2).memory \
-	  $(OPENROAD) -threads $(THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(LATE_LOGS)/$(2).log | \
+	  $(OPENROAD) -threads $(LATE_THREADS) flow/scripts/$(1).tcl 2>&1 | tee $(LATE_LOGS)/$(2).log | \
 	  { grep --line-buffered -E "^(CHECK|TIMING|CLOCK)" || true; }; \
 	status=$${PIPESTATUS[0]}; \
 	echo "$$(( $$(date +%s) - start )) s" > $(LATE_LOGS)/$(2).time; \

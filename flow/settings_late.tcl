@@ -56,8 +56,12 @@ set cts(hold_margin) 10
 # Global routing
 set grt(signal_layers) M2-M7
 set grt(clock_layers) M5-M7
-set grt(layer_adjustments) {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-set grt(congestion_iterations) 100
+# The placement's congestion estimate with a quarter of every layer held
+# back ended without overflow (M3 the fullest at 60%). Harder cuts on M2 and
+# M3 left the router in maze rip-up for over 15 minutes.
+set grt(layer_adjustments) {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set grt(congestion_iterations) 50
+set grt(critical_nets) 0
 set grt(repair_timing) 1
 set grt(setup_iterations) 2000
 set grt(antenna_iterations) 3
@@ -68,7 +72,12 @@ set drt(threads) 8
 set drt(end_iteration) 64
 
 # Fill and streaming
-set finish(fill_cells) {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# The filler placer fills next to each flavour with fillers of that flavour
+set finish(fill_cells) {
+    FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+    FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
 set finish(empty_cells) {fakeregfile_.*}
 
 # Engineering change

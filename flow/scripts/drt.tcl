@@ -16,10 +16,11 @@ set_thread_count $drt(threads)
 # Route
 set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
 set start [clock seconds]
-tee -variable route_text {
+tee -variable route_text -quiet {
     detailed_route -output_drc $drc_file -droute_end_iter $drt(end_iteration) \
         -drc_report_iter_step 8 -verbose 1
 }
+puts $route_text
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Count the router's last violations and the nets left open

@@ -111,12 +111,17 @@ set_thread_count $drt(threads)
 # wires too, and the route runs once more.
 set drc_file [file join $late(flow_dir) reports 7_eco_drc.rpt]
 set route_arguments [list -output_drc $drc_file -droute_end_iter $drt(end_iteration) -verbose 1]
-if {[catch {tee -variable route_text [list detailed_route {*}$route_arguments]} message]} {
+if {[catch {tee -variable route_text -quiet [list detailed_route {*}$route_arguments]} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
+    set text $message
+    if {[info exists route_text]} {
+        append text "\n" $route_text
+    }
     set released 0
-    foreach {match name} [regexp -all -inline {([^\s/]+)/[^\s/]+} $message] {
+    set lines [lsearch -all -inline [split $text "\n"] *DRT-1231*]
+    foreach {match name} [regexp -all -inline {([^\s/]+)/[^\s/]+} [join $lines " "]] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
             continue
@@ -130,8 +135,9 @@ if {[catch {tee -variable route_text [list detailed_route {*}$route_arguments]} 
         }
     }
     puts "eco: DRT-1231, $released more nets unrouted, routing again"
-    tee -variable route_text [list detailed_route {*}$route_arguments]
+    tee -variable route_text -quiet [list detailed_route {*}$route_arguments]
 }
+puts $route_text
 set violations -1
 foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_text] {
     set violations $count

@@ -26,8 +26,11 @@ proc overflow_table {text} {
     return [list $rows $total]
 }
 
+# The router prints its congestion table only when verbose. Its messages are
+# caught whole and printed after it ends.
 proc route_and_measure {args} {
-    tee -variable route_text [list global_route {*}$args]
+    tee -variable route_text -quiet [list global_route {*}$args]
+    puts $route_text
     return [overflow_table $route_text]
 }
 
@@ -42,16 +45,17 @@ proc report_overflow {report title table} {
 }
 
 # Set the layers and their adjustments
-# M2 takes most of the pin access under the dense ingress channels, so it
-# keeps half its tracks for the detailed router.
 set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
 foreach {layer adjustment} $grt(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Route
+# Timing-driven routing recomputes slack inside every maze-routing pass, which
+# held this design for over half an hour, so critical nets get no priority.
 set table [route_and_measure -congestion_iterations $grt(congestion_iterations) \
-    -congestion_report_file $congestion_file -allow_congestion]
+    -critical_nets_percentage $grt(critical_nets) \
+    -congestion_report_file $congestion_file -allow_congestion -verbose]
 report_overflow $report "Global route, overflow by layer" $table
 lassign $table rows overflow
 if {$overflow < 0} {
@@ -83,7 +87,7 @@ if {$grt(repair_timing)} {
     repair_timing -setup -setup_margin $cts(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
     repair_timing -hold -hold_margin $cts(hold_margin)
     detailed_placement
-    set table [route_and_measure -end_incremental -congestion_report_file $congestion_file]
+    set table [route_and_measure -end_incremental -congestion_report_file $congestion_file -verbose]
     report_overflow $report "After repair, overflow by layer" $table
     lassign $table rows overflow
     estimate_parasitics -global_routing
