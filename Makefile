@@ -21,7 +21,7 @@ TIMING_FILES := flow/scripts/timing_setup.tcl flow/scripts/common.tcl \
 	$(sort $(wildcard flow/tech/*.tcl)) flow/cells/dont_use_layout.txt \
 	constraints/sched_func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: all synth floorplan scan pdn global_place place ci-flow check-floorplan \
+.PHONY: signoff all synth floorplan scan pdn global_place place ci-flow check-floorplan \
 	check-floorplan-selftest signoff-early signoff-ci ci bench clean-flow FORCE
 
 all: place
@@ -167,6 +167,10 @@ ci:
 	$(MAKE) CHECK_STAGE=$(FLOW)/3_gpl.odb signoff-early check-floorplan check-floorplan-selftest
 
 include flow/late_stages.mk
+include scripts/checks.mk
+
+# Every stage to GDS, the whole sign-off run and the project's own checks
+signoff: signoff-full
 
 clean-flow:
 	rm -rf $(FLOW)/*.odb $(STAMPS)

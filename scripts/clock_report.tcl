@@ -15,13 +15,13 @@ set parasitics [expr {[info exists ::env(CLOCK_REPORT_PARASITICS)] ? $::env(CLOC
 set failures 0
 
 proc give_up {message} {
-    puts "FAIL clock_report: $message"
+    puts "FAIL clock_report.run $message"
     exit 1
 }
 
 proc result {ok name detail} {
     global failures
-    puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
+    puts "[expr {$ok ? "PASS" : "FAIL"}] clock_report.$name $detail"
     if {!$ok} {
         incr failures
     }
@@ -38,6 +38,12 @@ if {[info exists ::env(CLOCK_REPORT_LIMITS)] && $::env(CLOCK_REPORT_LIMITS) ne "
     }
     source $::env(CLOCK_REPORT_LIMITS)
     puts "clock_report: limits from $::env(CLOCK_REPORT_LIMITS)"
+
+    # Refuse an override that loosens a target
+    lassign $limits(crossbar_window_ps) window_low window_high
+    if {$limits(mean_ps) > 200 || $window_low < 150 || $window_high > 190 || $limits(port_window_ps) > 55} {
+        give_up "the limits in $::env(CLOCK_REPORT_LIMITS) are looser than the targets"
+    }
 }
 puts "clock_report: $input, parasitics $parasitics"
 
@@ -144,7 +150,7 @@ set arrivals [dict create]
 dict for {clock clock_pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     dict for {pin corners} $clock_pins {
         dict for {corner seconds} $corners {
-            dict set arrivals $clock [sta::get_full_name $pin] $corner [expr {$seconds * 1e12}]
+            dict set arrivals $clock [string map {\\ {}} [sta::get_full_name $pin]] $corner [expr {$seconds * 1e12}]
         }
     }
 }
@@ -189,8 +195,8 @@ puts ""
 
 # Check the mean insertion
 set clock_mean [dict get $means $limits(clock) ss]
-result [expr {$clock_mean <= $limits(mean_ps)}] "mean insertion" \
-    [format "%s %.1f ps at SS, limit %g" $limits(clock) $clock_mean $limits(mean_ps)]
+result [expr {$clock_mean <= $limits(mean_ps)}] mean_insertion \
+    [format "%.1f ps at SS on %s, limit %g ps" $clock_mean $limits(clock) $limits(mean_ps)]
 
 # Find the registers in the fan-in of each crossbar port, through at most
 # four gates. The reset synchronizer's port copy gates xb_sel_valid, so it
@@ -227,10 +233,12 @@ proc registers_behind {bterm} {
     return [lsort -unique $found]
 }
 
+# Clock pin of a register, named as in the arrivals, without the
+# netlist's escapes
 proc clock_pin_of {inst} {
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
-            return "[$inst getName]/[[$iterm getMTerm] getName]"
+            return [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
     }
     return ""
@@ -289,9 +297,9 @@ if {[dict size $crossbar_registers] > 0} {
     set span [format "from %.1f to %.1f ps at SS (mean %.1f)" [tcl::mathfunc::min {*}$crossbar_values] \
         [tcl::mathfunc::max {*}$crossbar_values] [mean $crossbar_values]]
 }
-result [expr {$outside == 0 && [dict size $crossbar_unclocked] == 0 && [llength $crossbar_missing] == 0}] "crossbar insertion" \
-    [format "%d registers %s, window %g to %g, %d outside, %d without a clock on %s, %d ports without a register" \
-        [dict size $crossbar_registers] $span $window_low $window_high $outside \
+result [expr {$outside == 0 && [dict size $crossbar_unclocked] == 0 && [llength $crossbar_missing] == 0}] crossbar_insertion \
+    [format "%d outside the window of %g to %g ps, %d registers %s, %d without a clock on %s, %d ports without a register" \
+        $outside $window_low $window_high [dict size $crossbar_registers] $span \
         [dict size $crossbar_unclocked] $limits(clock) [llength $crossbar_missing]]
 foreach name [lrange $crossbar_missing 0 9] {
     puts "  no register behind $name"
@@ -313,12 +321,12 @@ foreach port [all_inputs -no_clocks] {
 set port_cells [dict create]
 foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
     if {[get_ports -quiet [get_full_name $pin]] eq ""} {
-        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+        dict set port_cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
     }
 }
 foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
     if {[get_ports -quiet [get_full_name $pin]] eq ""} {
-        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+        dict set port_cells [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] 1
     }
 }
 if {[dict size $port_cells] == 0} {
@@ -346,9 +354,9 @@ dict for {clock clock_pins} $arrivals {
         if {$count == 0} {
             continue
         }
-        result [expr {$farthest <= $limits(port_window_ps)}] "port registers $clock [string toupper $corner]" \
-            [format "%d registers within %.1f ps of the mean %.1f ps, limit %g, farthest %s" \
-                $count $farthest $average $limits(port_window_ps) $worst]
+        result [expr {$farthest <= $limits(port_window_ps)}] port_registers_${clock}_$corner \
+            [format "%.1f ps from the mean of %.1f ps at most, limit %g ps, %d registers, farthest %s" \
+                $farthest $average $limits(port_window_ps) $count $worst]
     }
 }
 

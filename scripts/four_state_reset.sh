@@ -11,7 +11,7 @@ cell_model=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT
 time_limit=${FOUR_STATE_TIMEOUT:-300}
 
 fail() {
-  echo "four_state_reset: FAIL $*"
+  echo "FAIL four_state_reset.run $*"
   exit 1
 }
 
@@ -48,17 +48,15 @@ for item in $items; do
   count=$(grep -c "^RESULT \(PASS\|FAIL\) $item:" "$work/simulation.log")
   [ "$count" -eq 1 ] || fail "expected one result line for $item, found $count"
   line=$(grep "^RESULT \(PASS\|FAIL\) $item:" "$work/simulation.log")
-  echo "${line#RESULT }"
-  case "$line" in
-    "RESULT PASS "*) ;;
-    *) failed=$((failed + 1)) ;;
-  esac
+  verdict=$(echo "$line" | cut -d" " -f2)
+  echo "$verdict four_state_reset.$item ${line#*: }"
+  [ "$verdict" = PASS ] || failed=$((failed + 1))
 done
 unknown_lines=$(grep "^RESULT" "$work/simulation.log" | grep -vc "^RESULT \(PASS\|FAIL\) [a-z_]*:")
 [ "$unknown_lines" -eq 0 ] || fail "$unknown_lines result lines could not be read"
 
 if [ $failed -gt 0 ]; then
-  echo "four_state_reset: FAIL $failed items"
+  echo "four_state_reset: $failed items failed"
   exit 1
 fi
-echo "four_state_reset: PASS"
+echo "four_state_reset: every item passed"

@@ -14,7 +14,7 @@ proc setting {name default} {
     return $default
 }
 
-set input [setting RC_CORRELATION_DB build/flow/6_final.odb]
+set input [setting RC_CORRELATION_DB build/flow/5_1_grt.odb]
 set table_file [setting RC_CORRELATION_TABLE flow/tech/layer_rc_table.tcl]
 set setup [setting RC_CORRELATION_SETUP flow/scripts/timing_setup.tcl]
 set out [setting RC_CORRELATION_OUT build/checks/rc_correlation]
@@ -22,13 +22,13 @@ set rules [setting RC_CORRELATION_RULES $::env(FLOW_HOME)/platforms/asap7/rcx_pa
 set failures 0
 
 proc give_up {message} {
-    puts "FAIL rc_correlation: $message"
+    puts "FAIL rc_correlation.run $message"
     exit 1
 }
 
 proc result {ok name detail} {
     global failures
-    puts "[expr {$ok ? "PASS" : "FAIL"}] $name: $detail"
+    puts "[expr {$ok ? "PASS" : "FAIL"}] rc_correlation.$name $detail"
     if {!$ok} {
         incr failures
     }
@@ -81,6 +81,23 @@ if {$scene eq "NULL" || $scene eq ""} {
     give_up "no scene ss in the timing set-up"
 }
 
+# Take the extraction from the routed database of the same run when the
+# input holds only the global route
+set detailed 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        incr detailed
+    }
+}
+set routed_db $input
+if {$detailed == 0} {
+    set routed_db [setting RC_CORRELATION_ROUTED_DB [file join [file dirname $input] 6_final.odb]]
+    if {![file exists $routed_db]} {
+        give_up "$input holds no detailed route, and there is no routed database $routed_db to extract"
+    }
+    puts "rc_correlation: $input holds only the global route, extraction from $routed_db"
+}
+
 # Index the routing layers as the router's per-layer lengths list them
 set layer_index [dict create]
 set index 0
@@ -94,28 +111,21 @@ foreach layer $fitted_layers {
     }
 }
 
-# Estimate from the stored global route
+# Keep the routed signal and clock nets, with their global route length per
+# layer, which also decides whether a net is over the length limit
 if {![grt::have_routes]} {
     give_up "$input holds no global route"
 }
-puts "rc_correlation: estimating parasitics from the global route"
-estimate_parasitics -global_routing
-
-# Keep the routed signal and clock nets, with their global route length per
-# layer, which also decides whether a net is over the length limit
 set nets {}
+set untimed {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
+    if {$detailed > 0 && [$net getWire] eq "NULL"} {
         continue
     }
-    set sta_net [get_nets -quiet [$net getName]]
-    if {$sta_net eq ""} {
-        continue
-    }
+
     # A net inside one routing cell has no global route, and no lengths
     set lengths [grt::route_layer_lengths $net]
     set layer_lengths {}
@@ -123,7 +133,13 @@ foreach net [$block getNets] {
         set length [lindex $lengths [dict get $layer_index $layer]]
         lappend layer_lengths [expr {$length eq "" ? 0.0 : $length / double($scale)}]
     }
-    set routed [tcl::mathop::+ {*}$layer_lengths]
+    set routed_length [tcl::mathop::+ {*}$layer_lengths]
+    if {[get_nets -quiet [$net getName]] eq ""} {
+        if {$routed_length > $min_length_um} {
+            lappend untimed [$net getName]
+        }
+        continue
+    }
     set via_resistance 0.0
     dict for {via resistance} $via_rc {
         if {[dict exists $layer_index $via]} {
@@ -133,31 +149,69 @@ foreach net [$block getNets] {
             }
         }
     }
-    set estimate [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
-    lappend nets [list $net $routed $layer_lengths $estimate $via_resistance]
+    lappend nets [list $net $routed_length $layer_lengths $via_resistance]
+}
+if {[llength $untimed] > 0} {
+    give_up "[llength $untimed] nets over $min_length_um um are unknown to the timer, such as [lindex $untimed 0]"
 }
 if {[llength $nets] == 0} {
     give_up "no routed signal net in $input"
 }
 puts "rc_correlation: [llength $nets] routed nets"
 
-# Extract with OpenRCX and time on the extracted parasitics
-puts "rc_correlation: extracting with $rules"
-define_process_corner -ext_model_index 0 X
-if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-    give_up "extract_parasitics: $message"
+# Extract with OpenRCX, in this session or in one of its own on the routed
+# database
+puts "rc_correlation: extracting $routed_db with $rules"
+file delete $out/extracted.spef
+if {$routed_db eq $input} {
+    define_process_corner -ext_model_index 0 X
+    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+        give_up "extract_parasitics: $message"
+    }
+    write_spef $out/extracted.spef
+} else {
+    set channel [open $out/extract.tcl w]
+    puts $channel "read_db $routed_db"
+    puts $channel "define_process_corner -ext_model_index 0 X"
+    puts $channel "extract_parasitics -ext_model_file $rules"
+    puts $channel "write_spef $out/extracted.spef"
+    close $channel
+    set threads [setting RC_CORRELATION_THREADS 4]
+    if {[catch {exec openroad -no_init -no_splash -exit -threads $threads $out/extract.tcl > $out/extract.log 2>@1}]} {
+        give_up "extraction of $routed_db failed, log $out/extract.log"
+    }
 }
-write_spef $out/extracted.spef
-read_spef -corner ss $out/extracted.spef
+if {![file exists $out/extracted.spef]} {
+    give_up "the extraction wrote no SPEF"
+}
 
-# Pair the estimate with the extraction, nets over the length limit only
-set samples {}
+# Read the extraction before the estimate
+# A net that the SPEF leaves out then has no wire capacitance, and fails
+# below, instead of keeping its estimate.
+if {[catch {read_spef -corner ss $out/extracted.spef} message]} {
+    give_up "read_spef: $message"
+}
+set extraction [dict create]
 foreach entry $nets {
-    lassign $entry net routed layer_lengths estimate via_resistance
+    lassign $entry net routed_length layer_lengths via_resistance
     set sta_net [get_nets -quiet [$net getName]]
     set extracted [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
     set resistance [expr {[rsz::sum_parasitic_network_resist $sta_net] / 1000.0 - $via_resistance}]
-    lappend samples [list [$net getName] $routed $layer_lengths $estimate $extracted $resistance]
+    dict set extraction [$net getName] [list $extracted $resistance]
+}
+
+# Estimate from the stored global route
+puts "rc_correlation: estimating parasitics from the global route"
+estimate_parasitics -global_routing
+
+# Pair the estimate with the extraction
+set samples {}
+foreach entry $nets {
+    lassign $entry net routed_length layer_lengths via_resistance
+    set sta_net [get_nets -quiet [$net getName]]
+    set estimate [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
+    lassign [dict get $extraction [$net getName]] extracted resistance
+    lappend samples [list [$net getName] $routed_length $layer_lengths $estimate $extracted $resistance]
 }
 
 # Sort each net to the layer pair that carries most of its route
@@ -224,12 +278,12 @@ puts ""
 foreach row $table_rows {
     lassign $row pair count middle spread
     if {$middle eq ""} {
-        result 0 "$pair nets" "$count nets over $min_length_um um, at least $min_nets needed to judge"
+        result 0 ${pair}_nets "$count nets over $min_length_um um, at least $min_nets needed to judge"
         continue
     }
-    result [expr {abs($middle) <= $median_limit_pct}] "$pair median error" \
+    result [expr {abs($middle) <= $median_limit_pct}] ${pair}_median \
         [format "%+.1f%% over %d nets, limit %g%%" $middle $count $median_limit_pct]
-    result [expr {$spread <= $p95_limit_pct}] "$pair 95th percentile" \
+    result [expr {$spread <= $p95_limit_pct}] ${pair}_p95 \
         [format "%.1f%% over %d nets, limit %g%%" $spread $count $p95_limit_pct]
 }
 
@@ -433,14 +487,26 @@ foreach layer $fitted_layers r $new_resistance c $new_capacitance total $route_t
 if {$signal_length <= 0.0} {
     give_up "no route on $signal_layers"
 }
+# Name the run that the table comes from
+set input_digest [lindex [exec sha256sum $input] 0]
+if {[catch {exec git rev-parse --short HEAD} commit]} {
+    give_up "cannot read the commit: $commit"
+}
+if {[catch {exec git status --porcelain --untracked-files=no} changes] || $changes ne ""} {
+    append commit " with local changes"
+}
+
 set fitted_file $out/layer_rc_table.tcl
 set channel [open $fitted_file w]
 puts $channel "# Layer RC table"
+puts $channel "# Generated by scripts/rc_correlation.tcl from the global route of $input"
+puts $channel "# (sha256 [string range $input_digest 0 15]) and the OpenRCX extraction of $routed_db,"
+puts $channel "# at commit $commit, [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC."
 puts $channel "# Resistance in kohm per um (kohm per cut for vias), capacitance in fF per um."
-puts $channel "# M1 to M7 are fitted to OpenRCX extraction of [file tail $input] over $long_nets nets longer"
-puts $channel "# than $min_length_um um, with each layer pair's median error centred. The via"
-puts $channel "# resistance is taken off each net's extracted resistance before the fit."
-puts $channel "# Vias, M8 and M9 keep the values of [file tail $table_file].\n"
+puts $channel "# M1 to M7 are fitted over $long_nets nets longer than $min_length_um um, with each layer"
+puts $channel "# pair's median error centred. The via resistance is taken off each net's"
+puts $channel "# extracted resistance before the fit. Vias, M8 and M9 keep the values of"
+puts $channel "# $table_file.\n"
 puts $channel "# Routing layers: resistance, capacitance"
 puts $channel "set layer_rc \{"
 dict for {layer values} $layer_rc {

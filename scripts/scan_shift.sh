@@ -13,7 +13,7 @@ time_limit=${SCAN_SHIFT_TIMEOUT:-1200}
 export TMPDIR=${TMPDIR:-/tmp}
 
 fail() {
-  echo "scan_shift: FAIL $*"
+  echo "FAIL scan_shift.run $*"
   exit 1
 }
 
@@ -45,8 +45,9 @@ case "$input" in
 esac
 
 # Read the chain report and the netlist
-# The report must hold one row per chain whose first fields are the chain,
-# its clock and its number of flops, such as "3 clk 812" or "chain 3 clk 812".
+# The report must hold one row per chain with the chain, its clock, its
+# number of flops and optionally its scan ports, such as "chain 3 clk 812"
+# or "chain 3 clk 812 scan_in[3] scan_out[3]".
 echo "scan_shift: reading $chain_report and $netlist"
 python3 - "$chain_report" "$netlist" "$work" <<'EOF' || fail "the chain report or the netlist does not fit"
 import re
@@ -62,7 +63,7 @@ def stop(message):
 
 # Chain rows
 chains = {}
-row = re.compile(r"^\s*(?:chain\s+)?(\d+)\s+(clk|ring_clk)\s+(\d+)(?:\s|$)")
+row = re.compile(r"^\s*(?:chain\s+)?(\d+)\s+(clk|ring_clk)\s+(\d+)(?:\s+(\S+)\s+(\S+))?\s*$")
 for line in open(report_path):
     match = row.match(line)
     if not match:
@@ -70,6 +71,8 @@ for line in open(report_path):
     chain, clock, length = int(match.group(1)), match.group(2), int(match.group(3))
     if chain in chains:
         stop(f"chain {chain} has two rows in the report")
+    if match.group(4) and (match.group(4), match.group(5)) != (f"scan_in[{chain}]", f"scan_out[{chain}]"):
+        stop(f"chain {chain} runs from {match.group(4)} to {match.group(5)}, not between its own scan ports")
     chains[chain] = (clock, length)
 if sorted(chains) != list(range(16)):
     stop(f"the report gives chains {sorted(chains)}, not 0 to 15")
@@ -170,15 +173,13 @@ for chain in $(seq 0 15); do
   count=$(grep -c "^RESULT \(PASS\|FAIL\) chain $chain:" "$work/simulation.log")
   [ "$count" -eq 1 ] || fail "expected one result line for chain $chain, found $count"
   line=$(grep "^RESULT \(PASS\|FAIL\) chain $chain:" "$work/simulation.log")
-  echo "${line#RESULT }"
-  case "$line" in
-    "RESULT PASS "*) ;;
-    *) failed=$((failed + 1)) ;;
-  esac
+  verdict=$(echo "$line" | cut -d" " -f2)
+  echo "$verdict scan_shift.chain_$chain ${line#*: }"
+  [ "$verdict" = PASS ] || failed=$((failed + 1))
 done
 
 if [ $failed -gt 0 ]; then
-  echo "scan_shift: FAIL $failed chains"
+  echo "scan_shift: $failed chains failed"
   exit 1
 fi
-echo "scan_shift: PASS"
+echo "scan_shift: every chain passed"

@@ -25,13 +25,13 @@ failures = 0
 
 
 def give_up(message):
-    print(f"FAIL stage_margins: {message}")
+    print(f"FAIL stage_margins.run {message}")
     sys.exit(1)
 
 
 def result(ok, name, detail):
     global failures
-    print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+    print(f"{'PASS' if ok else 'FAIL'} stage_margins.{name} {detail}")
     if not ok:
         failures += 1
 
@@ -115,9 +115,9 @@ for path, digest in report.get("inputs", {}).items():
     print(f"stage_margins: sign-off timed {path}, unchanged since")
 
 # Stages and where their slack stands
-route_stage = ("post-route", "7_eco.rpt", "After the ECO, extracted", "eco") if arguments.eco else \
-              ("post-route", "6_final.rpt", "Timing with extracted parasitics", "cts")
-stages = [("post-CTS", "4_cts.rpt", "Timing after repair", "cts"), route_stage]
+route_stage = ("post_route", "7_eco.rpt", "After the ECO, extracted", "eco") if arguments.eco else \
+              ("post_route", "6_final.rpt", "Timing with extracted parasitics", "cts")
+stages = [("post_cts", "4_cts.rpt", "Timing after repair", "cts"), route_stage]
 
 for stage, file_name, title, margin_prefix in stages:
     path = os.path.join(arguments.flow_dir, "reports", file_name)
@@ -137,9 +137,10 @@ for stage, file_name, title, margin_prefix in stages:
     for kind in ("setup", "hold"):
         seen = flow[kind] - margin[kind]
         pessimism = signoff[kind] - seen
-        detail = (f"{seen:.1f} ps with the {margin[kind]:g} ps margin, sign-off {signoff[kind]:.1f} ps, "
-                  f"{'pessimistic' if pessimism >= 0 else 'optimistic'} by {abs(pessimism):.1f} ps, limit {LIMIT_PS:g}")
-        result(-ROUNDING_PS <= pessimism <= LIMIT_PS + ROUNDING_PS, f"{stage} {kind}", detail)
+        detail = (f"{pessimism:+.1f} ps ({'pessimistic' if pessimism >= 0 else 'optimistic'}), "
+                  f"{seen:.1f} ps with the {margin[kind]:g} ps margin against sign-off's {signoff[kind]:.1f} ps, "
+                  f"limit 0 to {LIMIT_PS:g} ps")
+        result(-ROUNDING_PS <= pessimism <= LIMIT_PS + ROUNDING_PS, f"{stage}_{kind}", detail)
 
 print(f"stage_margins: {failures} failed")
 sys.exit(1 if failures else 0)

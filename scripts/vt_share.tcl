@@ -1,20 +1,17 @@
 # SLVT share of the standard cells
 
-set input [expr {[info exists ::env(VT_SHARE_DB)] ? $::env(VT_SHARE_DB) : "build/flow/1_scan.odb"}]
-set limit_pct [expr {[info exists ::env(VT_SHARE_LIMIT_PCT)] ? $::env(VT_SHARE_LIMIT_PCT) : 32.0}]
+set input [expr {[info exists ::env(VT_SHARE_DB)] ? $::env(VT_SHARE_DB) : "build/flow/6_final.odb"}]
+set limit_pct 32.0
 set platform $::env(FLOW_HOME)/platforms/asap7
 puts "vt_share: $input, limit $limit_pct% SLVT"
 
 proc give_up {message} {
-    puts "FAIL vt_share: $message"
+    puts "FAIL vt_share.run $message"
     exit 1
 }
 
 if {![file exists $input]} {
     give_up "missing input $input"
-}
-if {![string is double -strict $limit_pct] || $limit_pct <= 0 || $limit_pct >= 100} {
-    give_up "limit '$limit_pct' is not a percentage"
 }
 
 # Read a database, or a netlist on the kit's LEFs
@@ -88,9 +85,6 @@ dict for {kind count} $excluded {
 }
 
 set share [expr {100.0 * [dict get $counts SLVT] / $total}]
-if {$share <= $limit_pct} {
-    puts [format "PASS slvt_share: %.2f%% of %d standard cells, limit %.1f%%" $share $total $limit_pct]
-    exit 0
-}
-puts [format "FAIL slvt_share: %.2f%% of %d standard cells, limit %.1f%%" $share $total $limit_pct]
-exit 1
+set verdict [expr {$share <= $limit_pct ? "PASS" : "FAIL"}]
+puts [format "%s vt_share.slvt_share %.2f%% of %d standard cells, limit %.1f%%" $verdict $share $total $limit_pct]
+exit [expr {$verdict ne "PASS"}]

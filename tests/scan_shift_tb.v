@@ -126,15 +126,19 @@ module scan_shift_tb;
     ring_in_data = 8'd0;
   end
 
-  // Both clocks at 100 MHz, apart by a quarter period
+  // Run clk at 100 MHz and ring_clk at a third of that, each until its last step
+  // A chain on the other clock then shifts three times in one of its steps,
+  // or once in three, and fails.
   initial begin
     #10;
-    forever #5 clk = ~clk;
+    while (core_count < cycles)
+      #5 clk = ~clk;
   end
 
   initial begin
     #12.5;
-    forever #5 ring_clk = ~ring_clk;
+    while (ring_count < cycles)
+      #15 ring_clk = ~ring_clk;
   end
 
   // Record scan_out, then drive the next scan_in bit, between edges

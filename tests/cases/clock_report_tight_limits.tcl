@@ -1,3 +1,3 @@
 # Mean insertion limit far below any built tree
-# Expect: mean insertion
+# Expect: clock_report.mean_insertion
 set limits(mean_ps) 20

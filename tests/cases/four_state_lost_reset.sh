@@ -1,6 +1,6 @@
 #!/bin/sh
 # Egress tracker whose remaining-beat count loses its reset
-# Expect: xb_sel_valid
+# Expect: four_state_reset.xb_sel_valid
 set -e
 file=$1/sched_egress.v
 cp "$file" "$file.orig"

@@ -1,5 +1,5 @@
 # Layer RC table with every routing layer's capacitance scaled by 1.5
-# Expect: M2-M3 median error
+# Expect: rc_correlation.M2-M3_median
 
 lassign $argv source target
 source $source

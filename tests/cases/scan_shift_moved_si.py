@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Stitched netlist with one scan input moved one flop back, so that a chain skips a flop
-# Expect: chain
+# Expect: scan_shift.chain_
 import re
 import sys
 

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # Sign-off report whose setup slack is 50 ps lower, so that the flow's slack turns optimistic
-# Expect: post-route setup
+# Expect: stage_margins.post_route_setup
 import json
 import sys
 

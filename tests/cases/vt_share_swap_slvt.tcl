@@ -1,5 +1,5 @@
 # Database with every other standard cell swapped to SLVT
-# Expect: slvt_share
+# Expect: vt_share.slvt_share
 
 set input $::env(VT_SHARE_SOURCE_DB)
 set output $::env(VT_SHARE_BAD_DB)
