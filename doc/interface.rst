@@ -654,7 +654,9 @@ Resets
 ------
 
 Each domain has its own active-low reset, which is asserted asynchronously
-and released on the domain's clock through a two-flop reset synchronizer.
+and released on the domain's clock through a two-flop reset synchronizer and
+one more register rank, which releases the domain's logic and its ready and
+valid outputs at the same edge, three edges after the reset input rises.
 Hold each reset for at least 16 cycles of both clocks, with both clocks
 running. The end of a reset is the first cycle in which `core_ready` (for
 `rst_n`) or `ring_ready` (for `ring_rst_n`) is high. No port of a domain

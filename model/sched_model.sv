@@ -32,31 +32,31 @@ module sched_model (
   localparam logic [7:0] NodeAddress = 8'h01;
 
   // Reset synchronizers
-  logic [1:0] core_reset_sync = 2'b11;
-  logic [1:0] ring_reset_sync = 2'b11;
-  logic [1:0] handshake_reset_sync = 2'b11;
+  logic [2:0] core_reset_sync = 3'b111;
+  logic [2:0] ring_reset_sync = 3'b111;
+  logic [2:0] handshake_reset_sync = 3'b111;
 
   always @(posedge clk or negedge rst_n)
     if (!rst_n)
-      core_reset_sync <= 2'b11;
+      core_reset_sync <= 3'b111;
     else
-      core_reset_sync <= {core_reset_sync[0], 1'b0};
+      core_reset_sync <= {core_reset_sync[1:0], 1'b0};
 
   always @(posedge ring_clk or negedge ring_rst_n)
     if (!ring_rst_n)
-      ring_reset_sync <= 2'b11;
+      ring_reset_sync <= 3'b111;
     else
-      ring_reset_sync <= {ring_reset_sync[0], 1'b0};
+      ring_reset_sync <= {ring_reset_sync[1:0], 1'b0};
 
   always @(posedge clk or negedge ring_rst_n)
     if (!ring_rst_n)
-      handshake_reset_sync <= 2'b11;
+      handshake_reset_sync <= 3'b111;
     else
-      handshake_reset_sync <= {handshake_reset_sync[0], 1'b0};
+      handshake_reset_sync <= {handshake_reset_sync[1:0], 1'b0};
 
-  wire core_reset = core_reset_sync[1];
-  wire ring_reset = ring_reset_sync[1];
-  wire handshake_reset = handshake_reset_sync[1];
+  wire core_reset = core_reset_sync[2];
+  wire ring_reset = ring_reset_sync[2];
+  wire handshake_reset = handshake_reset_sync[2];
 
   // Ingress state
   logic [63:0] voq_entry [16][64][2];

@@ -11,24 +11,30 @@ module sched_reset_sync #(
 
   reg                   capture;
   reg                   stable;
-  reg [PORT_COPIES-1:0] port_stable;
+  reg                   released;
+  reg [PORT_COPIES-1:0] port_released;
 
-  // Assert at once, release after two clock edges. Each port copy releases at
-  // the same edge and gates one ready or valid output beside its pin, so that
-  // the large reset tree stays out of the output budgets.
+  // Assert at once, synchronize the release in two flip-flops, then hand it
+  // to the core and to every port copy from the second one, so that all of
+  // them release at the same edge. A copy taken from the first flip-flop
+  // could resolve a metastable release one edge apart from the core's. Each
+  // port copy gates one ready or valid output beside its pin, so that the
+  // large reset tree stays out of the output budgets.
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       capture <= 1'b0;
       stable <= 1'b0;
-      port_stable <= {PORT_COPIES{1'b0}};
+      released <= 1'b0;
+      port_released <= {PORT_COPIES{1'b0}};
     end else begin
       capture <= 1'b1;
       stable <= capture;
-      port_stable <= {PORT_COPIES{capture}};
+      released <= stable;
+      port_released <= {PORT_COPIES{stable}};
     end
   end
 
-  assign reset = ~stable;
-  assign port_reset = ~port_stable;
+  assign reset = ~released;
+  assign port_reset = ~port_released;
 
 endmodule
