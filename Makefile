@@ -1,6 +1,6 @@
 # Build of sched
 
-THREADS ?= 4
+THREADS ?= 8
 export THREADS
 export TMPDIR ?= /tmp
 export FLOW_HOME ?= /opt/orfs/flow

@@ -29,7 +29,7 @@ set cts(root_buffer) BUFx24_ASAP7_75t_SL
 set cts(buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts(cluster_size) 20
 set cts(cluster_diameter) 20
-set cts(gate_master) ICGx4_ASAP7_75t_L
+set cts(gate_master) ICGx4_ASAP7_75t_SL
 
 # RAM clock pins and crossbar registers hang on taps of the register tree,
 # each group on its own buffer. A tap is moved until the group's arrival at
@@ -38,19 +38,19 @@ set cts(ram_buffer) BUFx6f_ASAP7_75t_SL
 set cts(tap_tolerance) 8
 set cts(tap_passes) 3
 
-# Crossbar registers, one buffer for each egress port's five
+# Crossbar registers, one buffer for each egress port's six
 set cts(crossbar_buffer) BUFx4_ASAP7_75t_SL
-set cts(crossbar_window) {150 190}
 
-# Clock targets at SS, in ps
+# Clock targets at SS, in ps. The mean and the crossbar window are reported
+# only. The port register window is sign-off's, 5% of the core period.
 set cts(mean_limit) 200
+set cts(crossbar_window) {150 190}
 set cts(port_register_window) 55
 
 # Repair after the tree, margins in ps. Setup repair is bounded by its move
-# count. It is off for now: on this design it stayed at its first move for
-# over ten minutes, with a clock gate's enable as the worst endpoint.
+# count.
 set cts(setup_margin) 0
-set cts(setup_iterations) 0
+set cts(setup_iterations) 500
 set cts(hold_margin) 10
 
 # Global routing

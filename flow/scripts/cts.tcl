@@ -98,7 +98,7 @@ proc hang_on_taps {kind master entries estimate} {
         set buffer [odb::dbInst_create $block $master clock_tap_${kind}_$index]
         $buffer setLocation {*}$location
         $buffer setPlacementStatus PLACED
-        set output [odb::dbNet_create $block clock_tap_${kind}_$index]
+        set output [odb::dbNet_create $block clock_tap_${kind}_${index}_net]
         $output setSigType CLOCK
         [$buffer findITerm A] connect [lindex $tap 0]
         [$buffer findITerm Y] connect $output
@@ -172,14 +172,25 @@ foreach inst [$block getInsts] {
 }
 
 # Take the crossbar registers off the tree
-# They go on early taps of the finished tree, one buffer for each egress
-# port's select and valid registers.
+# They go on taps of the finished tree, one buffer for each egress port's
+# select, valid and reset copy registers. They and the crossbar
+# output buffers take SLVT, since their clock-to-pin time is the whole
+# output budget.
 set crossbar [dict create]
 dict for {egress insts} [crossbar_registers] {
     foreach inst $insts {
+        $inst swapMaster [slvt_master [$inst getMaster]]
         set iterm [$inst findITerm CLK]
         dict lappend crossbar $egress $iterm
         $iterm disconnect
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[string match xb_sel* [plain_name $bterm]]} {
+        set driver [driver_of [$bterm getNet]]
+        if {$driver ne "" && [is_buffer [[$driver getInst] getMaster]]} {
+            [$driver getInst] swapMaster [slvt_master [[$driver getInst] getMaster]]
+        }
     }
 }
 puts "cts: [dict size $ram_pins] RAMs and [llength [concat {*}[dict values $crossbar]]] crossbar registers held off the tree"
@@ -221,15 +232,13 @@ dict for {inst iterms} $ram_pins {
 }
 set ram_taps [hang_on_taps ram [[ord::get_db] findMaster $cts(ram_buffer)] $entries 30.0]
 
-# Hang each egress port's crossbar registers on an early tap
-# The target lies in the crossbar window and within the port register window
-# of the mean. Where the two do not meet, the port window wins, because the
-# sign-off checks it.
+# Hang each egress port's crossbar registers on a tap at the register mean
+# They launch the crossbar outputs and capture the beat inputs, both against
+# the clock pin. With SLVT registers and output buffers the outputs meet
+# their budget from the mean, and any earlier clock is taken from the beat
+# inputs' setup budget, which is the tighter of the two.
 set register_mean [mean [lmap {pin corners} [dict get [clock_arrivals] clk] {dict get $corners ss}]]
-lassign $cts(crossbar_window) window_low window_high
-set low [expr {max($window_low, $register_mean - $cts(port_register_window) + $cts(tap_tolerance))}]
-set high [expr {min($window_high, $register_mean + $cts(port_register_window) - $cts(tap_tolerance))}]
-set crossbar_target [expr {$low <= $high ? ($low + $high) / 2.0 : $low}]
+set crossbar_target $register_mean
 puts [format "cts: register mean %.1f ps, crossbar target %.1f ps" $register_mean $crossbar_target]
 set entries {}
 dict for {egress iterms} $crossbar {

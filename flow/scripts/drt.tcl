@@ -15,25 +15,22 @@ set_thread_count $drt(threads)
 
 # Route
 set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
+file delete -force $drc_file
 set start [clock seconds]
-tee -variable route_text -quiet {
-    detailed_route -output_drc $drc_file -droute_end_iter $drt(end_iteration) \
-        -drc_report_iter_step 8 -verbose 1
-}
-puts $route_text
+detailed_route -output_drc $drc_file -droute_end_iter $drt(end_iteration) \
+    -drc_report_iter_step 8 -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
-# Count the router's last violations and the nets left open
-set violations -1
-foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_text] {
-    set violations $count
+# Count the violations left in the router's last report and the nets left open
+# The router's own messages cannot be caught with tee (STA-0574 on this
+# version), so its report file is read instead.
+if {![file exists $drc_file]} {
+    puts "drt: the router wrote no DRC report $drc_file"
+    exit 1
 }
-set markers 0
-if {[file exists $drc_file]} {
-    set channel [open $drc_file]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
+set channel [open $drc_file]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
 set open_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -52,17 +49,11 @@ regexp {Found (\d+) net violations} $antenna_text -> antenna_nets
 puts $report "Detailed route"
 puts $report [format "  threads                    %10d" $drt(threads)]
 puts $report [format "  run time                   %10.1f min" $minutes]
-puts $report [format "  violations, last iteration %10d" $violations]
 puts $report [format "  markers in the DRC report  %10d" $markers]
 puts $report [format "  signal nets without wires  %10d" $open_nets]
-foreach line [split $route_text "\n"] {
-    if {[regexp {Total wire length|Total number of vias} $line]} {
-        puts $report "  [string trim $line]"
-    }
-}
 
 puts $report "\nDetailed route checks"
-check_result $report "no violations" [expr {$violations == 0 && $markers == 0}] "$violations violations, $markers markers"
+check_result $report "no violations" [expr {$markers == 0}] "$markers markers in $drc_file"
 check_result $report "every net routed" [expr {$open_nets == 0}] "$open_nets open"
 check_result $report "antennas" [expr {$antenna_nets == 0}] "$antenna_nets nets over the ratio"
 

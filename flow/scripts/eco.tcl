@@ -111,16 +111,13 @@ set_thread_count $drt(threads)
 # wires too, and the route runs once more.
 set drc_file [file join $late(flow_dir) reports 7_eco_drc.rpt]
 set route_arguments [list -output_drc $drc_file -droute_end_iter $drt(end_iteration) -verbose 1]
-if {[catch {tee -variable route_text -quiet [list detailed_route {*}$route_arguments]} message]} {
+file delete -force $drc_file
+if {[catch {detailed_route {*}$route_arguments} message]} {
     if {![string match *DRT-1231* $message]} {
         error $message
     }
-    set text $message
-    if {[info exists route_text]} {
-        append text "\n" $route_text
-    }
     set released 0
-    set lines [lsearch -all -inline [split $text "\n"] *DRT-1231*]
+    set lines [lsearch -all -inline [split $message "\n"] *DRT-1231*]
     foreach {match name} [regexp -all -inline {([^\s/]+)/[^\s/]+} [join $lines " "]] {
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
@@ -135,12 +132,16 @@ if {[catch {tee -variable route_text -quiet [list detailed_route {*}$route_argum
         }
     }
     puts "eco: DRT-1231, $released more nets unrouted, routing again"
-    tee -variable route_text -quiet [list detailed_route {*}$route_arguments]
+    detailed_route {*}$route_arguments
 }
-puts $route_text
+
+# Count the violations in the router's last report
+# The router's messages cannot be caught with tee on this version (STA-0574).
 set violations -1
-foreach {line count} [regexp -all -inline {Number of violations = (\d+)} $route_text] {
-    set violations $count
+if {[file exists $drc_file]} {
+    set channel [open $drc_file]
+    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
 }
 
 # Fill again and write the result before extraction

@@ -65,10 +65,9 @@ if {$overflow < 0} {
     exit 1
 }
 if {$overflow > 0} {
-    save_congestion_image [file join $late(flow_dir) images 5_1_grt_congestion.png]
     check_result $report "no overflow" 0 "$overflow overflow, see $congestion_file"
     close $report
-    puts "grt: global route ends with $overflow overflow, so detailed routing would not converge. Read $congestion_file and the picture in [file join $late(flow_dir) images], then change the layer adjustments or the placement density."
+    puts "grt: global route ends with $overflow overflow, so detailed routing would not converge. Read $congestion_file, then change the layer adjustments or the placement density."
     exit 1
 }
 
@@ -130,8 +129,6 @@ puts $report "\nGlobal route checks"
 check_result $report "no overflow" [expr {$overflow == 0}] "$overflow overflow"
 check_result $report "antennas" [expr {$antenna_nets == 0}] "$antenna_nets nets over the ratio"
 check_result $report "legal placement" [expr {!$placement_failed}] [expr {$placement_failed ? $placement_message : "check_placement clean"}]
-
-save_congestion_image [file join $late(flow_dir) images 5_1_grt_congestion.png]
 
 close $report
 finish_stage [late_file 5_1_grt.odb]

@@ -305,7 +305,7 @@ proc buffer_tree {net master fanout prefix} {
             set x [expr {int([mean $xs])}]
             set y [expr {int([mean $ys])}]
             set buffer [odb::dbInst_create $block $master ${prefix}_${level}_$count]
-            set output [odb::dbNet_create $block ${prefix}_${level}_$count]
+            set output [odb::dbNet_create $block ${prefix}_${level}_${count}_net]
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output
             foreach load $group {
