@@ -3,10 +3,14 @@ include = "signoff/sched.limits.toml"
 design = "design.json"
 patience = 4
 
+# Folder of the final database
+[vars]
+flow = "build/flow"
+
 [files]
 synth = "build/flow/synth/sched.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+odb = "$flow/6_final.odb"
+gds = "$flow/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -33,3 +37,41 @@ reason = "scan flip-flops are swapped in after floorplan and stitched into chain
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.*"]
+modes = ["func"]
+reason = "core reset, asserted at once and released on clk through its two-flop synchronizer and the port copies beside it"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.*", "u_handshake_reset.*"]
+modes = ["func"]
+reason = "ring reset, released on ring_clk for the ring node and on clk for the core half of the register handshake"
+
+# Register handshake
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_ring.ring_request_reg"]
+to = ["u_regs.u_request_sync.capture*"]
+reason = "four-phase request of a ring access, taken into clk by two flip-flops"
+
+[[crossing]]
+scheme = "synchronizer"
+from = ["u_regs.core_ack_reg"]
+to = ["u_ring.u_ack_sync.capture*"]
+reason = "four-phase acknowledge of a ring access, taken into ring_clk by two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.ring_write_reg", "u_ring.ring_address*", "u_ring.ring_write_data*"]
+reason = "direction, address and write data, held by the ring node while its request is high and used by the core only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_read_data*", "u_regs.core_error_reg"]
+reason = "read data and error, held by the core while its acknowledge is high and taken by the ring node only after the synchronized acknowledge"
