@@ -220,10 +220,13 @@ static IR drop are taken at TT (0.7 V).
 
 Each domain has an active-low reset, `rst_n` for `clk` and `ring_rst_n` for
 `ring_clk`. The reset synchronizer asserts its output asynchronously and
-releases it after two edges of its clock. Every other flip-flop takes that
-output as a synchronous reset, because no ASAP7 scan flip-flop has an
-asynchronous one. The outputs that must fall at once are gated with the
-synchronized reset of their domain.
+releases it through two flip-flops. A third rank, taken from the second
+flip-flop, drives the domain's logic and one copy for each output gate, so
+the logic and its ready and valid outputs leave reset at the same edge, three
+edges after the reset input rises. Synthesis keeps the copies apart, since
+they share one input. Every other flip-flop takes the reset as a synchronous
+one, because no ASAP7 scan flip-flop has an asynchronous reset. The outputs
+that must fall at once are gated with a copy of their domain's reset.
 
 .. list-table::
    :header-rows: 1
@@ -414,11 +417,19 @@ Clock tree
 ----------
 
 The `clk` tree has its root near the `clk` pin on the south edge. Its mean
-insertion is at most 200 ps at SS, which follows from the crossbar budget. The
-`xb_sel` and `xb_sel_valid` registers hang on the earliest branches, at 150 to
-190 ps, and every port register stays within 55 ps of the mean. Clock buffers
-are LVT or SLVT and count towards the SLVT share. Clock wires run on M5 to M7.
-Port registers are not clock-gated.
+insertion is at most 200 ps at SS, which follows from the crossbar budget, and
+every port register stays within 55 ps of the mean. Clock buffers are LVT or
+SLVT and count towards the SLVT share. Clock wires run on M5 to M7. Port
+registers are not clock-gated.
+
+The plan first hung the `xb_sel` and `xb_sel_valid` registers on the earliest
+branches, at 150 to 190 ps. The first tree (see the run record *First clock
+tree*) showed that these registers also capture the activation that the
+beats select, and that this input path is the tighter of the two: an earlier
+clock takes from the beat's setup budget what it gives the outputs. The
+crossbar registers, the reset copies behind `xb_sel_valid` and the crossbar
+output buffers are therefore SLVT, and the registers hang on a tap at the
+register mean, where the outputs still meet their budget.
 
 The clock pins of the RAMs are hung on the register tree after it is built.
 Each RAM has two clock pins of 25 fF, together the load of about 110 `SDFHx1`
@@ -818,6 +829,22 @@ The project's own scripts cover what the sign-off command does not measure:
      - utilization, keep-outs, pin sides, macro orientation, chains, routing
        layers
      - as in this plan
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 82918f1. The last changes before it came from the
+first clock tree: the credit tracker's limit flags are registered ahead of the
+error group's clock gate, and each reset copy is released from the
+synchronizer's last stage. From the freeze on, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.
+
+The outline is fixed from the frozen RTL's synthesized cell area of
+14,425 um2, 15,369 um2 after the scan swap, plus 4,494 um2 of RAMs, at 50%
+utilization and 1.5 to 1: a core of 162.72 um by 246.24 um and a die of
+167.04 um by 250.56 um (41,854 um2). The die area is a goal of the sign-off
+configuration.
 
 
 Sign-off
