@@ -48,9 +48,10 @@ hierarchy -check -top $synth_top
 # Keep the reset copies apart
 # Every copy of a released reset has the same input, so the optimizer would
 # merge them into one flip-flop that drives the whole reset tree and the
-# output gates. Each bit is mapped to a flip-flop of its own and kept.
-simplemap {sched_reset_sync*/t:$adff}
-setattr -set keep 1 {sched_reset_sync*/t:$_DFF_*}
+# output gates. Each bit is mapped to a flip-flop of its own and kept. The
+# frontend gives these registers as async-load flip-flops ($aldff).
+simplemap {sched_reset_sync*/t:$aldff}
+setattr -set keep 1 {sched_reset_sync*/t:$_ALDFF_*}
 
 # Map to generic gates by unit
 synth -top $synth_top -run :fine
