@@ -68,7 +68,9 @@ set grt(antenna_iterations) 3
 
 # Detailed routing
 # The router's result follows its thread count, so the count is fixed here.
-set drt(threads) 8
+# On 8 threads it reached 42 GB at the start of its second pass on this
+# design and was stopped by the kernel, on a machine of 47 GB.
+set drt(threads) 5
 set drt(end_iteration) 64
 
 # Fill and streaming
