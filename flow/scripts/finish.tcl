@@ -27,6 +27,20 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Give every net a name of its own
+# Verilog gives nets and instances one name space, so a net that shares its
+# name with an instance makes the written netlist unreadable. Databases from
+# before the scan and clock stages named their nets apart still hold some.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename "${name}_net"
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # Write the database and DEF before extraction, which drops the router's
 # patches from the database
 write_db [late_file 6_final.odb]
@@ -48,6 +62,7 @@ foreach corner {ss ff} {
 puts $report "Final"
 puts $report [format "  fill cells                 %10d" $fill_count]
 puts $report [format "  tap cells                  %10d" $tap_count]
+puts $report [format "  nets renamed               %10d" $renamed]
 puts $report [format "  stream errors              %10d (log %s)" $stream_errors $stream_log]
 report_corner_timing $report "Timing with extracted parasitics"
 report_clock_insertion $report
