@@ -2,11 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, in the order the runs
-were made. Timing is at SS in the `func` mode with ideal clocks (no clock
-tree yet), hold at FF. The RTL column names the commit whose RTL the run
-synthesized; a run made from a working tree names the last commit before
-it and says so. Records of the runs that decided something are in the files
-named in the last column.
+were made. Timing is at SS in the `func` mode, with ideal clocks up to
+placement and propagated clocks from the clock tree on, and hold at FF. The
+RTL column names the commit whose RTL the run synthesized; a run made from a
+working tree names the last commit before it and says so. Records of the
+runs that decided something are named in the last column.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +81,63 @@ named in the last column.
      - not routed
      - 16,964
      - *Placement of the first netlists*
+   * - clock tree 1, N = 2
+     - 8767c55 (flow of bb4f22f)
+     - clock tree and repair; stage ended on its insertion targets
+     - -280.0
+     - -87.9
+     - -20.3
+     - not routed
+     - not routed
+     - not reported
+     - *First clock tree*
+   * - global route 1, N = 2
+     - 8767c55 (flow of bb4f22f, no repair at global route)
+     - global route
+     - -348.4
+     - -145.3
+     - -74.2
+     - 0
+     - not routed
+     - not reported
+     - *First routing pass*
+   * - detailed route 1, N = 2
+     - 8767c55 (flow of bb4f22f)
+     - detailed route, stopped by the kernel at 42.1 GB in the second pass
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 47,124 after the first pass
+     - not reported
+     - *First routing pass*
+   * - detailed placement 4, N = 2
+     - 82918f1 (flow of 6f6834c), RTL freeze
+     - detailed placement with repair, legal
+     - -50.0
+     - -6.3
+     - -14.1
+     - 0 (estimate)
+     - not routed
+     - 17,420
+     - *Clock tree at the RTL freeze*
+   * - clock tree 2, N = 2
+     - 82918f1 (flow of 6f6834c)
+     - clock tree and repair
+     - -113.5
+     - -40.4
+     - -20.9
+     - not routed
+     - not routed
+     - not reported
+     - *Clock tree at the RTL freeze*
+   * - global route 2, N = 2
+     - 82918f1 (flow of 6f6834c)
+     - global route with repair
+     - -147.5
+     - -51.3
+     - -40.9
+     - 0
+     - not routed
+     - not reported
+     - *Clock tree at the RTL freeze*

@@ -1,6 +1,7 @@
 # Layout picture from the GDS
 #
 # Usage: klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd png=PNG [-rd width=900]
+#        [-rd layers=50:M5,60:M6,70:M7] (GDS layer numbers and names)
 
 import os
 import pya
@@ -18,8 +19,9 @@ view.load_layer_props(os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/KLa
 view.max_hier()
 view.zoom_fit()
 
-# Show the signal routing layers only, so that the wiring shows through
-metals = {20: "M2", 30: "M3", 40: "M4", 50: "M5", 60: "M6", 70: "M7"}
+# Show the chosen routing layers only
+metals = {int(number): name for number, name in
+          (item.split(":") for item in globals().get("layers", "50:M5,60:M6,70:M7").split(","))}
 shown = []
 iterator = view.begin_layers()
 while not iterator.at_end():
@@ -28,8 +30,7 @@ while not iterator.at_end():
     keep = number in metals and node.source_datatype == 0
     node.visible = keep
     if keep:
-        node.dither_pattern = 2
-        node.transparent = True
+        node.dither_pattern = 0
         shown.append(metals[number])
     view.set_layer_properties(iterator, node)
     iterator.next()

@@ -12,13 +12,14 @@ through the project's own Yosys and OpenROAD Tcl flow.
 ![Placed layout](runs/layout_placed.png)
 
 The picture is the detailed placement of RTL 8767c55 with the flow of
-b0d533e (run "detailed placement 3" in `runs/runs.rst`): ingress units blue, egress trackers orange,
-matcher green, credit tracker magenta, register file and ring node cyan, RAMs
-yellow.
+b0d533e (run "detailed placement 3" in the run table in `runs/`): ingress
+units blue, egress trackers orange, matcher green, credit tracker magenta,
+register file and ring node cyan, RAMs yellow.
 
-The block is **not signed off**. The design is placed within the placed
-timing target; clock tree, routing and the full sign-off run are still open
-(see "Status").
+The block is **not signed off**. The RTL is frozen, and the clock tree and
+global routing of the frozen RTL run with 147.5 ps of setup and 40.9 ps of
+hold still missing, most of it on the crossbar interface. No detailed route
+has finished yet (see "Status").
 
 Targets and results
 -------------------
@@ -28,42 +29,61 @@ the figure has not been measured on this commit yet.
 
 | Target (specification) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Crossbar utilization, workload run | at least 100% | 100.00% | `signoff run --only bench`, e428557 |
-| Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 7 = 1 | `signoff run --only bench`, e428557 |
-| Matching iterations `ITERATIONS` | 2 to 4, nearest 50,000 cells | 2 | first synthesis, `runs/synth_count.rst` |
-| Standard cells | about 50,000 planned (locked ceiling 100,000) | 122,043 at N = 2 | `make synth`, aba825c |
-| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, e428557 |
-| Line and branch coverage | 90% | passed | `signoff run --only coverage`, e428557 |
-| Mutants caught | 26 of 30, 14 of 20 in control | passed | `signoff run --only mutants`, e428557 |
-| Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | -46.3 ps (TNS -4.86 ns); hold at FF -14.6 ps before hold repair | `make place`, RTL 8767c55, flow b0d533e |
+| Crossbar utilization, workload run | at least 100% | 100.00% | `signoff run --only bench`, 82918f1 |
+| Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 7 = 1 | `signoff run --only bench`, 82918f1 |
+| Release to new select, uncontended | N + 6 cycles (8) | 7 | `signoff run --only bench`, 82918f1 |
+| Matching iterations `ITERATIONS` | 2 to 4, nearest 50,000 cells | 2 | first synthesis, *First synthesis count* |
+| Standard cells | about 50,000 planned (locked ceiling 100,000) | 128,094 after synthesis | `make synth`, RTL 82918f1, flow 9c3227f |
+| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, 82918f1 |
+| Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 82918f1 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 82918f1 |
+| Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | -50.0 ps (TNS -6.3 ns) | `make place`, RTL 82918f1, flow 6f6834c |
+| Clock insertion, mean at SS | at most 200 ps | 252.3 ps | `make cts`, RTL 82918f1, flow 6f6834c |
+| Port registers from the mean clock arrival | 55 ps | 23.2 ps | `make cts`, RTL 82918f1, flow 6f6834c |
+| Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 259.2 to 275.5 ps | `make cts`, RTL 82918f1, flow 6f6834c |
+| Setup at SS after global route and repair | 0 | -147.5 ps (TNS -51.3 ns) | `make grt`, RTL 82918f1, flow 6f6834c |
+| Hold at FF after global route and repair | 0 | -40.9 ps | `make grt`, RTL 82918f1, flow 6f6834c |
+| Global route overflow | 0 | 0 | `make grt`, RTL 82918f1, flow 6f6834c |
 | Core clock after routing at SS with OCV | 1.111 ns, hold also at FF | open | not routed |
 | Static IR drop per rail | 2% | open | not routed |
-| SLVT share of instances | at most 32% | 16.4% after the scan swap | `scripts/vt_share.tcl` on `1_scan.odb` |
-| Outline | 1.5:1 at 50% utilization | 164.2 x 246.2 um die, 50.0% | `make floorplan`, RTL 8767c55, flow b0d533e |
-| Release to new select, uncontended | N + 6 cycles (8) | 7 | `signoff run --only bench`, e428557 |
+| SLVT share of instances | at most 32% | 13.2% | `scripts/vt_share.tcl` on the stitched database, RTL 8767c55 |
+| Scan chains | 16, every flop, shift through each | 16 chains, 12,824 flops, all shift | `scripts/scan_shift.sh` on the stitched database, RTL 8767c55 |
+| No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
+| Outline | 1.5:1 at 50% utilization | 167.04 x 250.56 um die, 49.6% | `make floorplan`, RTL 82918f1, flow 6f6834c |
 
 Status
 ------
 
-* Closed: the specification, the plan, the review table, the RTL of every
-  unit at full size, the reference model and the testbench (12 runs, all
-  passing, with coverage and mutants), and the flow through placement with
-  its checks.
-* Open: the clock tree, routing, GDS and a whole sign-off run. The worst
-  placed paths are the crossbar inputs, timed before the clock tree without
-  the capture insertion that their budget against the clock pin counts on.
-  Scan chains are not stitched yet, and hold is not repaired before the
-  tree. The clock tree, routing, finishing and ECO stages are
-  written (`flow/scripts/cts.tcl` onwards) and have been tried on copies of
-  earlier checkpoints only.
-* `make ci` takes about 40 minutes on this machine against an aim of 20,
-  most of it in timing-driven global placement (clean clone with an empty
-  HOME, commit b0d533e).
-* The cell count is 2.4 times the plan's estimate of 50,000, and above the
+* Closed: the specification, the plan, the review table, the RTL at full
+  size (frozen at 82918f1), the reference model and the testbench (12 runs,
+  all passing, with coverage and mutants in CI), and the flow from synthesis
+  to GDS as make stages, with the project's own checks and `make signoff`.
+* Open: a finished detailed route, and with it the GDS and the whole sign-off
+  run. Detailed routing of this design needs more than 40 GB of memory. The
+  first attempt was stopped by the kernel at 42.1 GB; the second, on 5
+  threads, had not finished when this landing was made (*First routing
+  pass*).
+* Open: the crossbar interface. `xb_beat_sent` is timed against the clock
+  pin with a minimum input delay of 0, so a register that captures a beat
+  needs its whole clock insertion (about 180 ps at FF) as data delay on its
+  shortest path, while its longest path, into the activation of another egress
+  tracker, needs more than the 533 ps that the window leaves at SS. Hold
+  repair and setup pull against each other there (*First clock tree*). The
+  `xb_sel_valid` outputs missed their budget because synthesis had merged the
+  reset copies that gate them. The synthesis script is fixed, and a trial
+  synthesis of the frozen RTL keeps all 36 core reset registers apart; the
+  layout has not been rebuilt from it yet (*Clock tree at the RTL freeze*).
+* Open: the clock tree's mean insertion, 252 ps at SS against the plan's 200.
+* One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
+  and is equivalent: with no grant to the port, the forced debit is a debit of
+  zero on class 0, which leaves every counter and flag as it was and only
+  keeps the port's clock gate open. The mutant check passes with it.
+* `make ci` took 28 minutes at the last landing, against an aim of 20, most
+  of it in timing-driven global placement of about 150,000 cells.
+* The cell count is 2.6 times the plan's estimate of 50,000, and above the
   100,000 that the specification's limits name as the ceiling; sign-off's
-  size bar (1.5 times the limit) holds. The count by
-  unit and the reasons are in `runs/synth_count.rst` and in the plan's size
-  section. No function was added or cut to move it.
+  size bar (1.5 times the limit) holds at 128,094. The count by unit and the
+  reasons are in *First synthesis count* and in the plan's size section.
 
 Using the repository
 --------------------
@@ -77,33 +97,50 @@ sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 |---|---|
 | `make ci` | the test command: the checks that continuous integration runs |
 | `make bench` | the testbench runs on the RTL (Verilator) |
-| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow, one stage at a time, each with its own database |
+| `make synth`, `make floorplan`, `make pdn`, `make place` | the flow to detailed placement, one stage at a time, each with its own database |
+| `make scan_stitch`, `make cts`, `make grt`, `make drt`, `make finish` | scan chains, clock tree, global and detailed routing, fill and GDS |
+| `make eco`, `make handoff` | the timing ECO on the routed database, and the hand-off views |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make signoff` | every stage, then the whole `signoff run` (hours; not in CI) |
+| `make check-scripts`, `make check-scripts-selftest` | the project's own checks, and each of them on its bad input |
+| `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks (hours; not in CI) |
 
 The test command is `make ci`. It runs `signoff run signoff/sched.toml --only
-lock,design,bench,mutants`, the flow through global placement with its
-checks, `signoff run --early` on the placed database, and the floorplan and
-scan check together with its bad-input case.
+lock,design,bench,coverage,mutants`, the flow through global placement with
+its checks, `signoff run --early` on the placed database, and the floorplan
+and scan check together with its bad-input case.
+
+Each stage's database is remade only when the content of its inputs changes
+(the stamps in `build/flow/stamps` hold their sha256, the settings, the tool
+version and the thread count). The stages to placement run on `THREADS` (8)
+and the later ones on `LATE_THREADS` (8), with detailed routing pinned to 5
+threads in the flow settings, so that a run repeats exactly. Detailed routing
+of this design needs more than 40 GB of memory (see "Status").
 
 Build results go to `build/`, which is not part of the repository.
 
 Documents
 ---------
 
-* `doc/interface.rst`: the specification of ports, formats, registers and
-  behaviour, including what happens where requests meet on one resource.
-* `doc/plan.rst`: the block plan, with units, budgets, clocking and floorplan.
-* `doc/design_review.rst`: the review table and the test or run that covers
-  each finding.
-* `doc/integration.rst`: integration notes.
-* `runs/`: the table of flow runs and a record of each run that decided
-  something.
+* *Sousel-SCHED interface*: the specification of ports, formats, registers,
+  pipeline, resets and behaviour where requests meet on one resource.
+* *Sousel-SCHED block plan*: units, budgets, clocking, floorplan, scan,
+  verification, sign-off and the RTL freeze.
+* *Design review*: the review table and the test or run that covers each
+  finding.
+* *Integration notes*: what the logic around the block must do.
+* The run table and the run records in `runs/`.
 
 Sign-off
 --------
 
+The RTL is frozen at commit 82918f1, as the plan's section on the RTL freeze
+says. From then on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The outline fixed at the freeze (die
+167.04 um by 250.56 um) is a goal of the sign-off configuration.
+
 The design is one flat level, `sched`, so there is no level below it.
 `signoff run signoff/sched.toml` judges it against the specification's
 limits in `signoff/sched.limits.toml`. Only SIGNOFF PASS counts as signed off.
-Every check that fails today stands with its figure in `signoff/pending`.
+Every check that fails today stands with its figure in `signoff/pending`,
+and so does each miss of the project's own checks (`make check-scripts`),
+under a key without a colon such as `clock_report.mean_insertion`.
