@@ -63,11 +63,11 @@ define run_check
 	  grep --line-buffered -v -E '^\[(INFO|WARNING) '; \
 	status=$$(cat $(CHECKS)/$(1).status); \
 	if [ "$$status" = 124 ]; then \
-	  echo "FAIL $(2):run timed out after $(CHECKS_TIMEOUT) s" | tee -a $(CHECKS)/$(1).log; \
+	  echo "FAIL $(2).run timed out after $(CHECKS_TIMEOUT) s" | tee -a $(CHECKS)/$(1).log; \
 	elif [ "$$status" != 0 ] && ! grep -q "^FAIL " $(CHECKS)/$(1).log; then \
-	  echo "FAIL $(2):run exit $$status with no FAIL line" | tee -a $(CHECKS)/$(1).log; \
-	elif ! grep -q -E "^(PASS|FAIL) $(2):" $(CHECKS)/$(1).log; then \
-	  echo "FAIL $(2):run no result line" | tee -a $(CHECKS)/$(1).log; \
+	  echo "FAIL $(2).run exit $$status with no FAIL line" | tee -a $(CHECKS)/$(1).log; \
+	elif ! grep -q -E "^(PASS|FAIL) $(2)\." $(CHECKS)/$(1).log; then \
+	  echo "FAIL $(2).run no result line" | tee -a $(CHECKS)/$(1).log; \
 	fi; \
 	if [ "$$status" = 0 ] && ! grep -q "^FAIL " $(CHECKS)/$(1).log; then \
 	  echo "$(1): passed, log $(CHECKS)/$(1).log"; \
@@ -82,19 +82,19 @@ endef
 define expect_failure
 	@mkdir -p $(CHECKS)
 	@expect=$$(sed -n 's/^# Expect: //p' $(1)); \
-	if [ -z "$$expect" ]; then echo "FAIL $(2):selftest $(1) names no expected failure"; exit 1; fi; \
+	if [ -z "$$expect" ]; then echo "FAIL $(2).selftest $(1) names no expected failure"; exit 1; fi; \
 	echo "$(3): $(1) must fail on $$expect"; \
 	timeout $(CHECKS_TIMEOUT) $(4) > $(CHECKS)/$(3).log 2>&1; \
 	status=$$?; \
 	grep "^FAIL " $(CHECKS)/$(3).log | sed 's/^/  seen: /'; \
 	if [ $$status = 124 ]; then \
-	  echo "FAIL $(2):selftest timed out after $(CHECKS_TIMEOUT) s, log $(CHECKS)/$(3).log"; exit 1; \
+	  echo "FAIL $(2).selftest timed out after $(CHECKS_TIMEOUT) s, log $(CHECKS)/$(3).log"; exit 1; \
 	elif [ $$status = 0 ]; then \
-	  echo "FAIL $(2):selftest the check passed $(1), log $(CHECKS)/$(3).log"; exit 1; \
+	  echo "FAIL $(2).selftest the check passed $(1), log $(CHECKS)/$(3).log"; exit 1; \
 	elif ! grep -q "^FAIL $$expect" $(CHECKS)/$(3).log; then \
-	  echo "FAIL $(2):selftest no FAIL $$expect, log $(CHECKS)/$(3).log"; exit 1; \
+	  echo "FAIL $(2).selftest no FAIL $$expect, log $(CHECKS)/$(3).log"; exit 1; \
 	fi; \
-	echo "PASS $(2):selftest failed on $$expect with $(1)"
+	echo "PASS $(2).selftest failed on $$expect with $(1)"
 endef
 
 # Whole sign-off of the final layout
