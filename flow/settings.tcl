@@ -39,6 +39,7 @@ set design(platform) $::env(FLOW_HOME)/platforms/asap7
 set design(site) asap7sc7p5t
 set design(tap_cell) TAPCELL_ASAP7_75t_L
 set design(tie_low) TIELOx1_ASAP7_75t_L
+set design(tie_high) TIEHIx1_ASAP7_75t_L
 set design(inverter) INVx1_ASAP7_75t_L
 
 # Floorplan

@@ -60,6 +60,14 @@ initialize_floorplan -site $design(site) \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $design(platform)/openRoad/make_tracks.tcl
 
+# Give every tied pin a tie cell of its own
+# Synthesis maps each constant to one tie cell for the whole design, which
+# then drove over 700 pins at a slew of 21 ns in the first routed run.
+foreach {cell port} [list $design(tie_low) L $design(tie_high) H] {
+    set library [get_name [get_property [lindex [get_lib_cell $cell] 0] library]]
+    repair_tie_fanout -separation 0 $library/$cell/$port
+}
+
 set core_util [expr {100.0 * ($scan_area + $ram_area) / ($core_width * $core_height)}]
 puts $report "Core sizing"
 puts $report [format "  synthesized cell area      %10.1f um2" $std_area]
