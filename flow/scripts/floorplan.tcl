@@ -68,6 +68,14 @@ foreach {cell port} [list $design(tie_low) L $design(tie_high) H] {
     repair_tie_fanout -separation 0 $library/$cell/$port
 }
 
+# Leave the new tie cells to the placer
+# They are put beside loads that have no place yet, off the rows.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in [list $design(tie_low) $design(tie_high)]} {
+        $inst setPlacementStatus NONE
+    }
+}
+
 set core_util [expr {100.0 * ($scan_area + $ram_area) / ($core_width * $core_height)}]
 puts $report "Core sizing"
 puts $report [format "  synthesized cell area      %10.1f um2" $std_area]
