@@ -141,3 +141,13 @@ runs that decided something are named in the last column.
      - not routed
      - not reported
      - *Clock tree at the RTL freeze*
+   * - detailed route 2, N = 2
+     - 8767c55 (flow of 1790288, 5 threads)
+     - detailed route, fill and GDS
+     - -317.1 (extracted, flow)
+     - -194.3
+     - -69.9
+     - 0
+     - 0
+     - not reported
+     - *First routing pass*, *First whole sign-off run*

@@ -9,17 +9,21 @@ per egress port and class, and is configured over a byte-wide register ring.
 It is built flat in ASAP7 for a 900 MHz core clock, with 16 descriptor RAMs,
 through the project's own Yosys and OpenROAD Tcl flow.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout, M5 to M7](runs/layout_routed.png)
 
-The picture is the detailed placement of RTL 8767c55 with the flow of
-b0d533e (run "detailed placement 3" in the run table in `runs/`): ingress
-units blue, egress trackers orange, matcher green, credit tracker magenta,
-register file and ring node cyan, RAMs yellow.
+The picture shows the routing layers M5 to M7 of the first routed database
+(RTL 8767c55, flow of 1790288, run "detailed route 2" in the run table in
+`runs/`), drawn from its GDS by `scripts/layout_picture.py`. The two
+columns of RAMs stand on each side, with the ingress units in the channels
+beside them. `runs/layout_placed.png` shows the placement of the same RTL
+by unit.
 
-The block is **not signed off**. The RTL is frozen, and the clock tree and
-global routing of the frozen RTL run with 147.5 ps of setup and 40.9 ps of
-hold still missing, most of it on the crossbar interface. No detailed route
-has finished yet (see "Status").
+The block is **not signed off**. The first routed database, made from the
+RTL before its freeze, routed without a violation and passed placement,
+grid, LVS, crossings, equivalence and the logic checks, and misses setup
+by 317 ps, hold by 70 ps, the slew limit behind one tie cell and two DRC
+rules (see "Status" and `signoff/pending`). The RTL is frozen; its own
+layout has been taken to global route, not yet to GDS.
 
 Targets and results
 -------------------
@@ -44,8 +48,12 @@ the figure has not been measured on this commit yet.
 | Setup at SS after global route and repair | 0 | -147.5 ps (TNS -51.3 ns) | `make grt`, RTL 82918f1, flow 6f6834c |
 | Hold at FF after global route and repair | 0 | -40.9 ps | `make grt`, RTL 82918f1, flow 6f6834c |
 | Global route overflow | 0 | 0 | `make grt`, RTL 82918f1, flow 6f6834c |
-| Core clock after routing at SS with OCV | 1.111 ns, hold also at FF | open | not routed |
-| Static IR drop per rail | 2% | open | not routed |
+| Setup and hold after routing, with OCV | 0 at SS, TT and FF | setup -273 ps (func, SS), crossbar outputs -317 ps; hold -69.9 ps (func, FF), -32.7 ps (shift, FF) | whole `signoff run`, routed database of RTL 8767c55 |
+| Detailed route | no violation, every net routed | 0 violations, 0 open nets | `make drt`, RTL 8767c55, flow 1790288 |
+| DRC and LVS | clean | LVS clean; DRC 26 markers of M6.W.2 and 1 of V7.M7.EN.1 | whole `signoff run`, RTL 8767c55 |
+| Static IR drop per rail | 2% | 1.49% (VSS), 1.24% (VDD) | `signoff run --only ir` from the database's own RTL (130a22e), RTL 8767c55 |
+| Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
+| Extraction correlation, per layer pair | median 10%, 95th percentile 25% | medians -6.3%, -6.9%, -3.4%; 95th percentiles 53.8%, 30.0%, 35.2% | `scripts/rc_correlation.tcl`, RTL 8767c55 |
 | SLVT share of instances | at most 32% | 13.2% | `scripts/vt_share.tcl` on the stitched database, RTL 8767c55 |
 | Scan chains | 16, every flop, shift through each | 16 chains, 12,824 flops, all shift | `scripts/scan_shift.sh` on the stitched database, RTL 8767c55 |
 | No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
@@ -58,11 +66,18 @@ Status
   size (frozen at 82918f1), the reference model and the testbench (12 runs,
   all passing, with coverage and mutants in CI), and the flow from synthesis
   to GDS as make stages, with the project's own checks and `make signoff`.
-* Open: a finished detailed route, and with it the GDS and the whole sign-off
-  run. Detailed routing of this design needs more than 40 GB of memory. The
-  first attempt was stopped by the kernel at 42.1 GB; the second, on 5
-  threads, had not finished when this landing was made (*First routing
-  pass*).
+* Done once, before the freeze: a routed database and GDS of the full
+  design, and a whole sign-off run on it (*First routing pass*, *First whole
+  sign-off run*). Detailed routing of this design needs more than 40 GB of
+  memory and took 2 hours 44 minutes on 5 threads. The database predates
+  the RTL freeze, so the RTL match and the gate-level bench fail on it for
+  that reason; the gate-level bench, power and IR drop were judged again
+  against its own RTL and pass.
+* Open: the layout of the frozen RTL through detailed routing, with the
+  synthesis fix for the reset copies and the tie cells of the floorplan, and
+  a whole sign-off run on it.
+* Open: the RAM grid's M5 to M8 via stacks, which appear to leave M6 pads
+  wider than the 640 nm that the kit allows (26 DRC markers).
 * Open: the crossbar interface. `xb_beat_sent` is timed against the clock
   pin with a minimum input delay of 0, so a register that captures a beat
   needs its whole clock insertion (about 180 ps at FF) as data delay on its
