@@ -868,44 +868,44 @@ run --early` on the placed database, and the floorplan and scan target check.
    * - Target
      - Limit
      - Checked by
-     - Measured
+     - Status
    * - Setup at SS with OCV, hold at SS and FF
      - 900 MHz, 33 and 8 ps uncertainty
      - sign-off
-     - measured later
+     - in the README's targets
    * - Port budgets and port-register skew
      - as in `Port budgets`_
      - sign-off
-     - measured later
+     - in the README's targets
    * - Throughput of the workload
      - 100% utilization
      - sign-off goal
-     - measured later
+     - in the README's targets
    * - Rematch latency
      - at most N+6 cycles
      - sign-off goal
-     - measured later
+     - in the README's targets
    * - Static IR drop
      - 2% per rail
      - sign-off
-     - measured later
+     - in the README's targets
    * - Routing layers
      - signals M1 to M7, power M8 and M9
      - sign-off
-     - measured later
+     - in the README's targets
    * - Outline and utilization
      - 1.5 to 1, 50%
      - own check
-     - measured later
+     - in the README's targets
    * - SLVT share
      - at most 32%
      - own script
-     - measured later
+     - in the README's targets
    * - Extraction correlation
      - 10% median, 25% at the 95th percentile
      - own script
-     - measured later
+     - in the README's targets
    * - Stage margins
      - 30 ps of sign-off, never more optimistic
      - own script
-     - measured later
+     - in the README's targets

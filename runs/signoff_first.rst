@@ -48,7 +48,25 @@ slack          fail       setup -273 ps and crossbar outputs -317 ps at SS,
                           hold -69.9 ps at FF in func and -32.7 ps in shift
 electrical     fail       705 pins over the slew limit behind one tie cell
                           (21.6 ns), 2 drivers slightly over capacitance
+clocks         fail       port skew 57.6 ps (at most 55.6) on the crossbar
+                          registers' early taps; clock slew 99.6 ps at TT on
+                          9 pins behind one ingress bank gate (at most 60)
+sdc            pass       21 of 21
+constrained    pass       19 of 19
+exceptions     pass       3 of 3
+routing        pass       6 of 6
+goals          pass       3 of 3, die area within the outline goal
+record         error      no row in runs/signoff.csv yet
+frozen         n/a        nothing frozen
+rebuilt        n/a        no committed view
+levels         n/a        flat, no hardened block
+faults         n/a        no planted fault listed
 =============  =========  ====================================================
+
+The verdict was SIGNOFF FAIL: 20 checks passed, 9 failed and 5 had nothing
+to judge. The run took 57 minutes on 6 jobs, most of it in the timing
+audit of the constraints and in the routing check. It ran with an empty
+pending list; the rows written from it are in `signoff/pending`.
 
 Causes and fixes
 ----------------
@@ -67,3 +85,30 @@ the pitch of the RAM grid's M5 straps. That grid joins its M5 straps to the
 1.152 um M8 straps through M6 and M7 (`add_pdn_connect -layers {M5 M8}`),
 so the M6 pad of each stack is likely as tall as the M8 strap, against M6's
 640 nm limit. The grid was not changed in this run.
+
+Own checks on the same database
+-------------------------------
+
+===========================  =========  ===========================================
+Check                        Verdict    Figure
+===========================  =========  ===========================================
+Four-state reset (RTL)       pass       no unknown control output in 700 cycles
+Scan shift, final netlist    pass       16 chains, 848 or 849 flops on clk, 96 on
+                                        ring_clk, every bit back in order
+SLVT share                   pass       13.21% of 155,531 cells (limit 32%)
+Clock report, after the tree fail       mean 254.5 ps (limit 200), crossbar
+                                        registers outside 150 to 190 ps
+Extraction correlation       fail       medians -6.3%, -6.9%, -3.4% pass; 95th
+                                        percentiles 53.8%, 30.0%, 35.2% (limit 25%)
+Stage margins, after routing pass       setup equal to sign-off's, hold 10 ps
+                                        more pessimistic
+Stage margins, after the     fail       37.1 ps (setup) and 39.1 ps (hold) more
+tree                                    optimistic than sign-off's
+===========================  =========  ===========================================
+
+The extraction correlation compares the global route's estimate with
+OpenRCX on the routed database; its medians hold, but a tail of nets is
+estimated too high by a third or more on every layer pair. The fitted
+layer RC table was not written from this run, because the wide tail says
+that a per-layer scale would not mend it. Each own check was also run on
+its bad input and failed there.

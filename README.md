@@ -12,7 +12,7 @@ through the project's own Yosys and OpenROAD Tcl flow.
 ![Routed layout, M5 to M7](runs/layout_routed.png)
 
 The picture shows the routing layers M5 to M7 of the first routed database
-(RTL 8767c55, flow of 1790288, run "detailed route 2" in the run table in
+(RTL 8767c55, flow as of 1790288, run "detailed route 2" in the run table in
 `runs/`), drawn from its GDS by `scripts/layout_picture.py`. The two
 columns of RAMs stand on each side, with the ingress units in the channels
 beside them. `runs/layout_placed.png` shows the placement of the same RTL
@@ -54,8 +54,9 @@ the figure has not been measured on this commit yet.
 | Static IR drop per rail | 2% | 1.49% (VSS), 1.24% (VDD) | `signoff run --only ir` from the database's own RTL (130a22e), RTL 8767c55 |
 | Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
 | Extraction correlation, per layer pair | median 10%, 95th percentile 25% | medians -6.3%, -6.9%, -3.4%; 95th percentiles 53.8%, 30.0%, 35.2% | `scripts/rc_correlation.tcl`, RTL 8767c55 |
-| SLVT share of instances | at most 32% | 13.2% | `scripts/vt_share.tcl` on the stitched database, RTL 8767c55 |
-| Scan chains | 16, every flop, shift through each | 16 chains, 12,824 flops, all shift | `scripts/scan_shift.sh` on the stitched database, RTL 8767c55 |
+| SLVT share of instances | at most 32% | 13.2% | `scripts/vt_share.tcl` on the routed database, RTL 8767c55 |
+| Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup equal, hold 10 ps pessimistic; after the tree: 37.1 and 39.1 ps optimistic | `scripts/stage_margins.py`, RTL 8767c55 |
+| Scan chains | 16, every flop, shift through each | 16 chains, 12,824 flops, all shift | `scripts/scan_shift.sh` on the routed database, RTL 8767c55 |
 | No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
 | Outline | 1.5:1 at 50% utilization | 167.04 x 250.56 um die, 49.6% | `make floorplan`, RTL 82918f1, flow 6f6834c |
 
