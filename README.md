@@ -94,8 +94,9 @@ Status
   and is equivalent: with no grant to the port, the forced debit is a debit of
   zero on class 0, which leaves every counter and flag as it was and only
   keeps the port's clock gate open. The mutant check passes with it.
-* `make ci` took 28 minutes at the last landing, against an aim of 20, most
-  of it in timing-driven global placement of about 150,000 cells.
+* `make ci` took about 32 minutes on a clean clone with an empty HOME
+  (commit 030a98f), against an aim of 20, most of it in timing-driven global
+  placement of about 150,000 cells.
 * The cell count is 2.6 times the plan's estimate of 50,000, and above the
   100,000 that the specification's limits name as the ceiling; sign-off's
   size bar (1.5 times the limit) holds at 128,094. The count by unit and the
