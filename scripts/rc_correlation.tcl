@@ -96,6 +96,18 @@ if {$detailed == 0} {
         give_up "$input holds no detailed route, and there is no routed database $routed_db to extract"
     }
     puts "rc_correlation: $input holds only the global route, extraction from $routed_db"
+
+    # Rename nets as the finishing stage does
+    # Finishing gives a net that shares an instance's name a _net suffix, so
+    # the routed database's extraction names it so too.
+    set renamed 0
+    foreach net [$block getNets] {
+        if {[$block findInst [$net getName]] ne "NULL"} {
+            $net rename "[$net getName]_net"
+            incr renamed
+        }
+    }
+    puts "rc_correlation: $renamed nets renamed as finishing renames them"
 }
 
 # Index the routing layers as the router's per-layer lengths list them
