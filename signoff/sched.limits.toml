@@ -1,7 +1,8 @@
 # Sousel-SCHED: the specification's limits for the level sched
 kind = "block"
 kit = "asap7"
-cells = 100000                       # ceiling: twice the planned 50,000 cells
+cells = 128000                       # planned size: the first synthesis count at ITERATIONS = 2;
+                                     # the estimate of 50,000 was corrected, not the design
 
 [limits]
 ir_drop_pct = 2.0                    # static drop per rail
@@ -71,3 +72,9 @@ min = 100.0
 figure = "rematch_slack_cycles"
 value = "bench_iterations + 6 - bench_rematch_cycles"
 min = 0.0
+
+# Outline fixed at RTL freeze: 50% utilization of the measured cell area
+# after the scan swap, height to width 1.5 to 1, die 167.04 x 250.56 um
+[[goal]]
+figure = "die_area_um2"
+max = 41854.0

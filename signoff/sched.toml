@@ -75,9 +75,3 @@ reason = "direction, address and write data, held by the ring node while its req
 scheme = "qualified"
 from = ["u_regs.core_read_data*", "u_regs.core_error_reg"]
 reason = "read data and error, held by the core while its acknowledge is high and taken by the ring node only after the synchronized acknowledge"
-
-# Outline fixed at RTL freeze: 50% utilization of the measured cell area
-# after the scan swap, 1.5 to 1, die 167.04 x 250.56 um
-[[goal]]
-figure = "die_area_um2"
-max = 41854.0
