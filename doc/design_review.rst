@@ -179,3 +179,74 @@ Second review of the plan
        wait for them (*Sousel-SCHED interface*, Resets).
      - `core_reset` and `ring_reset` runs, with an access in the first ready
        cycle
+
+
+Review of the registered release
+--------------------------------
+
+This is a review of the RTL change after the freeze that keeps
+`xb_beat_sent` inside its own egress tracker. Each tracker now registers its
+free mask before the matcher sees it, and a pending match waits only for the
+registered matches of the other trackers. The change was checked against the
+rules that hold across units (*Sousel-SCHED block plan*, Pipeline and rematch
+latency, and *Sousel-SCHED interface*, Scheduling), by working the cases
+below through the changed RTL.
+
+These rules still hold without a further change. A port is held from its
+commit until its active match releases it, and the registered release
+only holds it one cycle longer. A release and a commit still cannot meet on
+one port, because the port stays busy until the registered release reaches
+the matcher. The debit is now one cycle ahead of the first request matrix
+in which its output can be free. Two egress ports still never select one
+ingress port, because an input has at most one pending match, and that match
+becomes active only after every other tracker's registered match of the same
+input has cleared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 12 25 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-01
+     - At N = 2 the rematch latency becomes 8 cycles against a bound of 8,
+       and at N = 3 and 4 it also equals the bound. Any further register
+       between the release and the select, such as one more on the RAM read
+       data, breaks the specification's bound.
+     - medium, because the bound is met but no cycle of margin is left
+     - None in the RTL. The plan states that no spare cycle remains.
+     - `rematch` run (`FIGURE rematch_cycles`, goal on the rematch slack)
+       and the iterations script at N = 2, 3 and 4
+   * - RR-02
+     - An uncontended flow at release distance N+4 with packets of N+5
+       beats, which ran back to back before the change, now leaves one idle
+       cycle between packets.
+     - low, because the plan's workload uses distance N+5 and packets of N+6
+       beats or more, which is exactly enough
+     - The specification now requires distance N+5 and packets of N+6
+       beats or more for back-to-back packets.
+     - `workload` run (utilization goal of 100%)
+   * - RR-03
+     - Ingress port 3 ends its packet on egress port 1 in cycle t and has a
+       pending match on egress port 6. Port 6 now selects it from cycle t+2
+       instead of t+1, so the input idles for one cycle.
+     - low, because the specification's no-idle rule covers an uncontended
+       output only
+     - None. The specification states the idle cycle of an input that
+       moves between egress ports.
+     - model comparison of every select in the `random` and
+       `long_distance` runs
+   * - RR-04
+     - The `waiting` run's class-change case let the held last beat go in
+       the cycle in which the ring request reached `clk`. With the release
+       one cycle later, the new `CLASS_ENABLE` was in force before the
+       request matrix, so no match was made and no cancel was tested.
+     - medium, because the run failed and a cancel would otherwise go
+       untested
+     - The bench lets the last beat go 1.5 cycles before the ring node
+       raises its request, which puts the release one or two cycles ahead
+       of the request's arrival and inside the window at every N.
+     - `waiting` run, which fails if no cancel occurs

@@ -66,8 +66,9 @@ program the block again before traffic can flow as intended.
 * The thresholds reset to the largest need of any descriptor (15 header and
   4,095 data credits), so a class becomes eligible only after its egress port
   has returned that many credits. Lower them to the largest need of your TLPs.
-* `RELEASE_DISTANCE` resets to 0, which leaves N+3 idle cycles between the
-  packets of an uncontended flow. Set it to N+5 for back-to-back packets.
+* `RELEASE_DISTANCE` resets to 0, which leaves N+5 idle cycles between the
+  packets of an uncontended flow. Set it to N+5 for back-to-back packets of
+  N+6 beats or more.
 * `CLASS_ENABLE` resets to all classes and `WAIT_LIMIT` to 256 cycles.
 
 A ring reset alone keeps every register and lets traffic continue. An access

@@ -498,31 +498,33 @@ Pipeline
 
 Cycle 0 is the cycle in which the egress port's remaining-beat count reaches
 the release distance (see `Release`_). For a descriptor that is written into
-an empty VOQ of two free ports, cycle 0 is the cycle of the write.
+an empty VOQ of two free ports, cycle 1 is the cycle of the write.
 
 ===========  ================================================================
 Cycle        Work
 ===========  ================================================================
-0            The release decision frees the egress port and its ingress port
-             at the end of the cycle.
-1            The request matrix is formed from the wants and the free ports
+0            The egress port counts the beat and decides the release, which
+             is registered beside the egress port at the end of the cycle.
+1            The registered release frees the egress port and its ingress
+             port at the end of the cycle.
+2            The request matrix is formed from the wants and the free ports
              and registered at the end of the cycle.
-2 to N+1     One iteration each: grant, then accept. The matches of the
-             round commit at the end of cycle N+1.
-N+2          The ingress port chooses the class and reads the head
+3 to N+2     One iteration each: grant, then accept. The matches of the
+             round commit at the end of cycle N+2.
+N+3          The ingress port chooses the class and reads the head
              descriptor. The VOQ's occupancy is updated.
-N+3          The RAM returns the descriptor, which is registered beside the
+N+4          The RAM returns the descriptor, which is registered beside the
              RAM.
-N+4          `ing_gnt_valid` is shown for one cycle. The credits are
+N+5          `ing_gnt_valid` is shown for one cycle. The credits are
              debited, `PACKET_COUNT` counts, and the egress port takes the
              match as its pending match.
-N+5          `xb_sel` and `xb_sel_valid` show the match if the egress port
+N+6          `xb_sel` and `xb_sel_valid` show the match if the egress port
              and the ingress port have both finished their previous
              packets.
 ===========  ================================================================
 
 From a release on an egress port to the first cycle of the next select on it,
-with no contention, the latency is N+5 cycles. From the last beat of a packet
+with no contention, the latency is N+6 cycles. From the last beat of a packet
 (release distance 0) to the next select it is the same.
 
 Matching
@@ -557,14 +559,14 @@ ingress port has at most one pending match.
 Class choice and cancel
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In cycle N+2 the ingress port chooses, for its committed egress port `o`, the
+In cycle N+3 the ingress port chooses, for its committed egress port `o`, the
 first class at or after its class pointer for `o` that has a head descriptor,
 is enabled and is eligible, and moves that pointer to one past the chosen
 class. Class pointers reset to 0.
 
 Software can disable a class or raise a threshold between the request and the
-class choice. If no class qualifies in cycle N+2, the match is cancelled: both
-its ports are free from cycle N+4 on, and no descriptor is read, no credit is
+class choice. If no class qualifies in cycle N+3, the match is cancelled: both
+its ports are free from cycle N+5 on, and no descriptor is read, no credit is
 debited and no grant or select is shown for it. Only software can
 cause a cancel, because only grants take descriptors or credits.
 
@@ -573,7 +575,9 @@ Select and release
 
 A pending match becomes active at the end of a cycle in which its egress
 port's active packet is sending its last beat, or has none, and its ingress
-port is not selected by another egress port after that cycle. The egress
+port is not selected by another egress port in that cycle. An ingress port
+that moves from one egress port to another is therefore idle for one cycle
+after its last beat on the first. The egress
 port's remaining-beat count is then loaded with the packet's length, and
 `xb_sel` and `xb_sel_valid` show the match from the next cycle on. Every beat
 counts the active packet down, and the select falls after the last beat unless
@@ -581,15 +585,15 @@ the next match becomes active at the same edge.
 
 .. _Release:
 
-An active match releases its egress port and its ingress port at the end of
-the first cycle in which its remaining count, after that cycle's beat, is at
-most `RELEASE_DISTANCE`. A packet no longer than the distance releases them in
-its first active cycle. A pending match is never released.
+An active match releases its egress port and its ingress port in the first
+cycle in which its remaining count, after that cycle's beat, is at most
+`RELEASE_DISTANCE`. The release is registered once, and both ports are free
+from the second cycle after that one. A packet no longer than the distance
+releases them in its first active cycle. A pending match is never released.
 
-With a distance of at least N+4, back-to-back packets of an uncontended pair
+With a distance of at least N+5, back-to-back packets of an uncontended pair
 follow each other on the crossbar with no idle cycle, provided that every
-packet is at least N+5 beats long. The plan uses N+5 and packets of N+6
-beats or more.
+packet is at least N+6 beats long.
 
 Credits
 ~~~~~~~

@@ -123,58 +123,79 @@ release distance.
      - Work
    * - 0
      - The egress tracker updates its counter, decides the release and forms
-       the free mask, all in one cycle.
+       the free mask, all in one cycle. The free mask (the released ingress
+       port and the egress port) is registered beside the tracker.
    * - 1
+     - The registered free masks of the 16 trackers are merged and clear the
+       matcher's busy flags.
+   * - 2
      - Ingress units present their wants from registers. The matcher masks
        them with the free ports and the reservation and registers the request
        matrix.
-   * - 2 to N+1
+   * - 3 to N+2
      - One iteration per cycle, grant then accept. Rounds in flight do not
-       mask each other. The commit check at the end of cycle N+1 rejects a
+       mask each other. The commit check at the end of cycle N+2 rejects a
        match whose port is busy or was committed at one of the last N edges.
-   * - N+2
+   * - N+3
      - The ingress unit chooses the class or cancels, presents the RAM read
        address and updates the VOQ's occupancy.
-   * - N+3
+   * - N+4
      - RAM read data, registered beside the RAM in the ingress unit. The
        ingress unit registers the grant.
-   * - N+4
+   * - N+5
      - `ing_gnt_valid` is shown. The credit tracker debits, `PACKET_COUNT`
        counts and the egress tracker takes the pending match and length.
-   * - N+5
+   * - N+6
      - `xb_sel` and `xb_sel_valid` show the match once both its ports have
        finished their previous packets.
 
 The rematch latency, from the release to the first cycle of the new select on
-an uncontended output, is N+5 cycles. The specification's bound is N+6, so one
-spare cycle remains at any N.
+an uncontended output, is N+6 cycles. This equals the specification's bound at
+every N, so no spare cycle remains, and any further stage between the release
+and the select breaks the bound.
 
 =====  ========  =====  =====
 N      Latency   Bound  Spare
 =====  ========  =====  =====
-2      7         8      1
-3      8         9      1
-4      9         10     1
+2      8         8      0
+3      9         9      0
+4      10        10     0
 =====  ========  =====  =====
 
-One of the two spare cycles of the bound is spent on the register after the
-RAM read data. Global placement of the full design showed the read data of
-the outer RAMs reaching the credit tracker's debit arithmetic 351 ps late, and
-the register moves that wire into a cycle of its own (run record *Placement
-of the first netlists*). The same record shows the cancel, whose eligibility
-comes from the credit tracker, crossing the die twice before the matcher's
-busy flags, so a cancel frees its ports one cycle later, from N+4 on.
+Both spare cycles of the bound are spent where placed timing needed them.
+The first is the register after the RAM read data. Global placement of the
+full design showed the read data of the outer RAMs reaching the credit
+tracker's debit arithmetic 351 ps late, and the register moves that wire into
+a cycle of its own (run record *Placement of the first netlists*). The same
+record shows the cancel, whose eligibility comes from the credit tracker,
+crossing the die twice before the matcher's busy flags, so a cancel frees its
+ports one cycle later, from N+5 on.
+
+The second is the register on the free mask. Global routing of the frozen RTL
+missed setup by 147 ps on paths from `xb_beat_sent` into the matcher's busy
+flags and into the activation of other egress trackers (run record *Clock
+tree at the RTL freeze*), and the routed database missed hold at FF by 70 ps
+on the same inputs (run record *First whole sign-off run*). The beat pins are
+spread along the south edge, so a beat's shortest path, into its own
+tracker, and its longest, across the band to the matcher or to another
+tracker, shared their first wire, and hold buffers on that wire pushed the
+long paths further over setup. With the free mask registered and the holder
+check taken from registers (see `Crossbar outputs`_), every path of a beat
+ends in its own tracker.
 
 Back-to-back packets need a release distance of at least the latency less
-one. A distance of N+5 serves any latency within the bound, and a packet of
-N+6 beats or more is then released no later than its first beat.
+one. A distance of N+5 serves the latency of N+6, and a packet of N+6 beats
+or more is then released no later than its first beat. Both figures are now
+the least that works, with no margin.
 
-The debit at N+4 reaches the counter at the end of that cycle and the
-eligibility flags in cycle N+6. The earliest cycle in which the same output can
-be free again is also N+6 (a packet that becomes active at the end of N+4 and
-is released at the end of N+5). The eligibility flags are therefore exactly in
-time, and no stage may be added between the RAM read and the debit unless the
-select and the release move by the same cycle.
+The debit at N+5 reaches the counter at the end of that cycle and the
+eligibility flags in cycle N+7. The earliest cycle in which the same output can
+be free again in a request matrix is N+8 (a packet that becomes active at the
+end of N+5 releases in N+6, and the registered release clears the busy flag
+at the end of N+7). The eligibility flags are therefore one cycle early. No
+stage may be added between the RAM read and the debit unless the select and
+the release move by the same cycle, because the select at N+6 would then come
+before the debit.
 
 
 Clocks, resets and modes
@@ -326,10 +347,15 @@ slack.
 `xb_beat_sent` arrives 720 ps after the edge at the pin and is captured one
 cycle later, plus the capture register's insertion. With that register at
 150 ps, (1111 - 720 - 33 + 0.95 x 150 - 40) / 1.05 = 438 ps is left for the
-input buffer, the wire and the logic. The pulse drives only the counter's
-next-state multiplexer, the release compare and the select activation. The
-decrement and the compares are computed from register outputs one cycle
-ahead.
+input buffer, the wire and the logic. The pulse stays inside its own egress
+tracker. It drives only the counter's next-state multiplexer, the release
+compare, the select activation and the select-valid drop of that tracker, and
+the 17 registers that hold its free mask for the matcher. The decrement and
+the compares are computed from register outputs one cycle ahead. Another
+tracker's pending match waits for this tracker's registered match to clear,
+which happens in the cycle after the last beat, so no beat reaches another
+tracker's activation and an ingress port that moves between egress ports
+idles for one cycle.
 
 RAM read path
 ~~~~~~~~~~~~~
@@ -744,7 +770,7 @@ and checks every output against the model. Each run is selected with
        release distance 0, last beat to the first cycle of the new select) and `FIGURE iterations`
        (read from `CAPABILITY`). Its activity gives the power.
    * - `rematch`
-     - A freed, uncontended output is selected again within N+5 cycles while
+     - A freed, uncontended output is selected again within N+6 cycles while
        other ports contend.
    * - `contention`
      - 1-beat packets from several inputs to one output, with credits at the
@@ -839,6 +865,16 @@ first clock tree: the credit tracker's limit flags are registered ahead of the
 error group's clock gate, and each reset copy is released from the
 synchronizer's last stage. From the freeze on, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
+
+One change has been made since the freeze. The free mask of each egress
+tracker is registered before the matcher sees it, and the holder check of a
+pending match uses registered matches only, because global routing of the
+frozen RTL missed setup and hold on the beat paths (see `Pipeline and
+rematch latency`_). Its review is in *Design review*, Review of the
+registered release. The outline was kept. Synthesis of the changed RTL
+gave 130,166 cells and 14,536 um2 of standard cells without the RAMs, 111 um2
+more than the frozen RTL, which at the same scan-swap ratio is an estimated
+49.9% of the fixed core area.
 
 The outline is fixed from the frozen RTL's synthesized cell area of
 14,425 um2, 15,369 um2 after the scan swap, plus 4,494 um2 of RAMs, at 50%

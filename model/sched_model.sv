@@ -77,6 +77,8 @@ module sched_model (
   logic [63:0] late_desc [16];
   logic [15:0] cancel_in_late;
   logic [15:0] cancel_out_late;
+  logic [15:0] release_in_late;
+  logic [15:0] release_out_late;
   logic        grant_valid [16];
   logic [5:0]  grant_queue [16];
   logic [39:0] grant_handle [16];
@@ -310,6 +312,8 @@ module sched_model (
     voq_full_wait_taken = 16'h0;
     cancel_in_late = 16'h0;
     cancel_out_late = 16'h0;
+    release_in_late = 16'h0;
+    release_out_late = 16'h0;
     err_credit_overflow = 16'h0;
     err_credit_underflow = 16'h0;
     err_voq_full = 16'h0;
@@ -325,7 +329,8 @@ module sched_model (
     logic [15:0] last_beat;
     logic [15:0] release_out;
     logic [15:0] release_in;
-    logic [15:0] sending;
+    logic [15:0] holding;
+    logic [3:0]  holding_in [16];
     int          remaining_after [16];
     logic [15:0] candidate_valid;
     logic [3:0]  candidate_in [16];
@@ -378,7 +383,7 @@ module sched_model (
     last_beat = 16'h0;
     release_out = 16'h0;
     release_in = 16'h0;
-    sending = 16'h0;
+    holding = 16'h0;
     for (int o = 0; o < 16; o++) begin
       idle_beat[o] = xb_beat_sent[o] && !active_valid[o];
       remaining_after[o] = active_valid[o] ? active_remaining[o] - (xb_beat_sent[o] ? 1 : 0) : 0;
@@ -387,7 +392,8 @@ module sched_model (
         release_out[o] = 1'b1;
         release_in[active_in[o]] = 1'b1;
       end
-      sending[o] = active_valid[o] && remaining_after[o] > 0;
+      holding[o] = active_valid[o];
+      holding_in[o] = active_in[o];
     end
 
     // Take the issued descriptors: debit, count and grant
@@ -440,8 +446,9 @@ module sched_model (
       match_in = pending_valid[o] ? pending_in[o] : candidate_in[o];
       match_length = pending_valid[o] ? pending_length[o] : candidate_length[o];
       blocked = 1'b0;
+      // Another egress port blocks the input until the cycle after its last beat
       for (int other = 0; other < 16; other++)
-        if (other != o && sending[other] && active_in[other] == match_in)
+        if (other != o && holding[other] && holding_in[other] == match_in)
           blocked = 1'b1;
       if (have && (!active_valid[o] || last_beat[o]) && !blocked) begin
         active_valid[o] = 1'b1;
@@ -665,19 +672,21 @@ module sched_model (
     history_in[0] = commit_in_mask;
     history_out[0] = commit_out_mask;
 
-    // Free and hold ports
+    // Free and hold ports, a release one cycle after its decision
     for (int p = 0; p < 16; p++) begin
-      if ((release_in[p] || cancel_in_late[p]) && commit_in_mask[p]) begin
+      if ((release_in_late[p] || cancel_in_late[p]) && commit_in_mask[p]) begin
         $display("MODEL ERROR: ingress port %0d freed and committed at one edge", p);
         model_errors++;
       end
-      if ((release_out[p] || cancel_out_late[p]) && commit_out_mask[p]) begin
+      if ((release_out_late[p] || cancel_out_late[p]) && commit_out_mask[p]) begin
         $display("MODEL ERROR: egress port %0d freed and committed at one edge", p);
         model_errors++;
       end
-      in_busy[p] = (in_busy[p] && !release_in[p] && !cancel_in_late[p]) || commit_in_mask[p];
-      out_busy[p] = (out_busy[p] && !release_out[p] && !cancel_out_late[p]) || commit_out_mask[p];
+      in_busy[p] = (in_busy[p] && !release_in_late[p] && !cancel_in_late[p]) || commit_in_mask[p];
+      out_busy[p] = (out_busy[p] && !release_out_late[p] && !cancel_out_late[p]) || commit_out_mask[p];
     end
+    release_in_late = release_in;
+    release_out_late = release_out;
 
     // A cancel frees its ports one cycle after the class choice
     cancel_in_late = cancel_in;

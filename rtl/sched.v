@@ -100,10 +100,8 @@ module sched #(
 
   // Egress nets
   wire [15:0] out_release;
-  wire [255:0] release_on_beat;
-  wire [255:0] release_on_idle;
+  wire [255:0] in_release_by_out;
   wire [255:0] active_inputs;
-  wire [15:0] last_beats;
   wire [15:0] idle_beat;
   wire [15:0] granted;
   reg [15:0] in_release;
@@ -202,28 +200,23 @@ module sched #(
         .issue_out(issue_out),
         .issue_length(issue_length),
         .active_inputs(active_inputs),
-        .beats(xb_beat_sent),
-        .last_beats(last_beats),
         .port_reset(core_port_reset[n]),
         .xb_sel(xb_sel[4*n +: 4]),
         .xb_sel_valid(xb_sel_valid[n]),
         .out_release(out_release[n]),
-        .in_release_on_beat(release_on_beat[16*n +: 16]),
-        .in_release_on_idle(release_on_idle[16*n +: 16]),
+        .in_release(in_release_by_out[16*n +: 16]),
         .active_input_out(active_inputs[16*n +: 16]),
-        .last_beat_out(last_beats[n]),
         .idle_beat(idle_beat[n]),
         .granted(granted[n])
       );
     end
   endgenerate
 
-  // Release the ingress ports. Each egress port's beat selects between its
-  // two precomputed release vectors, and the results are merged per input.
+  // Merge the registered releases per ingress port
   always @(*) begin
     in_release = 16'd0;
     for (k = 0; k < 16; k = k + 1)
-      in_release = in_release | (xb_beat_sent[k] ? release_on_beat[16*k +: 16] : release_on_idle[16*k +: 16]);
+      in_release = in_release | in_release_by_out[16*k +: 16];
   end
 
   // Track the credits

@@ -11,16 +11,12 @@ module sched_egress #(
   input  wire [63:0]  issue_out,
   input  wire [127:0] issue_length,
   input  wire [255:0] active_inputs,
-  input  wire [15:0]  beats,
-  input  wire [15:0]  last_beats,
   input  wire         port_reset,
   output reg  [3:0]   xb_sel,
   output wire         xb_sel_valid,
-  output wire         out_release,
-  output wire [15:0]  in_release_on_beat,
-  output wire [15:0]  in_release_on_idle,
+  output reg          out_release,
+  output reg  [15:0]  in_release,
   output wire [15:0]  active_input_out,
-  output wire         last_beat_out,
   output reg          idle_beat,
   output wire         granted
 );
@@ -72,43 +68,39 @@ module sched_egress #(
   wire       release_on_idle = active & ~released & (remaining <= release_distance);
   wire [7:0] remaining_after_beat = remaining - {7'd0, active};
 
-  // Resolve the beat. The ingress port's release is resolved in the top,
-  // where the beats of all egress ports meet.
+  // Resolve the beat
   wire release_now = beat_sent ? release_on_beat : release_on_idle;
   wire ending = beat_sent & last_beat;
 
-  assign out_release = release_now;
-  assign in_release_on_beat = active_input & {16{release_on_beat}};
-  assign in_release_on_idle = active_input & {16{release_on_idle}};
   assign active_input_out = active_input;
-  assign last_beat_out = last_beat;
 
   // Activate the stored or the arriving pending match
   wire        candidate_valid = pending_valid | incoming_valid;
   wire [15:0] candidate_input = pending_valid ? pending_input : incoming;
   wire [7:0]  candidate_length = pending_valid ? pending_length : incoming_length;
 
-  // Find the egress ports that still select the candidate's input. The
-  // match is taken from registers, so the late beats only clear it.
+  // Find the other egress ports that still select the candidate's input.
+  // Their registered matches alone decide, so no other port's beat reaches
+  // this activation, and an input moves on one cycle after its last beat.
+  // The own port is left out because its last beat is already in ready.
   wire [15:0] holder;
 
   generate
     for (i = 0; i < 16; i = i + 1) begin : g_holder
-      assign holder[i] = |(candidate_input & active_inputs[16*i+15:16*i]);
+      if (i == PORT) begin : g_own
+        assign holder[i] = 1'b0;
+      end
+      else begin : g_other
+        assign holder[i] = |(candidate_input & active_inputs[16*i+15:16*i]);
+      end
     end
   endgenerate
 
-  // Decide the activation for each value of the two beats that matter, the
-  // own one and the holder's, and let those beats select last
-  wire holder_any = |holder;
-  wire holder_ends = |(holder & last_beats);
-  wire holder_beat = |(holder & beats);
-  wire free_on_holder_beat = ~holder_any | holder_ends;
-  wire free_on_holder_idle = ~holder_any;
+  // Let the own beat select last
+  wire free = ~|holder;
   wire ready_on_beat = candidate_valid & (~active | last_beat);
   wire ready_on_idle = candidate_valid & ~active;
   wire ready = beat_sent ? ready_on_beat : ready_on_idle;
-  wire free = holder_beat ? free_on_holder_beat : free_on_holder_idle;
   wire activate = ready & free;
   reg  [3:0]  candidate_index;
 
@@ -147,6 +139,19 @@ module sched_egress #(
     if (incoming_valid) begin
       pending_input <= incoming;
       pending_length <= incoming_length;
+    end
+  end
+
+  // Register the release for the matcher
+  // The matcher sees it one cycle later, so the beat ends at these 17
+  // registers beside the tracker instead of crossing to the busy flags.
+  always @(posedge clk) begin
+    if (reset) begin
+      out_release <= 1'b0;
+      in_release <= 16'd0;
+    end else begin
+      out_release <= release_now;
+      in_release <= active_input & {16{release_now}};
     end
   end
 

@@ -1776,8 +1776,10 @@ module sched_tb;
     gen_mode = 0;
     wait_drain();
 
-    // A long packet waits as the pending match behind one of 40 beats
-    $display("long_distance: packets of 128 to 255 beats behind packets of 40");
+    // A long packet waits as the pending match behind one of 40 beats. The
+    // distance leaves it pending for a few cycles before it becomes active.
+    $display("long_distance: packets of 128 to 255 beats behind packets of 40, distance %0d", iterations + 10);
+    ring_write(8'h02, 32'(iterations + 10));
     for (int k = 0; k < 16; k++) begin
       add_packet(k, (k + 3) % 16, 0, 40);
       add_packet(k, (k + 3) % 16, 0, k == 0 ? 255 : random_range(128, 254));
@@ -1875,12 +1877,11 @@ module sched_tb;
     fork
       ring_write(8'h01, 32'hD);
       begin
-        waited = 0;
-        while (!model.request_sync[0]) begin
-          step();
-          if (++waited > 200)
-            fail("the ring request did not arrive");
-        end
+        // Let the last beat go 1.5 cycles before the ring node raises its
+        // request, one ring cycle after it takes byte 5. The release then
+        // reaches the matcher one or two cycles before the request reaches clk.
+        wait (model.frame_position == 6);
+        #(10.0 - 1.5 * clk_period);
         hold_last[8] = 1'b0;
       end
     join
@@ -1924,19 +1925,43 @@ module sched_tb;
     end
 
     // Set each class pointer, then offer classes that it must skip to reach
-    $display("random: class choice from every pointer position");
-    for (int round = 0; round < 16; round++) begin
-      int pointer;
-      int offsets;
-      pointer = round / 4;
-      offsets = round % 4 == 0 ? 4'b1000 : round % 4 == 1 ? 4'b0100 : round % 4 == 2 ? 4'b1100 : 4'b0010;
+    $display("random: class choice from every pointer position, on every queue pair");
+    for (int shift = 0; shift < 16; shift++)
+      for (int round = 0; round < 16; round++) begin
+        int pointer;
+        int offsets;
+        pointer = round / 4;
+        offsets = round % 4 == 0 ? 4'b1000 : round % 4 == 1 ? 4'b0100 : round % 4 == 2 ? 4'b1100 : 4'b0010;
+        for (int k = 0; k < 16; k++)
+          add_packet(k, (k + shift) % 16, (pointer + 3) % 4, 2, 1, 8);
+        wait_drain();
+        for (int k = 0; k < 16; k++)
+          for (int j = 0; j < 4; j++)
+            if (offsets[j])
+              add_packet(k, (k + shift) % 16, (pointer + j) % 4, 2, 1, 8);
+        wait_drain();
+      end
+
+    // Raise one class's threshold past every counter, so each of its queues waits
+    for (int c = 0; c < 4; c++) begin
+      int grants_before;
+      int waited;
+      $display("random: class %0d not eligible on any egress port", c);
+      ring_write(8'h04 + 8'(c), 32'hFFF);
+      grants_before = grants_total;
       for (int k = 0; k < 16; k++)
-        add_packet(k, (k + 1) % 16, (pointer + 3) % 4, 2, 1, 8);
-      wait_drain();
-      for (int k = 0; k < 16; k++)
-        for (int j = 0; j < 4; j++)
-          if (offsets[j])
-            add_packet(k, (k + 1) % 16, (pointer + j) % 4, 2, 1, 8);
+        for (int o = 0; o < 16; o++)
+          add_packet(k, o, c, 1);
+      waited = 0;
+      while (!(source_queue[0].size() == 0 && presented[0].size() == 16)) begin
+        step();
+        if (++waited > 200)
+          fail("the descriptors of the ineligible class were not taken");
+      end
+      wait_cycles(3 * iterations + 20);
+      if (grants_total != grants_before)
+        fail($sformatf("class %0d was granted while its threshold exceeds every counter", c));
+      ring_write(8'h04 + 8'(c), 32'd3);
       wait_drain();
     end
 

@@ -83,8 +83,14 @@ Status
   pin with a minimum input delay of 0, so a register that captures a beat
   needs its whole clock insertion (about 180 ps at FF) as data delay on its
   shortest path, while its longest path, into the activation of another egress
-  tracker, needs more than the 533 ps that the window leaves at SS. Hold
-  repair and setup pull against each other there (*First clock tree*). The
+  tracker, needed more than the 533 ps that the window leaves at SS. Hold
+  repair and setup pulled against each other there (*First clock tree*).
+  An RTL change after the freeze keeps each beat inside its own egress
+  tracker: the free mask is registered before the matcher sees it, and a
+  pending match waits for the other trackers' registered matches only. It
+  spends the last spare cycle of the rematch bound (*Sousel-SCHED block
+  plan*, Pipeline and rematch latency). The layout has not been rebuilt from
+  it yet. The
   `xb_sel_valid` outputs missed their budget because synthesis had merged the
   reset copies that gate them. The synthesis script is fixed, and a trial
   synthesis of the frozen RTL keeps all 36 core reset registers apart; the
