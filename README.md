@@ -33,14 +33,14 @@ the figure has not been measured on this commit yet.
 
 | Target (specification) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Crossbar utilization, workload run | at least 100% | 100.00% | `signoff run --only bench`, 82918f1 |
-| Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 7 = 1 | `signoff run --only bench`, 82918f1 |
-| Release to new select, uncontended | N + 6 cycles (8) | 7 | `signoff run --only bench`, 82918f1 |
+| Crossbar utilization, workload run | at least 100% | 100.00% | `signoff run --only bench`, eae0d7c |
+| Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 8 = 0 | `signoff run --only bench`, eae0d7c |
+| Release to new select, uncontended | N + 6 cycles (8) | 8 (9 at N = 3, 10 at N = 4) | `signoff run --only bench`, eae0d7c; `rematch` run built at N = 3 and 4 |
 | Matching iterations `ITERATIONS` | 2 to 4, nearest 50,000 cells | 2 | first synthesis, *First synthesis count* |
-| Standard cells | 128,000 planned (the first synthesis count at `ITERATIONS` = 2; the estimate of 50,000 was corrected) | 128,094 after synthesis | `make synth`, RTL 82918f1, flow 9c3227f |
-| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, 82918f1 |
-| Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 82918f1 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 82918f1 |
+| Standard cells | 128,000 planned (the first synthesis count at `ITERATIONS` = 2; the estimate of 50,000 was corrected) | 130,166 after synthesis (128,094 for the frozen RTL) | `make synth`, RTL eae0d7c, flow 9c3227f |
+| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, eae0d7c |
+| Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, eae0d7c |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, eae0d7c |
 | Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | -50.0 ps (TNS -6.3 ns) | `make place`, RTL 82918f1, flow 6f6834c |
 | Clock insertion, mean at SS | at most 200 ps | 252.3 ps | `make cts`, RTL 82918f1, flow 6f6834c |
 | Port registers from the mean clock arrival | 55 ps | 23.2 ps | `make cts`, RTL 82918f1, flow 6f6834c |
