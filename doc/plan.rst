@@ -630,6 +630,13 @@ The grid has these layers:
 * horizontal M8 and vertical M9 straps
 * block power pins on M9
 
+The M5 straps reach the M8 straps through via stacks of at most 8 cut rows.
+M6 runs horizontally, and the ASAP7 design rule manual (M6 rules, M6.W.2)
+limits its vertical width to 640 nm, so the M6 pad of a stack can be no
+taller than that. Eight rows at 80 nm give a pad of 614 nm, which also keeps
+the M6 tracks blocked under an M8 strap to about 10 of the 18 that it
+covers.
+
 Signal routing stops at M7. The static drop must stay within 2% of the supply
 on each rail, which is 14 mV at TT (0.7 V). The block is flat with no level
 below it, so this 2% is its whole share. Each RAM is taken at 2.5 mW, an

@@ -130,6 +130,11 @@ set pdn(m9_width) 1.152
 set pdn(m9_pitch) 10.8
 set pdn(m9_offset) 5.4
 set pdn(cut_pitch_m6_m7) {0.34 0.08}
+# Cut rows of the RAM grid's M5 to M8 stacks. M6 runs horizontally, so its
+# pad in each stack is as tall as the cut rows and may be at most 640 nm
+# tall. Eight rows at 80 nm with 11 nm of enclosure give 614 nm. Across the
+# full 1.152 um of an M8 strap the 14 rows gave 1.094 um.
+set pdn(ram_stack_rows) 8
 set pdn(cut_pitch_m8_m9) 0.114
 
 # Global placement

@@ -151,3 +151,13 @@ runs that decided something are named in the last column.
      - 0
      - not reported
      - *First routing pass*, *First whole sign-off run*
+   * - power grid, RAM stacks of 8 rows
+     - 223bd86 (flow of the working tree)
+     - power grid
+     - not reported
+     - not reported
+     - not reported
+     - not routed
+     - 0 of M6.W.2 on the RAM clips
+     - not reported
+     - *RAM grid via stacks*

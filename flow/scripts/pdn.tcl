@@ -31,7 +31,7 @@ define_pdn_grid -name ram -macro -cells $design(ram_master) -voltage_domains COR
     -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
 add_pdn_stripe -grid ram -layer M5 -width $pdn(m5_ram_width) -pitch $pdn(m5_ram_pitch) -offset [expr {$pdn(m5_ram_pitch) / 4.0}]
 add_pdn_connect -grid ram -layers {M4 M5}
-add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m6_m7)
+add_pdn_connect -grid ram -layers {M5 M8} -cut_pitch $pdn(cut_pitch_m6_m7) -max_rows $pdn(ram_stack_rows)
 
 pdngen
 
