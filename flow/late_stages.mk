@@ -72,7 +72,9 @@ route: drt
 $(LATE_STAMPS)/drt.sha256: $(LATE_FLOW)/5_1_grt.odb FORCE
 	$(call late_stamp,drt,$< flow/scripts/drt.tcl $(LATE_FILES),$(OPENROAD_VERSION))
 
+# The router is started only when the memory it needs is free
 $(LATE_FLOW)/5_2_route.odb: $(LATE_STAMPS)/drt.sha256
+	@tclsh flow/scripts/drt_memory.tcl
 	$(call run_late,drt,5_2_route)
 
 # Fill, final database, DEF and GDS

@@ -73,6 +73,12 @@ set grt(antenna_iterations) 3
 set drt(threads) 5
 set drt(end_iteration) 64
 
+# Memory that detailed routing must find free before it starts, in GiB of
+# MemAvailable plus SwapFree. The first routing pass peaked at 43,378,320 kB
+# resident on 5 threads (41.4 GiB, see the run record First routing pass,
+# Detailed route), and the kernel stopped the 8-thread attempt at 42.1 GB.
+set drt(memory_gib) 43
+
 # Fill and streaming
 # The filler placer fills next to each flavour with fillers of that flavour
 set finish(fill_cells) {

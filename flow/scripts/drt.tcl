@@ -18,7 +18,7 @@ set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
 file delete -force $drc_file
 set start [clock seconds]
 detailed_route -output_drc $drc_file -droute_end_iter $drt(end_iteration) \
-    -drc_report_iter_step 8 -verbose 1
+    -drc_report_iter_step 1 -verbose 1
 set minutes [expr {([clock seconds] - $start) / 60.0}]
 
 # Count the violations left in the router's last report and the nets left open
