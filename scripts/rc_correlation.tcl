@@ -20,6 +20,7 @@ set setup [setting RC_CORRELATION_SETUP flow/scripts/timing_setup.tcl]
 set out [setting RC_CORRELATION_OUT build/checks/rc_correlation]
 set rules [setting RC_CORRELATION_RULES $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules]
 set failures 0
+source [file join [file dirname [info script]] rc_wire_lengths.tcl]
 
 proc give_up {message} {
     puts "FAIL rc_correlation.run $message"
@@ -181,12 +182,15 @@ if {$routed_db eq $input} {
         give_up "extract_parasitics: $message"
     }
     write_spef $out/extracted.spef
+    routed_wire_lengths $out/routed_lengths.txt $fitted_layers
 } else {
     set channel [open $out/extract.tcl w]
     puts $channel "read_db $routed_db"
     puts $channel "define_process_corner -ext_model_index 0 X"
     puts $channel "extract_parasitics -ext_model_file $rules"
     puts $channel "write_spef $out/extracted.spef"
+    puts $channel "source [file normalize [file join [file dirname [info script]] rc_wire_lengths.tcl]]"
+    puts $channel "routed_wire_lengths $out/routed_lengths.txt {$fitted_layers}"
     close $channel
     set threads [setting RC_CORRELATION_THREADS 4]
     if {[catch {exec openroad -no_init -no_splash -exit -threads $threads $out/extract.tcl > $out/extract.log 2>@1}]} {
@@ -196,6 +200,23 @@ if {$routed_db eq $input} {
 if {![file exists $out/extracted.spef]} {
     give_up "the extraction wrote no SPEF"
 }
+
+# Read each net's routed wire length
+# A net is judged by this length. The global route's own length runs long
+# on nets with many pins in a few routing cells, and would add such nets to
+# the sample exactly because their estimate is high.
+if {![file exists $out/routed_lengths.txt]} {
+    give_up "the extraction wrote no routed wire lengths"
+}
+set wire_lengths [dict create]
+set channel [open $out/routed_lengths.txt]
+foreach line [split [read $channel] \n] {
+    if {$line ne "" && [string index $line 0] ne "#"} {
+        set fields [split $line " "]
+        dict set wire_lengths [lindex $fields 0] [lrange $fields 1 end]
+    }
+}
+close $channel
 
 # Read the extraction before the estimate
 # A net that the SPEF leaves out then has no wire capacitance, and fails
@@ -217,13 +238,20 @@ puts "rc_correlation: estimating parasitics from the global route"
 estimate_parasitics -global_routing
 
 # Pair the estimate with the extraction
+# A sample holds the net's name, routed wire length, global route length per
+# layer, estimate, extraction, resistance, global route length, routed
+# length per layer and signal type.
 set samples {}
+set no_wire [lrepeat [llength $fitted_layers] 0.0]
 foreach entry $nets {
     lassign $entry net routed_length layer_lengths via_resistance
-    set sta_net [get_nets -quiet [$net getName]]
+    set name [$net getName]
+    set sta_net [get_nets -quiet $name]
     set estimate [expr {[$sta_net wire_capacitance $scene max] * 1e15}]
-    lassign [dict get $extraction [$net getName]] extracted resistance
-    lappend samples [list [$net getName] $routed_length $layer_lengths $estimate $extracted $resistance]
+    lassign [dict get $extraction $name] extracted resistance
+    set wire [expr {[dict exists $wire_lengths $name] ? [dict get $wire_lengths $name] : [list 0.0 {*}$no_wire]}]
+    lappend samples [list $name [lindex $wire 0] $layer_lengths $estimate $extracted $resistance \
+        $routed_length [lrange $wire 1 end] [$net getSigType]]
 }
 
 # Sort each net to the layer pair that carries most of its route
@@ -245,10 +273,14 @@ proc pair_of {layer_lengths} {
 }
 
 set errors [dict create]
+set guide_errors [dict create]
 set long_nets 0
 set unextracted 0
 foreach sample $samples {
-    lassign $sample name routed layer_lengths estimate extracted
+    lassign $sample name routed layer_lengths estimate extracted resistance guide
+    if {$extracted > 0.0 && $guide > $min_length_um} {
+        dict lappend guide_errors [pair_of $layer_lengths] [expr {100.0 * ($estimate - $extracted) / $extracted}]
+    }
     if {$routed <= $min_length_um} {
         continue
     }
@@ -297,6 +329,107 @@ foreach row $table_rows {
         [format "%+.1f%% over %d nets, limit %g%%" $middle $count $median_limit_pct]
     result [expr {$spread <= $p95_limit_pct}] ${pair}_p95 \
         [format "%.1f%% over %d nets, limit %g%%" $spread $count $p95_limit_pct]
+}
+
+# Show the error's spread per layer pair
+# Bins are 10% wide on the signed error, with the ends open.
+proc print_histogram {errors} {
+    global layer_pairs
+    set edges {-40 -30 -20 -10 0 10 20 30 40 50}
+    puts "\nError histogram, nets per bin of signed error"
+    set header [format "  %-6s %8s" pair "< -40"]
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        append header [format " %8s" "$low..$high"]
+    }
+    puts "$header [format %8s ">= 50"]"
+    foreach {pair layers} $layer_pairs {
+        if {![dict exists $errors $pair]} {
+            continue
+        }
+        set counts [lrepeat [expr {[llength $edges] + 1}] 0]
+        foreach value [dict get $errors $pair] {
+            set bin 0
+            foreach edge $edges {
+                if {$value >= $edge} {
+                    incr bin
+                }
+            }
+            lset counts $bin [expr {[lindex $counts $bin] + 1}]
+        }
+        set line [format "  %-6s" $pair]
+        foreach count $counts {
+            append line [format " %8d" $count]
+        }
+        puts $line
+    }
+}
+print_histogram $errors
+
+# Split the error of the nets beyond the limit
+# Each net's estimate over its extraction is the product of three factors:
+# global route length over routed length, the table's mean capacitance per
+# um on the guides' layers over that on the wires' layers, and the table's
+# capacitance of the routed wires over the extraction.
+puts "\nNets beyond $p95_limit_pct%, median factor of global route over extraction"
+puts [format "  %-6s %-5s %6s %6s %8s %8s %8s   %s" pair side nets clock length layers "C/um" "nets led by length, layers, C/um"]
+set table_capacitance [lmap layer $fitted_layers {lindex [dict get $layer_rc $layer] 1}]
+foreach {pair layers} $layer_pairs {
+    foreach side {high low} {
+        set factors {{} {} {}}
+        set largest {0 0 0}
+        set clocks 0
+        foreach sample $samples {
+            lassign $sample name routed layer_lengths estimate extracted resistance guide wire type
+            if {$routed <= $min_length_um || $extracted <= 0.0 || [pair_of $layer_lengths] ne $pair} {
+                continue
+            }
+            set error [expr {100.0 * ($estimate - $extracted) / $extracted}]
+            if {($side eq "high" && $error <= $p95_limit_pct) || ($side eq "low" && $error >= -$p95_limit_pct)} {
+                continue
+            }
+            set guide_model 0.0
+            set wire_model 0.0
+            foreach length $layer_lengths wire_length $wire c $table_capacitance {
+                set guide_model [expr {$guide_model + $length * $c}]
+                set wire_model [expr {$wire_model + $wire_length * $c}]
+            }
+            if {$guide <= 0.0 || $wire_model <= 0.0} {
+                continue
+            }
+            if {$type eq "CLOCK"} {
+                incr clocks
+            }
+            set net_factors [list [expr {$guide / $routed}] \
+                [expr {($guide_model / $guide) / ($wire_model / $routed)}] [expr {$wire_model / $extracted}]]
+            set sign [expr {$side eq "high" ? 1.0 : -1.0}]
+            set top 0
+            for {set i 0} {$i < 3} {incr i} {
+                lset factors $i [linsert [lindex $factors $i] end [lindex $net_factors $i]]
+                if {$sign * log([lindex $net_factors $i]) > $sign * log([lindex $net_factors $top])} {
+                    set top $i
+                }
+            }
+            lset largest $top [expr {[lindex $largest $top] + 1}]
+        }
+        set count [llength [lindex $factors 0]]
+        if {$count == 0} {
+            puts [format "  %-6s %-5s %6d" $pair $side 0]
+            continue
+        }
+        puts [format "  %-6s %-5s %6d %6d %8.2f %8.2f %8.2f   %s" $pair $side $count $clocks \
+            [median [lindex $factors 0]] [median [lindex $factors 1]] [median [lindex $factors 2]] [join $largest ", "]]
+    }
+}
+
+# Show the old sample for comparison, not judged
+puts "\nFor comparison, nets whose global route is over $min_length_um um (not judged)"
+puts [format "  %-6s %7s %10s %10s" pair nets "median %" "p95 |%|"]
+foreach {pair layers} $layer_pairs {
+    if {[dict exists $guide_errors $pair]} {
+        set values [dict get $guide_errors $pair]
+        set sizes [lmap value $values {expr {abs($value)}}]
+        puts [format "  %-6s %7d %+10.1f %10.1f" $pair [llength $values] [median $values] [percentile $sizes 0.95]]
+    }
 }
 
 # Fit per-layer capacitance and resistance to the extraction
@@ -455,20 +588,11 @@ foreach sample $samples {
     }
 }
 
-# Centre each pair's median
-# The fit on relative error leans low, so each pair's routed layers are
-# scaled until the pair's median error is near zero.
-for {set pass 0} {$pass < 3} {incr pass} {
-    dict for {pair values} [refitted_errors $samples $old_capacitance $new_capacitance] {
-        set factor [expr {1.0 / (1.0 + [median $values] / 100.0)}]
-        foreach layer [dict get $layer_pairs $pair] {
-            set i [lsearch -exact $fitted_layers $layer]
-            if {[lindex $route_totals $i] > 0.0} {
-                lset new_capacitance $i [expr {[lindex $new_capacitance $i] * $factor}]
-            }
-        }
-    }
-}
+# Keep the fit uncentred
+# Each pair's error has a long tail of estimates that run high, so the
+# least-squares fit leaves the median a few percent low. Scaling a pair until
+# its median is zero moved the 95th percentile of M4-M5 from 30% to 38% on
+# the first routing pass, so the fit is used as it stands.
 
 # Show the fit and what it would give on the same routes
 puts "\nFitted layer RC, per um"
@@ -515,10 +639,10 @@ puts $channel "# Generated by scripts/rc_correlation.tcl from the global route o
 puts $channel "# (sha256 [string range $input_digest 0 15]) and the OpenRCX extraction of $routed_db,"
 puts $channel "# at commit $commit, [clock format [clock seconds] -format {%Y-%m-%d %H:%M} -gmt 1] UTC."
 puts $channel "# Resistance in kohm per um (kohm per cut for vias), capacitance in fF per um."
-puts $channel "# M1 to M7 are fitted over $long_nets nets longer than $min_length_um um, with each layer"
-puts $channel "# pair's median error centred. The via resistance is taken off each net's"
-puts $channel "# extracted resistance before the fit. Vias, M8 and M9 keep the values of"
-puts $channel "# $table_file.\n"
+puts $channel "# M1 to M7 are fitted by least squares on the relative error over $long_nets nets whose"
+puts $channel "# routed wire is longer than $min_length_um um. The via resistance is taken off each"
+puts $channel "# net's extracted resistance before the fit. Vias, M8 and M9 keep the values"
+puts $channel "# of $table_file.\n"
 puts $channel "# Routing layers: resistance, capacitance"
 puts $channel "set layer_rc \{"
 dict for {layer values} $layer_rc {
