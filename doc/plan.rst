@@ -818,8 +818,9 @@ The project's own scripts cover what the sign-off command does not measure:
      - SLVT instances over all instances
      - at most 32%
    * - Extraction correlation
-     - wire capacitance from global routing against extraction, nets over
-       20 um, per layer pair, with the fitted layer RC table
+     - wire capacitance from global routing against extraction, nets with
+       over 20 um of routed wire, per layer pair, with the fitted layer RC
+       table
      - median within 10%, 95th percentile within 25%
    * - Stage margins
      - post-CTS and post-route worst slack, margins included, against

@@ -53,7 +53,7 @@ the figure has not been measured on this commit yet.
 | DRC and LVS | clean | LVS clean; DRC 26 markers of M6.W.2 and 1 of V7.M7.EN.1 | whole `signoff run`, RTL 8767c55 |
 | Static IR drop per rail | 2% | 1.49% (VSS), 1.24% (VDD) | `signoff run --only ir` from the database's own RTL (130a22e), RTL 8767c55 |
 | Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
-| Extraction correlation, per layer pair | median 10%, 95th percentile 25% | medians -6.3%, -6.9%, -3.4%; 95th percentiles 53.8%, 30.0%, 35.2% | `scripts/rc_correlation.tcl`, RTL 8767c55 |
+| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.6%, -5.8%, -5.1%; 95th percentiles 22.6%, 30.1%, 28.2% with the fitted table | `scripts/rc_correlation.tcl`, RTL 8767c55 |
 | SLVT share of instances | at most 32% | 13.2% | `scripts/vt_share.tcl` on the routed database, RTL 8767c55 |
 | Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup equal, hold 10 ps pessimistic; after the tree: 37.1 and 39.1 ps optimistic | `scripts/stage_margins.py`, RTL 8767c55 |
 | Scan chains | 16, every flop, shift through each | 16 chains, 12,824 flops, all shift | `scripts/scan_shift.sh` on the routed database, RTL 8767c55 |
