@@ -150,4 +150,5 @@ runs that decided something are named in the last column.
      - 0
      - 0
      - not reported
-     - *First routing pass*, *First whole sign-off run*
+     - *First routing pass*, *First whole sign-off run*, *Extraction
+       correlation fit*
