@@ -93,8 +93,9 @@ clock wire (the mean of M5 to M7) moves from 0.01456 to 0.01499 kohm/um and
 from 0.1649 to 0.1661 fF/um.
 
 The before column is the check at 2e3d8d4 with the old table. The after
-column is the check at a04cffb with the fitted table, which recomputes the
-estimate from the global route rather than scaling the old one.
+column is the check at 435f3f8 with the fitted table, which recomputes the
+estimate from the global route rather than scaling the old one. That run
+wrote the installed table again, with the same values.
 
 ======  =============  ==============  ================  =================
 Pair    Median before  Median after    95th pct before   95th pct after
