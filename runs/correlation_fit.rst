@@ -121,7 +121,9 @@ and after::
     M6-M7         0        9      197      517      557      347      219      102       41       17        9
 
 M2-M3 now passes. M4-M5 (30.1%) and M6-M7 (28.2%) still fail, and they stay
-on the pending list.
+on the pending list. The check's self-test, with every capacitance of the
+fitted table scaled by 1.5, still makes it fail on the M2-M3 median
+(`make -f scripts/checks.mk check-rc-correlation-selftest`).
 
 What the rest would take
 ------------------------
