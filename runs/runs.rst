@@ -150,7 +150,8 @@ runs that decided something are named in the last column.
      - 0
      - 0
      - not reported
-     - *First routing pass*, *First whole sign-off run*
+     - *First routing pass*, *First whole sign-off run*, *Extraction
+       correlation fit*
    * - power grid, RAM stacks of 8 rows
      - 223bd86 (flow of the working tree)
      - power grid
