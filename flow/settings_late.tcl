@@ -64,6 +64,13 @@ set grt(congestion_iterations) 50
 set grt(critical_nets) 0
 set grt(repair_timing) 1
 set grt(setup_iterations) 2000
+
+# Repair margins from global route on, in ps. On the first routed pass the
+# flow's extracted slack equalled sign-off's in setup and stood 10 ps below
+# it in hold with these margins, so the routed stages carry their own
+# margins, apart from the tree's.
+set grt(setup_margin) 0
+set grt(hold_margin) 10
 set grt(antenna_iterations) 3
 
 # Detailed routing

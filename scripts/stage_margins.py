@@ -116,7 +116,7 @@ for path, digest in report.get("inputs", {}).items():
 
 # Stages and where their slack stands
 route_stage = ("post_route", "7_eco.rpt", "After the ECO, extracted", "eco") if arguments.eco else \
-              ("post_route", "6_final.rpt", "Timing with extracted parasitics", "cts")
+              ("post_route", "6_final.rpt", "Timing with extracted parasitics", "grt")
 stages = [("post_cts", "4_cts.rpt", "Timing after repair", "cts"), route_stage]
 
 for stage, file_name, title, margin_prefix in stages:

@@ -83,8 +83,8 @@ if {$grt(repair_timing)} {
     estimate_parasitics -global_routing
 
     global_route -start_incremental
-    repair_timing -setup -setup_margin $cts(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
-    repair_timing -hold -hold_margin $cts(hold_margin)
+    repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
+    repair_timing -hold -hold_margin $grt(hold_margin)
     detailed_placement
     set table [route_and_measure -end_incremental -congestion_report_file $congestion_file -verbose]
     report_overflow $report "After repair, overflow by layer" $table
