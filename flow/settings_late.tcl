@@ -31,6 +31,13 @@ set cts(cluster_size) 20
 set cts(cluster_diameter) 20
 set cts(gate_master) ICGx4_ASAP7_75t_SL
 
+# Registers farther than the reach from their leaf clock driver, in um, and
+# registers on branch nets get a buffer of their own, one for each group of
+# the cluster diameter. A group that takes a leaf buffer's place takes its
+# master, and any other group the split buffer.
+set cts(split_reach) 30
+set cts(split_buffer) BUFx12f_ASAP7_75t_SL
+
 # RAM clock pins and crossbar registers hang on taps of the register tree,
 # each group on its own buffer. A tap is moved until the group's arrival at
 # SS lies within the tolerance of its target, in ps.

@@ -218,6 +218,105 @@ foreach port {clk ring_clk} {
 }
 estimate_parasitics -placement
 
+# Give stray registers a leaf buffer of their own
+# The builder forms no clusters on a net of fewer than 200 registers, such as
+# a clock gate's branch, and can hang registers up to 90 um from their branch
+# buffer (75 ps of clock slew at SS). Registers beyond the reach of their leaf
+# driver, and registers left on branch nets, get a buffer for each group at
+# the group's centre. The buffer is fed at the depth of the leaf that it
+# replaces, and never above a clock gate.
+set reach [dbu $cts(split_reach)]
+set diameter [dbu $cts(cluster_diameter)]
+set split_master [[ord::get_db] findMaster $cts(split_buffer)]
+set splits 0
+set split_nets 0
+foreach port {clk ring_clk} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            set driver [driver_of $net]
+            set registers {}
+            set branch 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                set term [[$iterm getMTerm] getName]
+                if {([is_buffer $master] && $term eq "A") || ([string match ICG* [$master getName]] && $term eq "CLK")} {
+                    lappend next [[$inst findITerm [expr {[is_buffer $master] ? "Y" : "GCLK"}]] getNet]
+                    set branch 1
+                } elseif {$driver ne "" && [$master isSequential]} {
+                    lappend registers $iterm
+                }
+            }
+            if {$driver eq "" || [llength $registers] == 0} {
+                continue
+            }
+
+            # Pick the stray registers and their feed
+            lassign [pin_location $driver] driver_x driver_y
+            set stray {}
+            foreach iterm $registers {
+                lassign [pin_location $iterm] x y
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+                if {$branch || $distance > $reach} {
+                    lappend stray [list $iterm $x $y $distance]
+                }
+            }
+            if {[llength $stray] == 0} {
+                continue
+            }
+            set driver_inst [$driver getInst]
+            if {!$branch && [is_buffer [$driver_inst getMaster]]} {
+                set feed [[$driver_inst findITerm A] getNet]
+                set master [$driver_inst getMaster]
+            } else {
+                set feed $net
+                set master $split_master
+            }
+
+            # Group them around the farthest one left
+            set stray [lsort -real -decreasing -index 3 $stray]
+            while {[llength $stray] > 0} {
+                lassign [lindex $stray 0] - seed_x seed_y
+                set group {}
+                set rest {}
+                foreach entry $stray {
+                    lassign $entry iterm x y
+                    if {abs($x - $seed_x) + abs($y - $seed_y) <= $diameter} {
+                        lappend group $entry
+                    } else {
+                        lappend rest $entry
+                    }
+                }
+                set stray $rest
+                set x [expr {int([mean [lmap entry $group {lindex $entry 1}]])}]
+                set y [expr {int([mean [lmap entry $group {lindex $entry 2}]])}]
+                set buffer [odb::dbInst_create $block $master clock_split_$splits]
+                $buffer setLocation $x $y
+                $buffer setPlacementStatus PLACED
+                set output [odb::dbNet_create $block clock_split_${splits}_net]
+                $output setSigType CLOCK
+                [$buffer findITerm A] connect $feed
+                [$buffer findITerm Y] connect $output
+                foreach entry $group {
+                    set iterm [lindex $entry 0]
+                    $iterm disconnect
+                    $iterm connect $output
+                }
+                incr splits
+            }
+            incr split_nets
+        }
+        set nets [lsearch -all -inline -not -exact $next NULL]
+    }
+}
+puts "cts: $splits stray register groups on their own buffer, from $split_nets clock nets"
+estimate_parasitics -placement
+
 # Hang each RAM's clock pins where its ingress unit's registers are clocked
 set unit_values [dict create]
 dict for {pin corners} [dict get [clock_arrivals] clk] {

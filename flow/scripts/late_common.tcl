@@ -132,8 +132,12 @@ proc port_cone_registers {bterm} {
 
 # Crossbar registers by egress port
 # They include the reset copy that gates each xb_sel_valid beside its pin.
+# A register in the cones of several egress ports, such as a reset copy that
+# synthesis has merged, is listed once, under the first port that reaches it,
+# so that it hangs on exactly one tap and is counted once.
 proc crossbar_registers {} {
     set found [dict create]
+    set listed [dict create]
     foreach bterm [[ord::get_db_block] getBTerms] {
         set name [plain_name $bterm]
         if {[regexp {^xb_sel\[(\d+)\]$} $name -> bit]} {
@@ -146,7 +150,8 @@ proc crossbar_registers {} {
             error "no register behind $name"
         }
         foreach inst $insts {
-            if {![dict exists $found $egress] || $inst ni [dict get $found $egress]} {
+            if {![dict exists $listed $inst]} {
+                dict set listed $inst $egress
                 dict lappend found $egress $inst
             }
         }
