@@ -151,3 +151,13 @@ runs that decided something are named in the last column.
      - 0
      - not reported
      - *First routing pass*, *First whole sign-off run*
+   * - clock tree 3, N = 2
+     - 82918f1 (flow of a7b35cd, setup repair off, 3 threads)
+     - clock tree and hold repair, rebuilt from the freeze run's stitched database
+     - -224.4 (not repaired)
+     - not repaired
+     - -52.5 (against unrepaired setup)
+     - not routed
+     - not routed
+     - not reported
+     - *Clock tree levels and stray registers*
