@@ -162,3 +162,12 @@ runs that decided something are named in the last column.
      - 0 of M6.W.2 on the RAM clips
      - not reported
      - *RAM grid via stacks*
+     - 82918f1 (flow of a7b35cd, setup repair off, 3 threads)
+     - clock tree and hold repair, rebuilt from the freeze run's stitched database
+     - -224.4 (not repaired)
+     - not repaired
+     - -52.5 (against unrepaired setup)
+     - not routed
+     - not routed
+     - not reported
+     - *Clock tree levels and stray registers*
