@@ -55,10 +55,13 @@ set cts(crossbar_window) {150 190}
 set cts(port_register_window) 55
 
 # Repair after the tree, margins in ps. Setup repair is bounded by its move
-# count.
-set cts(setup_margin) 0
+# count. On the first routed pass the tree stage's slack, with margins of 0
+# and 10 ps, was 37.1 ps (setup) and 39.1 ps (hold) better than sign-off's,
+# mostly from clock wires that grew in routing. The margins below cover that
+# and leave 3 and 1 ps of pessimism.
+set cts(setup_margin) 40
 set cts(setup_iterations) 500
-set cts(hold_margin) 10
+set cts(hold_margin) 50
 
 # Global routing
 set grt(signal_layers) M2-M7
