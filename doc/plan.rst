@@ -953,3 +953,43 @@ run --early` on the placed database, and the floorplan and scan target check.
      - 30 ps of sign-off, never more optimistic
      - own script
      - in the README's targets
+
+Stage margins
+~~~~~~~~~~~~~
+
+Each repair step carries a setup and a hold margin, so that the slack the
+flow sees at that stage, less the margin, is close to what sign-off will
+find and never better. The margins are set from the last routed run that was
+signed off, by comparing the stage's worst slack with sign-off's worst slack
+in both modes and at both corners. The figures below come from the first
+routed pass (run a, RTL 8767c55) and its whole sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 50
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+     - Derivation
+   * - Clock tree (`cts`)
+     - 40 ps
+     - 50 ps
+     - With margins of 0 and 10 ps the stage's slack was 37.1 ps (setup)
+       and 39.1 ps (hold) better than sign-off's. Most of the difference is
+       in clock wires that grew in routing (a leaf wire of the register
+       tree went from 28.7 to 69.4 ps at FF).
+   * - Global route and the routed database (`grt`)
+     - 0 ps
+     - 10 ps
+     - The extracted slack of the routed database equalled sign-off's in
+       setup and was 10 ps below it in hold with these margins.
+   * - ECO (`eco`)
+     - 0 ps
+     - 5 ps
+     - Not yet measured on a signed-off ECO database.
+
+The margins are checked again on every routed run by
+`scripts/stage_margins.py` (`make check-stage-margins`). With `--eco` it
+takes the post-route figure from the ECO stage's report instead of the
+finished database's.
