@@ -51,6 +51,10 @@ set floorplan(core_margin) 2.16
 set floorplan(die_grid_x) 1.44
 set floorplan(die_grid_y) 2.16
 
+# Outline fixed at RTL freeze (82918f1), a locked goal of the specification.
+# An empty list sizes the die from the cells.
+set floorplan(die_size) {167.04 250.56}
+
 # RAM origins on the sites, the M4 pin tracks and the rows
 set floorplan(macro_grid_x) 0.432
 set floorplan(macro_grid_y) 2.16

@@ -52,6 +52,14 @@ set c [expr {4.0 * $margin * $margin - $core_area}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set die_width [expr {round($die_width / $floorplan(die_grid_x)) * $floorplan(die_grid_x)}]
 set die_height [expr {round($aspect * $die_width / $floorplan(die_grid_y)) * $floorplan(die_grid_y)}]
+
+# Keep the outline fixed at RTL freeze
+# The sizing above is still reported, so a netlist that has outgrown the
+# outline shows as a utilization over the plan's.
+if {[llength $floorplan(die_size)] == 2} {
+    puts "floorplan: sized die [format %.2f $die_width] x [format %.2f $die_height] um, fixed die [join $floorplan(die_size) { x }] um"
+    lassign $floorplan(die_size) die_width die_height
+}
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 
