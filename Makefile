@@ -164,6 +164,7 @@ signoff-ci:
 ci:
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
+	$(MAKE) check-beat-depth check-beat-depth-selftest
 	$(MAKE) CHECK_STAGE=$(FLOW)/3_gpl.odb signoff-early check-floorplan check-floorplan-selftest
 
 include flow/late_stages.mk

@@ -6,6 +6,7 @@
     "rtl/sched_clock_gate.v",
     "rtl/sched_desc_ram.v",
     "rtl/sched_rr_arbiter.v",
+    "rtl/sched_beat_select.v",
     "rtl/sched_reservation.v",
     "rtl/sched_matcher.v",
     "rtl/sched_ingress.v",

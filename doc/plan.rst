@@ -70,6 +70,11 @@ and the synchronizers are used only through their wrappers.
      - 16
      - active match (ingress port, remaining beats, released flag), pending
        match with its length, release decision, select register
+   * - Beat select
+     - `sched_beat_select`
+     - 1 in each egress tracker
+     - the select by `xb_beat_sent` in front of every register that the beat
+       reaches
    * - Register file
      - `sched_regs`
      - 1
@@ -356,6 +361,18 @@ tracker's pending match waits for this tracker's registered match to clear,
 which happens in the cycle after the last beat, so no beat reaches another
 tracker's activation and an ingress port that moves between egress ports
 idles for one cycle.
+
+The tracker computes the next value of each of the 49 registers that the beat
+reaches twice from registers, once for a beat and once for an idle cycle,
+clears both with the reset, and lets `sched_beat_select` pick one with the
+beat. ABC does not know
+that the beat arrives late, and it folded plain multiplexers into the compare
+logic, up to 12 gates deep behind the beat. Synthesis therefore maps each
+`sched_beat_select` as a module of its own and flattens it only after ABC.
+The depth check (`make check-beat-depth`) holds the synthesized netlist to at
+most 2 gates and 5 cells (the select and its fan-out buffers) from each
+`xb_beat_sent` pin to a register, and to the registers of the pin's own
+tracker.
 
 RAM read path
 ~~~~~~~~~~~~~
@@ -883,6 +900,16 @@ registered release. The outline was kept. Synthesis of the changed RTL
 gave 130,166 cells and 14,536 um2 of standard cells without the RAMs, 111 um2
 more than the frozen RTL, which at the same scan-swap ratio is an estimated
 49.9% of the fixed core area.
+
+A second change keeps the beat as the last select in front of each register
+that it reaches, because global placement of the first change (RTL eae0d7c)
+missed setup by 438 ps on paths that entered 12 cells ahead of those
+registers (see `Crossbar outputs`_). It computes each next value twice and
+does not change the function. Synthesis gave 133,384 cells and 14,916 um2
+of standard cells without the RAMs, 380 um2 more than the first change. At
+50% utilization `make floorplan` then sizes the die at 168.48 um by
+252.72 um (42,578 um2), over the die area goal of 41,854 um2, so the outline
+fixed at the freeze does not hold with this netlist.
 
 The outline is fixed from the frozen RTL's synthesized cell area of
 14,425 um2, 15,369 um2 after the scan swap, plus 4,494 um2 of RAMs, at 50%

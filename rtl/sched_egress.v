@@ -68,10 +68,6 @@ module sched_egress #(
   wire       release_on_idle = active & ~released & (remaining <= release_distance);
   wire [7:0] remaining_after_beat = remaining - {7'd0, active};
 
-  // Resolve the beat
-  wire release_now = beat_sent ? release_on_beat : release_on_idle;
-  wire ending = beat_sent & last_beat;
-
   assign active_input_out = active_input;
 
   // Activate the stored or the arriving pending match
@@ -96,12 +92,10 @@ module sched_egress #(
     end
   endgenerate
 
-  // Let the own beat select last
+  // Activate with and without a beat
   wire free = ~|holder;
-  wire ready_on_beat = candidate_valid & (~active | last_beat);
-  wire ready_on_idle = candidate_valid & ~active;
-  wire ready = beat_sent ? ready_on_beat : ready_on_idle;
-  wire activate = ready & free;
+  wire activate_on_beat = candidate_valid & (~active | last_beat) & free;
+  wire activate_on_idle = candidate_valid & ~active & free;
   reg  [3:0]  candidate_index;
 
   always @* begin
@@ -110,29 +104,54 @@ module sched_egress #(
       candidate_index = candidate_index | (candidate_input[k] ? k[3:0] : 4'd0);
   end
 
+  // Compute the next state for a beat and for an idle cycle
+  wire [7:0]  remaining_on_beat = activate_on_beat ? candidate_length : remaining_after_beat;
+  wire [7:0]  remaining_on_idle = activate_on_idle ? candidate_length : remaining;
+  wire [15:0] active_input_on_beat = activate_on_beat ? candidate_input : active_input & {16{~last_beat}};
+  wire [15:0] active_input_on_idle = activate_on_idle ? candidate_input : active_input;
+  wire        released_on_beat = ~activate_on_beat & (released | release_on_beat);
+  wire        released_on_idle = ~activate_on_idle & (released | release_on_idle);
+  wire [3:0]  xb_sel_on_beat = activate_on_beat ? candidate_index : xb_sel;
+  wire [3:0]  xb_sel_on_idle = activate_on_idle ? candidate_index : xb_sel;
+  wire        select_valid_on_beat = activate_on_beat | (active & ~last_beat);
+  wire        select_valid_on_idle = activate_on_idle | active;
+  wire        pending_valid_on_beat = candidate_valid & ~activate_on_beat;
+  wire        pending_valid_on_idle = candidate_valid & ~activate_on_idle;
+  wire [15:0] in_release_on_beat = active_input & {16{release_on_beat}};
+  wire [15:0] in_release_on_idle = active_input & {16{release_on_idle}};
+
+  // Select with the beat last
+  // The reset clears both results ahead of the select, so that no gate
+  // follows the beat on its way to the registers.
+  wire [7:0]  remaining_next;
+  wire [15:0] active_input_next;
+  wire        released_next;
+  wire [3:0]  xb_sel_next;
+  wire        select_valid_next;
+  wire        pending_valid_next;
+  wire        out_release_next;
+  wire [15:0] in_release_next;
+  wire        idle_beat_next;
+
+  sched_beat_select #(
+    .WIDTH(49)
+  ) u_beat_select (
+    .beat_sent(beat_sent),
+    .on_beat({49{~reset}} & {remaining_on_beat, active_input_on_beat, released_on_beat, xb_sel_on_beat,
+                             select_valid_on_beat, pending_valid_on_beat, release_on_beat, in_release_on_beat, ~active}),
+    .on_idle({49{~reset}} & {remaining_on_idle, active_input_on_idle, released_on_idle, xb_sel_on_idle,
+                             select_valid_on_idle, pending_valid_on_idle, release_on_idle, in_release_on_idle, 1'b0}),
+    .selected({remaining_next, active_input_next, released_next, xb_sel_next, select_valid_next,
+               pending_valid_next, out_release_next, in_release_next, idle_beat_next})
+  );
+
   always @(posedge clk) begin
-    if (reset) begin
-      remaining <= 8'd0;
-      active_input <= 16'd0;
-      released <= 1'b0;
-      select_valid <= 1'b0;
-      xb_sel <= 4'd0;
-      pending_valid <= 1'b0;
-    end else begin
-      if (activate) begin
-        remaining <= candidate_length;
-        active_input <= candidate_input;
-        released <= 1'b0;
-        xb_sel <= candidate_index;
-      end else begin
-        if (beat_sent)
-          remaining <= remaining_after_beat;
-        active_input <= active_input & {16{~ending}};
-        released <= released | release_now;
-      end
-      select_valid <= activate | (active & ~ending);
-      pending_valid <= candidate_valid & ~activate;
-    end
+    remaining <= remaining_next;
+    active_input <= active_input_next;
+    released <= released_next;
+    xb_sel <= xb_sel_next;
+    select_valid <= select_valid_next;
+    pending_valid <= pending_valid_next;
   end
 
   always @(posedge clk) begin
@@ -146,21 +165,13 @@ module sched_egress #(
   // The matcher sees it one cycle later, so the beat ends at these 17
   // registers beside the tracker instead of crossing to the busy flags.
   always @(posedge clk) begin
-    if (reset) begin
-      out_release <= 1'b0;
-      in_release <= 16'd0;
-    end else begin
-      out_release <= release_now;
-      in_release <= active_input & {16{release_now}};
-    end
+    out_release <= out_release_next;
+    in_release <= in_release_next;
   end
 
   // Flag a beat on an idle output one cycle later, off the beat's path
   always @(posedge clk) begin
-    if (reset)
-      idle_beat <= 1'b0;
-    else
-      idle_beat <= beat_sent & ~active;
+    idle_beat <= idle_beat_next;
   end
 
   // Gate by a copy of the reset that sits beside the crossbar pins

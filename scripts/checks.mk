@@ -18,10 +18,11 @@ VT_SHARE_DB ?= $(FLOW)/6_final.odb
 CLOCK_DB ?= $(FLOW)/4_cts.odb
 RC_DB ?= $(FLOW)/5_1_grt.odb
 RC_ROUTED_DB ?= $(FLOW)/6_final.odb
+BEAT_DEPTH_NETLIST ?= $(FLOW)/synth/sched.v
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 OWN_CHECKS := check-four-state check-scan-shift check-vt-share check-clock-report \
-	check-rc-correlation check-stage-margins
+	check-rc-correlation check-stage-margins check-beat-depth
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
 .PHONY: signoff-full check-scripts check-scripts-selftest check-scripts-all layer-rc-table $(OWN_CHECKS) $(OWN_SELFTESTS)
@@ -130,6 +131,18 @@ check-scripts-selftest:
 
 check-scripts-all:
 	$(call run_all,$(OWN_CHECKS) $(OWN_SELFTESTS),check-scripts-all)
+
+# Crossbar beat depth in the synthesized netlist
+check-beat-depth: CHECK_RUN = env BEAT_DEPTH_NETLIST=$(BEAT_DEPTH_NETLIST) \
+	$(OPENROAD) -threads $(CHECKS_THREADS) scripts/beat_depth.tcl
+check-beat-depth:
+	$(call run_check,check-beat-depth,beat_depth,$(CHECK_RUN))
+
+check-beat-depth-selftest: BAD_RUN = env BEAT_DEPTH_NETLIST=$(BEAT_DEPTH_NETLIST) \
+	BEAT_DEPTH_OVERRIDE=tests/cases/beat_depth_buffer_chain.tcl \
+	$(OPENROAD) -threads $(CHECKS_THREADS) scripts/beat_depth.tcl
+check-beat-depth-selftest:
+	$(call expect_failure,tests/cases/beat_depth_buffer_chain.tcl,beat_depth,check-beat-depth-selftest,$(BAD_RUN))
 
 # Reset simulation of the RTL
 check-four-state: CHECK_RUN = scripts/four_state_reset.sh rtl $(CHECKS)/four_state

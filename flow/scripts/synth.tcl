@@ -140,6 +140,12 @@ setundef -zero
 abc -script "+strash;dch;map,-B,0.9;topo;stime,-c;buffer,-c,-N,20;upsize,-c;dnsize,-c" \
   {*}$liberty_args {*}$dont_use_args -constr $out_folder/abc.constr -D $synth_period_ps
 
+# Flatten the beat selects
+# Each crossbar beat select is mapped by ABC on its own, so that the beat stays
+# the last gate in front of its registers. It joins the level only now.
+setattr -mod -unset keep_hierarchy
+flatten
+
 # Tie constants and split pass-through wires
 splitnets
 opt_clean -purge

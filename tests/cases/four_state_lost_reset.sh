@@ -4,7 +4,7 @@
 set -e
 file=$1/sched_egress.v
 cp "$file" "$file.orig"
-sed -i '/^ *remaining <= 8.d0;$/d' "$file"
+sed -i 's/^\( *remaining <= \)remaining_next;$/\1beat_sent ? remaining_on_beat : remaining_on_idle;/' "$file"
 if cmp -s "$file" "$file.orig"; then
   echo "four_state_lost_reset: the reset term was not found in $file"
   exit 1

@@ -129,8 +129,9 @@ sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 
 The test command is `make ci`. It runs `signoff run signoff/sched.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
-its checks, `signoff run --early` on the placed database, and the floorplan
-and scan check together with its bad-input case.
+its checks, the crossbar beat depth check on the synthesized netlist
+(`make check-beat-depth`), `signoff run --early` on the placed database, and
+the floorplan and scan check. Both own checks also run on their bad inputs.
 
 Each stage's database is remade only when the content of its inputs changes
 (the stamps in `build/flow/stamps` hold their sha256, the settings, the tool
