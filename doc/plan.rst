@@ -905,9 +905,9 @@ A second change keeps the beat as the last select in front of each register
 that it reaches, because global placement of the first change (RTL eae0d7c)
 missed setup by 438 ps on paths that entered 12 cells ahead of those
 registers (see `Crossbar outputs`_). It computes each next value twice and
-does not change the function. Synthesis gave 133,384 cells and 14,916 um2
-of standard cells without the RAMs, 380 um2 more than the first change. At
-50% utilization `make floorplan` then sizes the die at 168.48 um by
+does not change the function. Synthesis of e1b62f5 gave 133,384 cells and
+14,916 um2 of standard cells without the RAMs, 380 um2 more than the first
+change. At 50% utilization `make floorplan` then sizes the die at 168.48 um by
 252.72 um (42,578 um2), over the die area goal of 41,854 um2, so the outline
 fixed at the freeze does not hold with this netlist.
 

@@ -37,7 +37,7 @@ the figure has not been measured on this commit yet.
 | Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 8 = 0 | `signoff run --only bench`, eae0d7c |
 | Release to new select, uncontended | N + 6 cycles (8) | 8 (9 at N = 3, 10 at N = 4) | `signoff run --only bench`, eae0d7c; `rematch` run built at N = 3 and 4 |
 | Matching iterations `ITERATIONS` | 2 to 4, nearest 50,000 cells | 2 | first synthesis, *First synthesis count* |
-| Standard cells | 128,000 planned (the first synthesis count at `ITERATIONS` = 2; the estimate of 50,000 was corrected) | 130,166 after synthesis (128,094 for the frozen RTL) | `make synth`, RTL eae0d7c, flow 9c3227f |
+| Standard cells | 128,000 planned (the first synthesis count at `ITERATIONS` = 2; the estimate of 50,000 was corrected) | 133,384 after synthesis (130,166 at eae0d7c, 128,094 for the frozen RTL) | `make synth`, RTL and flow e1b62f5 |
 | Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, eae0d7c |
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, eae0d7c |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, eae0d7c |
