@@ -97,7 +97,7 @@ $(FLOW)/2_pdn.odb: $(STAMPS)/pdn.sha256
 global_place: $(FLOW)/3_gpl.odb
 
 $(STAMPS)/global_place.sha256: $(FLOW)/2_pdn.odb FORCE
-	$(call stamp,global_place,$< flow/scripts/global_place.tcl flow/scripts/reports.tcl $(TIMING_FILES),$(OPENROAD_VERSION))
+	$(call stamp,global_place,$< flow/scripts/global_place.tcl flow/scripts/reports.tcl flow/scripts/units.tcl $(TIMING_FILES),$(OPENROAD_VERSION))
 
 $(FLOW)/3_gpl.odb: $(STAMPS)/global_place.sha256
 	$(call run_openroad,global_place,3_gpl)

@@ -498,6 +498,16 @@ Regions
      - Credit tracker beside the credit-return pins, register file, ring node
        and scan ports.
 
+Global placement starts every unit in its area and then leaves it free. It
+spreads the initial placement by wire length unit by unit over the centre
+column (from the south, the egress trackers, the matcher and the credit
+tracker, which reaches into the north band), a strip along the north edge
+(register file and ring node) and the channel on each RAM's pin side, and
+the density-driven placement begins from there with a strong initial density
+penalty. Regions that held these units packed them at 75 to 80%, because the
+placer pads every cell, and nearly tripled the wire length (run record *Unit
+placement by data flow*).
+
 On the west side, RAM row r (r = 0 to 3 from the south) holds port 2r in the
 outer column and port 2r+1 in the inner column. The east side holds ports
 8+2r and 9+2r in the same way. The RAM's pins lie on one long edge, which is

@@ -84,13 +84,14 @@ set floorplan(ram_slots) {
 # Units held to their places by inclusive regions, each sized for the unit's
 # cells at the channel utilization. Centre regions stack up from the south
 # edge between the RAM columns, and a north region fills the band above the
-# RAM rows. Only the egress trackers are held. Holding the matcher in the
-# centre and the credit tracker in the north band as well cost 1.2 ns at
-# global placement, on paths from the ingress units into the credit tracker,
-# which takes RAM read data and issue fields from all 16 of them.
-set floorplan(regions) {
-    egress centre
-}
+# RAM rows. None is held. Holding the matcher, the credit tracker and the
+# register file up the centre as well as the egress trackers nearly tripled
+# the wire length at global placement, because the placer pads every cell
+# and packed those regions at 75 to 80%. Global placement seeds every unit
+# in its area instead and leaves it free. A held egress region alone starts
+# from its centre and lags the seeded cells, which delays the timing-driven
+# reweight until the placer takes its buffers for divergence (GPL-0307).
+set floorplan(regions) {}
 
 # Tap cells within the kit's distance
 set floorplan(tap_distance) 25
@@ -142,6 +143,12 @@ set gpl(timing_driven) 1
 # still sit in a heap.
 set gpl(timing_overflow) {30}
 set gpl(routability_driven) 1
+
+# Start the spreading with a density penalty a thousand times the default.
+# At the default, wire length alone pulled the seeded units back into one
+# heap within 80 iterations, and the units came out where they had been
+# without the seed.
+set gpl(initial_density_penalty) 8e-2
 set gpl(pad) 1
 
 # Port buffers, repair and detailed placement

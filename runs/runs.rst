@@ -151,3 +151,33 @@ runs that decided something are named in the last column.
      - 0
      - not reported
      - *First routing pass*, *First whole sign-off run*
+   * - global placement 3, N = 2
+     - 223bd86, 8 threads
+     - global placement, egress region
+     - -371.7
+     - -458.1
+     - not timed
+     - 684 (estimate, 5.81% of tiles)
+     - not routed
+     - not reported
+     - *Unit placement by data flow*
+   * - global placement 4, N = 2
+     - 223bd86 (working tree), 4 threads
+     - global placement, held regions for four units
+     - -600.5
+     - -382.0
+     - not timed
+     - 9,447 (estimate, 34.35% of tiles)
+     - not routed
+     - not reported
+     - *Unit placement by data flow*
+   * - global placement 5, N = 2
+     - 223bd86 (working tree), 4 threads
+     - global placement, seeded units
+     - -327.0
+     - -107.2
+     - not timed
+     - 245 (estimate, 3.36% of tiles)
+     - not routed
+     - not reported
+     - *Unit placement by data flow*

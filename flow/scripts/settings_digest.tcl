@@ -11,7 +11,7 @@ set stage_settings {
     floorplan    {variables technology arrays {design floorplan pins scan}}
     scan         {variables technology arrays {design scan}}
     pdn          {variables technology arrays {design floorplan pdn}}
-    global_place {variables technology arrays {design gpl route}}
+    global_place {variables technology arrays {design floorplan gpl route}}
     place        {variables technology arrays {design place route}}
     picture      {variables {} arrays {}}
     check        {variables technology arrays {design floorplan pins scan route}}
