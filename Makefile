@@ -21,7 +21,7 @@ TIMING_FILES := flow/scripts/timing_setup.tcl flow/scripts/common.tcl \
 	$(sort $(wildcard flow/tech/*.tcl)) flow/cells/dont_use_layout.txt \
 	constraints/sched_func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: signoff all synth floorplan scan pdn global_place place ci-flow check-floorplan \
+.PHONY: signoff all synth floorplan scan pdn global_place place unit-picture ci-flow check-floorplan \
 	check-floorplan-selftest signoff-early signoff-ci ci bench clean-flow FORCE
 
 all: place
@@ -117,6 +117,14 @@ $(STAMPS)/picture.sha256: $(FLOW)/3_place.odb FORCE
 
 $(FLOW)/images/3_place.png: $(STAMPS)/picture.sha256
 	$(call run_openroad,picture,3_picture)
+
+# Picture of a placed database by unit, for the README and runs/
+UNIT_DB ?= $(FLOW)/3_gpl.odb
+UNIT_PNG ?= runs/layout_units.png
+
+unit-picture:
+	@UNIT_DB=$(UNIT_DB) UNIT_BOXES=$(FLOW)/images/unit_boxes.txt $(OPENROAD) scripts/unit_boxes.tcl 2>&1 | grep -E "^(unit_boxes|Error|\[ERROR)"
+	$${PYTHON_EXE:-python3} scripts/unit_picture.py $(FLOW)/images/unit_boxes.txt $(UNIT_PNG)
 
 # Continuous integration through global placement
 # Each stage stops on its own failed checks; the reports are read once more

@@ -16,7 +16,9 @@ The picture shows the routing layers M5 to M7 of the first routed database
 `runs/`), drawn from its GDS by `scripts/layout_picture.py`. The two
 columns of RAMs stand on each side, with the ingress units in the channels
 beside them. `runs/layout_placed.png` shows the placement of the same RTL
-by unit.
+by unit. `runs/layout_units.png` shows the global placement of the current flow
+by unit, with the pin groups of each edge (`make unit-picture`, run
+"global placement 5").
 
 The block is **not signed off**. The first routed database, made from the
 RTL before its freeze, routed without a violation and passed placement,
