@@ -9,7 +9,7 @@ the ring pins are on the north edge, and ingress cells filled the centre
 column. A global placement of the current RTL with the flow of 223bd86
 (`make global_place`, 8 threads) showed the same kind of result with the
 units moved around: the matcher in the north-west quarter, the register file
-in the south-east and the ingress units of ports 1 and 3 in the centre.
+in the south-east and cells of the west ingress units in the centre column.
 
 Every run below is `make global_place` from a clean build of 223bd86's RTL,
 judged at the end of global placement with ideal clocks at SS in the `func`
@@ -34,8 +34,9 @@ adds pin-density area, so the regions packed at 75 to 80%::
 The credit region was two boxes, and the placer used their bounding box, so
 credit cells also spread beside the inner RAMs of row 3. Wire length nearly
 tripled and the estimate overflowed on a third of the tiles. Every unit
-now sits in its area, but the matcher's own paths through the reservation
-unit lost 230 ps (`u_matcher.u_reservation.reserve_out[1]_reg/D`, -600.5 ps).
+sat in its area, but the worst paths were then the matcher's own, through
+its reservation unit (`u_matcher.u_reservation.reserve_out[1]_reg/D`,
+-600.5 ps, against -166.8 ps for that group with the egress region alone).
 
 Seeded units
 ------------
@@ -113,4 +114,4 @@ placement, so the effect of the egress trackers' lost region on the crossbar
 paths after repair and the clock tree is not known yet. The divergence with
 the egress region held was seen once, with the reweight at 30%. A reweight
 at 50% did not run at all in that set-up (the placer finished without it),
-and that run was not used.
+so that run served only to see where the seeded units ended up.
