@@ -917,9 +917,10 @@ missed setup by 438 ps on paths that entered 12 cells ahead of those
 registers (see `Crossbar outputs`_). It computes each next value twice and
 does not change the function. Synthesis of e1b62f5 gave 133,384 cells and
 14,916 um2 of standard cells without the RAMs, 380 um2 more than the first
-change. At 50% utilization `make floorplan` then sizes the die at 168.48 um by
-252.72 um (42,578 um2), over the die area goal of 41,854 um2, so the outline
-fixed at the freeze does not hold with this netlist.
+change. At 50% utilization this netlist would ask for a die of 168.48 um by
+252.72 um (42,578 um2), over the die area goal of 41,854 um2. The floorplan
+therefore keeps the outline fixed at the freeze, and the utilization at the
+floorplan rises to 51.08% (run r3, `make floorplan`, RTL 5541789).
 
 The outline is fixed from the frozen RTL's synthesized cell area of
 14,425 um2, 15,369 um2 after the scan swap, plus 4,494 um2 of RAMs, at 50%
