@@ -85,16 +85,19 @@ set grt(antenna_iterations) 3
 
 # Detailed routing
 # The router's result follows its thread count, so the count is fixed here.
-# On 8 threads it reached 42 GB at the start of its second pass on this
-# design and was stopped by the kernel, on a machine of 47 GB.
-set drt(threads) 5
+# On 5 threads the first routing pass took 2 h 44 min at 42.4 GB. On 8
+# threads it reached 42 GB at the start of its second pass and was stopped
+# by the kernel on a machine of 47 GB with no swap, so 8 threads need swap.
+set drt(threads) 8
 set drt(end_iteration) 64
 
 # Memory that detailed routing must find free before it starts, in GiB of
 # MemAvailable plus SwapFree. The first routing pass peaked at 43,378,320 kB
 # resident on 5 threads (41.4 GiB, see the run record First routing pass,
-# Detailed route), and the kernel stopped the 8-thread attempt at 42.1 GB.
-set drt(memory_gib) 43
+# Detailed route), and the kernel stopped the 8-thread attempt at 42.1 GB,
+# before its peak. The need on 8 threads is set 5 GiB above the 5-thread
+# peak until a run on 8 threads has measured it.
+set drt(memory_gib) 46
 
 # Fill and streaming
 # The filler placer fills next to each flavour with fillers of that flavour
