@@ -201,3 +201,23 @@ runs that decided something are named in the last column.
      - not routed
      - not reported
      - *Unit placement by data flow*
+   * - r2, N = 2
+     - eae0d7c (flow of e8a1d25, 8 threads)
+     - clock tree, stopped in its hold repair
+     - -95.2 (detailed placement); -148.3 after the tree, before repair
+     - -18.0 (detailed placement)
+     - -14.4 (detailed placement); -202.0 at SS after the tree
+     - not routed
+     - not routed
+     - 17,788.5
+     - *Crossbar beat paths*
+   * - r3, N = 2
+     - 5541789 (flow of b68fbff, 8 threads)
+     - detailed placement
+     - 0.0
+     - 0.0
+     - -14.5
+     - not routed
+     - not routed
+     - 17,976.0
+     - *Crossbar beat paths*
