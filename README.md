@@ -9,23 +9,26 @@ per egress port and class, and is configured over a byte-wide register ring.
 It is built flat in ASAP7 for a 900 MHz core clock, with 16 descriptor RAMs,
 through the project's own Yosys and OpenROAD Tcl flow.
 
-![Routed layout, M5 to M7](runs/layout_routed.png)
+![Detailed placement by unit](runs/layout_units.png)
 
-The picture shows the routing layers M5 to M7 of the first routed database
-(RTL 8767c55, flow as of 1790288, run "detailed route 2" in the run table in
-`runs/`), drawn from its GDS by `scripts/layout_picture.py`. The two
-columns of RAMs stand on each side, with the ingress units in the channels
-beside them. `runs/layout_placed.png` shows the placement of the same RTL
-by unit. `runs/layout_units.png` shows the global placement of the current flow
-by unit, with the pin groups of each edge (`make unit-picture`, run
-"global placement 5").
+The picture shows the detailed placement of run r3 (RTL 5541789, flow
+b68fbff, `make unit-picture UNIT_DB=build/flow/3_place.odb`): the outline,
+the 16 descriptor RAMs in four columns, the cells coloured by unit and the
+pin groups of each edge. The egress trackers sit above the crossbar pins on
+the south edge, the matcher and the credit tracker above them in the centre
+column, the register file and ring node along the north edge, and each
+ingress unit beside its RAM. `runs/layout_routed.png` shows M5 to M7 of the
+first routed database (RTL 8767c55, run "detailed route 2").
 
 The block is **not signed off**. The first routed database, made from the
 RTL before its freeze, routed without a violation and passed placement,
 grid, LVS, crossings, equivalence and the logic checks, and misses setup
 by 317 ps, hold by 70 ps, the slew limit behind one tie cell and two DRC
-rules (see "Status" and `signoff/pending`). The RTL is frozen; its own
-layout has been taken to global route, not yet to GDS.
+rules (see "Status" and `signoff/pending`). The RTL was frozen at 82918f1
+and changed twice since, each time for a report of the layout (see "RTL
+freeze"): the crossbar beat now reaches only its own egress tracker, as the
+last select in front of each register. Run r3 of that RTL met setup after
+detailed placement (*Crossbar beat paths* in `runs/`).
 
 Targets and results
 -------------------
@@ -60,7 +63,7 @@ the figure has not been measured on this commit yet.
 | Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup equal, hold 10 ps pessimistic; after the tree: 37.1 and 39.1 ps optimistic | `scripts/stage_margins.py`, RTL 8767c55 |
 | Scan chains | 16, every flop, shift through each | 16 chains, 12,824 flops, all shift | `scripts/scan_shift.sh` on the routed database, RTL 8767c55 |
 | No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
-| Outline | 1.5:1 at 50% utilization | 167.04 x 250.56 um die, 49.6% | `make floorplan`, RTL 82918f1, flow 6f6834c |
+| Outline | 1.5:1 at 50% starting utilization, die area at most 41,854 um2 (fixed at the freeze) | 167.04 x 250.56 um die (41,854 um2), 51.08% | `make floorplan`, run r3, RTL 5541789 |
 
 Status
 ------
