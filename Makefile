@@ -21,7 +21,7 @@ TIMING_FILES := flow/scripts/timing_setup.tcl flow/scripts/common.tcl \
 	$(sort $(wildcard flow/tech/*.tcl)) flow/cells/dont_use_layout.txt \
 	constraints/sched_func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: signoff all synth floorplan scan pdn global_place place unit-picture ci-flow check-floorplan \
+.PHONY: signoff all cell-lists synth floorplan scan pdn global_place place unit-picture ci-flow check-floorplan \
 	check-floorplan-selftest signoff-early signoff-ci ci bench clean-flow FORCE
 
 all: place
@@ -50,6 +50,10 @@ define run_openroad
 endef
 
 OPENROAD_VERSION := openroad -version 2>&1 | tail -1
+
+# Cell lists from the installed kit, in the flavours of the flow settings
+cell-lists:
+	python3 flow/cells/make_cell_lists.py $$(echo 'source flow/settings.tcl; puts $$vt_flavours' | tclsh)
 
 # Synthesis
 synth: $(FLOW)/synth/sched.v
@@ -170,6 +174,7 @@ signoff-ci:
 
 # The test command of continuous integration
 ci:
+	$(MAKE) check-cell-lists check-cell-lists-selftest
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-beat-depth check-beat-depth-selftest

@@ -22,7 +22,7 @@ BEAT_DEPTH_NETLIST ?= $(FLOW)/synth/sched.v
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 OWN_CHECKS := check-four-state check-scan-shift check-vt-share check-clock-report \
-	check-rc-correlation check-stage-margins check-beat-depth
+	check-rc-correlation check-stage-margins check-beat-depth check-cell-lists
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
 .PHONY: signoff-full check-scripts check-scripts-selftest check-scripts-all layer-rc-table $(OWN_CHECKS) $(OWN_SELFTESTS)
@@ -131,6 +131,19 @@ check-scripts-selftest:
 
 check-scripts-all:
 	$(call run_all,$(OWN_CHECKS) $(OWN_SELFTESTS),check-scripts-all)
+
+# Cell lists against their generator
+check-cell-lists: CHECK_RUN = python3 scripts/cell_lists.py --lists flow/cells
+check-cell-lists:
+	$(call run_check,check-cell-lists,cell_lists,$(CHECK_RUN))
+
+check-cell-lists-selftest: BAD_RUN = python3 scripts/cell_lists.py --lists $(CHECKS)/cell_lists_hand_edit
+check-cell-lists-selftest:
+	@rm -rf $(CHECKS)/cell_lists_hand_edit
+	@mkdir -p $(CHECKS)/cell_lists_hand_edit
+	cp flow/cells/dont_use_layout.txt flow/cells/dont_use_synthesis.txt $(CHECKS)/cell_lists_hand_edit/
+	tests/cases/cell_lists_hand_edit.sh $(CHECKS)/cell_lists_hand_edit
+	$(call expect_failure,tests/cases/cell_lists_hand_edit.sh,cell_lists,check-cell-lists-selftest,$(BAD_RUN))
 
 # Crossbar beat depth in the synthesized netlist
 check-beat-depth: CHECK_RUN = env BEAT_DEPTH_NETLIST=$(BEAT_DEPTH_NETLIST) \

@@ -128,15 +128,18 @@ sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow to detailed placement, one stage at a time, each with its own database |
 | `make scan_stitch`, `make cts`, `make grt`, `make drt`, `make finish` | scan chains, clock tree, global and detailed routing, fill and GDS |
 | `make eco`, `make handoff` | the timing ECO on the routed database, and the hand-off views |
+| `make cell-lists` | writes the cell lists in `flow/cells/` from the installed kit |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-scripts`, `make check-scripts-selftest` | the project's own checks, and each of them on its bad input |
 | `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks (hours; not in CI) |
 
-The test command is `make ci`. It runs `signoff run signoff/sched.toml --only
+The test command is `make ci`. It runs the cell list check (`make
+check-cell-lists`, which runs the generator again and compares its output
+with the committed lists), `signoff run signoff/sched.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its checks, the crossbar beat depth check on the synthesized netlist
 (`make check-beat-depth`), `signoff run --early` on the placed database, and
-the floorplan and scan check. Both own checks also run on their bad inputs.
+the floorplan and scan check. These own checks also run on their bad inputs.
 
 Each stage's database is remade only when the content of its inputs changes
 (the stamps in `build/flow/stamps` hold their sha256, the settings, the tool
