@@ -22,7 +22,7 @@ TIMING_FILES := flow/scripts/timing_setup.tcl flow/scripts/common.tcl \
 	constraints/sched_func.sdc /opt/signoff/sdc.tcl
 
 .PHONY: signoff all cell-lists synth floorplan scan pdn global_place place unit-picture ci-flow check-floorplan \
-	check-floorplan-selftest signoff-early signoff-ci ci bench clean-flow FORCE
+	check-floorplan-selftest check-tracks-selftest signoff-early signoff-ci ci bench clean-flow FORCE
 
 all: place
 
@@ -161,6 +161,17 @@ check-floorplan-selftest: $(CHECK_STAGE)
 	  echo "check-floorplan-selftest: $$case failed as expected"; \
 	done
 
+# The track set-up must refuse a layer in the wrong direction
+check-tracks-selftest:
+	@mkdir -p $(LOGS)
+	@case=tests/cases/tracks_m6_vertical.tcl; \
+	expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	echo "check-tracks-selftest: $$case should fail on: $$expect"; \
+	if $(OPENROAD) -threads 1 $$case > $(LOGS)/tracks_selftest.log 2>&1; then \
+	  echo "check-tracks-selftest: $$case passed the check"; exit 1; fi; \
+	grep -q "$$expect" $(LOGS)/tracks_selftest.log || { echo "check-tracks-selftest: no $$expect"; exit 1; }; \
+	echo "check-tracks-selftest: $$case failed as expected"
+
 # Testbench runs on the RTL
 bench:
 	scripts/run_bench.sh
@@ -174,7 +185,7 @@ signoff-ci:
 
 # The test command of continuous integration
 ci:
-	$(MAKE) check-cell-lists check-cell-lists-selftest
+	$(MAKE) check-cell-lists check-cell-lists-selftest check-tracks-selftest
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-beat-depth check-beat-depth-selftest

@@ -64,8 +64,6 @@ set cts(setup_iterations) 500
 set cts(hold_margin) 50
 
 # Global routing
-set grt(signal_layers) M2-M7
-set grt(clock_layers) M5-M7
 # The placement's congestion estimate with a quarter of every layer held
 # back ended without overflow (M3 the fullest at 60%). Harder cuts on M2 and
 # M3 left the router in maze rip-up for over 15 minutes.

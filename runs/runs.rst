@@ -221,3 +221,13 @@ runs that decided something are named in the last column.
      - not routed
      - 17,976.0
      - *Crossbar beat paths*
+   * - floorplan before and after flow/tech, N = 2
+     - 81271ce (second run on the working tree), 1 thread
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - 15,006.8 (synthesized)
+     - *Technology set-up in flow/tech*

@@ -8,7 +8,7 @@ source flow/scripts/late_common.tcl
 load_stage [late_file 3_stitch.odb]
 set block [ord::get_db_block]
 set report [open_late_report 4_cts]
-set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+source flow/tech/routing_layers.tcl
 estimate_parasitics -placement
 
 proc iterm_name {iterm} {

@@ -14,7 +14,7 @@ set drc_file [file join $late(flow_dir) reports 5_2_route_drc.rpt]
 set_thread_count $drt(threads)
 
 # Route
-set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
+source flow/tech/routing_layers.tcl
 file delete -force $drc_file
 set start [clock seconds]
 detailed_route -output_drc $drc_file -droute_end_iter $drt(end_iteration) \

@@ -12,14 +12,14 @@ if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
 load_routed_stage [late_file $source]
 set block [ord::get_db_block]
 set report [open_late_report 7_eco]
-set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
+source flow/tech/routing_layers.tcl
 foreach {layer adjustment} $grt(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # Extract the routed database and read it at both corners
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $design(platform)/rcx_patterns.rules
+source flow/tech/extraction.tcl
+extract_parasitics -ext_model_file $extraction_rules
 set spef [late_file 7_eco_input.spef]
 write_spef $spef
 foreach corner {ss ff} {
@@ -154,7 +154,7 @@ puts "eco: streaming [late_file 7_eco.gds]"
 lassign [stream_gds [late_file 7_eco.def] [late_file 7_eco.gds]] streamed stream_errors stream_warnings stream_log
 
 # Time the result
-extract_parasitics -ext_model_file $design(platform)/rcx_patterns.rules
+extract_parasitics -ext_model_file $extraction_rules
 set spef [late_file 7_eco.spef]
 write_spef $spef
 foreach corner {ss ff} {

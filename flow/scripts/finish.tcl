@@ -51,8 +51,8 @@ puts "finish: streaming [late_file 6_final.gds]"
 lassign [stream_gds [late_file 6_final.def] [late_file 6_final.gds]] streamed stream_errors stream_warnings stream_log
 
 # Extract and time
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $design(platform)/rcx_patterns.rules
+source flow/tech/extraction.tcl
+extract_parasitics -ext_model_file $extraction_rules
 set spef [late_file 6_final.spef]
 write_spef $spef
 foreach corner {ss ff} {

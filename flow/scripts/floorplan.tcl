@@ -66,7 +66,7 @@ set core_height [expr {$die_height - 2 * $margin}]
 initialize_floorplan -site $design(site) \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-source $design(platform)/openRoad/make_tracks.tcl
+source flow/tech/tracks.tcl
 
 # Give every tied pin a tie cell of its own
 # Synthesis maps each constant to one tie cell for the whole design, which

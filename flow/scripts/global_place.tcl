@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 set report [open_stage_report 3_gpl]
 
 # Routing layers for the congestion estimate
-set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+source flow/tech/routing_layers.tcl
 set_global_routing_layer_adjustment [join $route(signal_layers) -] $route(layer_adjustment)
 
 # Place by wire length alone

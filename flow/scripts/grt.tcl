@@ -45,7 +45,7 @@ proc report_overflow {report title table} {
 }
 
 # Set the layers and their adjustments
-set_routing_layers -signal $grt(signal_layers) -clock $grt(clock_layers)
+source flow/tech/routing_layers.tcl
 foreach {layer adjustment} $grt(layer_adjustments) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

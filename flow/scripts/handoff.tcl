@@ -30,9 +30,8 @@ foreach lib [[ord::get_db] getLibs] {
 write_verilog -remove_cells $physical $folder/$top.v
 
 # Extract with the platform's rules
-# The rules hold one corner, so one SPEF serves both.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $design(platform)/rcx_patterns.rules
+source flow/tech/extraction.tcl
+extract_parasitics -ext_model_file $extraction_rules
 write_spef $folder/$top.spef
 
 # Write the abstract

@@ -7,7 +7,7 @@ source flow/scripts/reports.tcl
 load_stage build/flow/3_gpl.odb
 set block [ord::get_db_block]
 set report [open_stage_report 3_place]
-set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+source flow/tech/routing_layers.tcl
 set_global_routing_layer_adjustment [join $route(signal_layers) -] $route(layer_adjustment)
 estimate_parasitics -placement
 

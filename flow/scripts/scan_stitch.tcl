@@ -8,7 +8,7 @@ source flow/scripts/late_common.tcl
 load_stage [late_file 3_place.odb]
 set block [ord::get_db_block]
 set report [open_late_report 3_stitch]
-set_routing_layers -signal [join $route(signal_layers) -] -clock [join $route(clock_layers) -]
+source flow/tech/routing_layers.tcl
 estimate_parasitics -placement
 
 proc centre {inst} {

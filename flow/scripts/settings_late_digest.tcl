@@ -10,10 +10,10 @@ set stage_arrays {
     scan_stitch  {design scan stitch route}
     cts          {design place route cts}
     grt          {design route cts grt}
-    drt          {design grt drt}
+    drt          {design route grt drt}
     finish       {design finish}
     handoff      {design finish}
-    eco          {design cts grt drt finish eco}
+    eco          {design route cts grt drt finish eco}
 }
 if {![dict exists $stage_arrays $stage]} {
     puts stderr "settings_late_digest: unknown stage $stage"

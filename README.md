@@ -139,7 +139,9 @@ with the committed lists), `signoff run signoff/sched.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its checks, the crossbar beat depth check on the synthesized netlist
 (`make check-beat-depth`), `signoff run --early` on the placed database, and
-the floorplan and scan check. These own checks also run on their bad inputs.
+the floorplan and scan check. These own checks also run on their bad inputs,
+as does the layer direction check of the track set-up (`make
+check-tracks-selftest`, on a technology with M6 turned vertical).
 
 Each stage's database is remade only when the content of its inputs changes
 (the stamps in `build/flow/stamps` hold their sha256, the settings, the tool
