@@ -21,8 +21,8 @@ TIMING_FILES := flow/scripts/timing_setup.tcl flow/scripts/common.tcl \
 	$(sort $(wildcard flow/tech/*.tcl)) flow/cells/dont_use_layout.txt \
 	constraints/sched_func.sdc /opt/signoff/sdc.tcl
 
-.PHONY: signoff all synth floorplan scan pdn global_place place unit-picture ci-flow check-floorplan \
-	check-floorplan-selftest signoff-early signoff-ci ci bench clean-flow FORCE
+.PHONY: signoff all cell-lists synth floorplan scan pdn global_place place unit-picture ci-flow check-floorplan \
+	check-floorplan-selftest check-tracks-selftest signoff-early signoff-ci ci bench clean-flow FORCE
 
 all: place
 
@@ -50,6 +50,10 @@ define run_openroad
 endef
 
 OPENROAD_VERSION := openroad -version 2>&1 | tail -1
+
+# Cell lists from the installed kit, in the flavours of the flow settings
+cell-lists:
+	python3 flow/cells/make_cell_lists.py $$(echo 'source flow/settings.tcl; puts $$vt_flavours' | tclsh)
 
 # Synthesis
 synth: $(FLOW)/synth/sched.v
@@ -157,6 +161,17 @@ check-floorplan-selftest: $(CHECK_STAGE)
 	  echo "check-floorplan-selftest: $$case failed as expected"; \
 	done
 
+# The track set-up must refuse a layer in the wrong direction
+check-tracks-selftest:
+	@mkdir -p $(LOGS)
+	@case=tests/cases/tracks_m6_vertical.tcl; \
+	expect=$$(sed -n 's/^# Expect: //p' $$case); \
+	echo "check-tracks-selftest: $$case should fail on: $$expect"; \
+	if $(OPENROAD) -threads 1 $$case > $(LOGS)/tracks_selftest.log 2>&1; then \
+	  echo "check-tracks-selftest: $$case passed the check"; exit 1; fi; \
+	grep -q "$$expect" $(LOGS)/tracks_selftest.log || { echo "check-tracks-selftest: no $$expect"; exit 1; }; \
+	echo "check-tracks-selftest: $$case failed as expected"
+
 # Testbench runs on the RTL
 bench:
 	scripts/run_bench.sh
@@ -170,6 +185,7 @@ signoff-ci:
 
 # The test command of continuous integration
 ci:
+	$(MAKE) check-cell-lists check-cell-lists-selftest check-tracks-selftest
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-beat-depth check-beat-depth-selftest
