@@ -1012,11 +1012,13 @@ routed pass (run a, RTL 8767c55) and its whole sign-off run.
      - Derivation
    * - Clock tree (`cts`)
      - 40 ps
-     - 50 ps
+     - 10 ps
      - With margins of 0 and 10 ps the stage's slack was 37.1 ps (setup)
        and 39.1 ps (hold) better than sign-off's. Most of the difference is
        in clock wires that grew in routing (a leaf wire of the register
-       tree went from 28.7 to 69.4 ps at FF).
+       tree went from 28.7 to 69.4 ps at FF). A hold margin of 50 ps made
+       21,468 endpoints fail in run r3, most of them scan inputs, so hold
+       keeps 10 ps here and is repaired again at global route.
    * - Global route and the routed database (`grt`)
      - 0 ps
      - 10 ps

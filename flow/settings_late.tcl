@@ -57,11 +57,14 @@ set cts(port_register_window) 55
 # Repair after the tree, margins in ps. Setup repair is bounded by its move
 # count. On the first routed pass the tree stage's slack, with margins of 0
 # and 10 ps, was 37.1 ps (setup) and 39.1 ps (hold) better than sign-off's,
-# mostly from clock wires that grew in routing. The margins below cover that
-# and leave 3 and 1 ps of pessimism.
+# mostly from clock wires that grew in routing. The setup margin covers that.
+# A hold margin of 50 ps made 21,468 endpoints fail in run r3, most of them
+# scan inputs, whose hold arc the kit's scan flop keeps with scan_en low, so
+# the hold margin stays at 10 ps and global route repairs hold again on its
+# own routes.
 set cts(setup_margin) 40
 set cts(setup_iterations) 500
-set cts(hold_margin) 50
+set cts(hold_margin) 10
 
 # Global routing
 # The placement's congestion estimate with a quarter of every layer held
