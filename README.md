@@ -38,15 +38,15 @@ the figure has not been measured on this commit yet.
 
 | Target (specification) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Crossbar utilization, workload run | at least 100% | 100.00% | `signoff run --only bench`, eae0d7c |
-| Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 8 = 0 | `signoff run --only bench`, eae0d7c |
-| Release to new select, uncontended | N + 6 cycles (8) | 8 (9 at N = 3, 10 at N = 4) | `signoff run --only bench`, eae0d7c; `rematch` run built at N = 3 and 4 |
+| Crossbar utilization, workload run | at least 100% | 100.00% | `signoff run --only bench`, 5541789 |
+| Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 8 = 0 | `signoff run --only bench`, 5541789 |
+| Release to new select, uncontended | N + 6 cycles (8) | 8 (9 at N = 3, 10 at N = 4) | `signoff run --only bench`, 5541789; `rematch` run built at N = 3 and 4 on eae0d7c |
 | Matching iterations `ITERATIONS` | 2 to 4, nearest 50,000 cells | 2 | first synthesis, *First synthesis count* |
 | Standard cells | 128,000 planned (the first synthesis count at `ITERATIONS` = 2; the estimate of 50,000 was corrected) | 133,384 after synthesis (130,166 at eae0d7c, 128,094 for the frozen RTL) | `make synth`, RTL and flow e1b62f5 |
-| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, eae0d7c |
-| Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, eae0d7c |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, eae0d7c |
-| Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | -50.0 ps (TNS -6.3 ns) | `make place`, RTL 82918f1, flow 6f6834c |
+| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, 5541789 |
+| Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 5541789 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 5541789 |
+| Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | 0.0 ps (hold -14.5 ps at FF) | `make place`, run r3, RTL 5541789, flow b68fbff |
 | Clock insertion, mean at SS | at most 200 ps | 252.3 ps | `make cts`, RTL 82918f1, flow 6f6834c |
 | Port registers from the mean clock arrival | 55 ps | 23.2 ps | `make cts`, RTL 82918f1, flow 6f6834c |
 | Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 259.2 to 275.5 ps | `make cts`, RTL 82918f1, flow 6f6834c |
