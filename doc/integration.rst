@@ -261,29 +261,74 @@ block's own share, and the drop of your grid up to its M9 pins adds to it.
 Hand-off views
 --------------
 
-The Makefile builds these views from the signed-off database. Until the
-block is signed off, they come from the best routed database, and the README
-says so.
+`make handoff` builds the views from the final database into
+`build/handoff/` (`HANDOFF_SOURCE=7_eco` takes the ECO's database instead).
+One OpenROAD session writes the netlists, the abstract and the parasitics,
+one session for each mode writes its constraints, and one session for each
+corner writes its timing model, so that every model holds the timing of its
+own corner alone. Until the block is signed off, the views come from the best
+routed database, and the README says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 24 76
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - layout of the block
-   * - LEF
-     - abstract with the outline, pins, routing obstructions and power pins
-   * - Liberty
-     - timing model, one file for each corner (SS, TT, FF)
-   * - Netlist
-     - Verilog netlist after scan insertion, as signed off
-   * - SPEF
-     - extracted parasitics, one file for each corner
-   * - SDC
-     - the block's constraints, one file for each mode (`func`, `shift`)
+   * - `sched.gds`
+     - layout with fill, as streamed by KLayout with the platform's layer
+       set-up. The descriptor RAMs are empty cells, which you replace with
+       their own layout.
+   * - `sched.lef`
+     - abstract: the outline, every pin with its shapes and layer as placed,
+       obstructions on each layer where the block has metal, and `VDD` and
+       `VSS` on M9
+   * - `sched_ss.lib`, `sched_tt.lib`, `sched_ff.lib`
+     - timing model of each corner: setup and hold of each input,
+       clock-to-output of each output, the capacitance of the clock pins and
+       the clock insertion (minimum and maximum clock tree path) of `clk`
+       and `ring_clk`
+   * - `sched.v`, `sched_power.v`
+     - netlist without fill and tap cells, without and with `VDD` and `VSS`
+   * - `sched_ss.spef`, `sched_tt.spef`, `sched_ff.spef`
+     - parasitics from OpenRCX with the platform's rules. The rules hold one
+       corner, so the three files are equal.
+   * - `sched_func.sdc`, `sched_shift.sdc`
+     - the constraints of each mode as OpenSTA writes them after the clock
+       tree, with the extracted parasitics. Each port delay names as its
+       reference pin the register nearest the mean clock arrival at SS, TT
+       and FF. The files source nothing and name no path.
 
-The Liberty model covers the paths through the ports only. To time the paths
-inside the block together with the top, read the netlist with its SPEF
-instead.
+`make handoff-install` copies the abstract, the timing models, the two SDC
+files and `manifest.sha256` into `views/`, where they are committed. The
+manifest gives the sha256 of the GDS, the netlists and the SPEF files of the
+same build. Sign-off holds each committed view equal to the one just built.
+
+The timing models were written from the `func` constraints without port
+drivers, because `write_timing_model` counts the clock port's driving cell
+into every arc. They hold no derate and no clock uncertainty, so you apply
+your own to the block's cell, as to any other. Two limits of the model
+remain, and `make check-handoff-timing` measures both against flat timing.
+
+* The setup and hold arcs of the inputs are single values, which a cell
+  delay derate does not scale. The on-chip variation of the block's own paths
+  behind an input is therefore missing from them.
+* Each clock-to-output arc holds the longest path to its output. Where an
+  output has paths of very different length, its earliest change comes much
+  sooner than the model shows. This is the case for the ready and valid
+  outputs that a reset copy gates (`ing_ready`, `ing_gnt_valid`,
+  `xb_sel_valid`, `ring_out_valid`), whose own register is close to the pin.
+
+Time hold at the top flat, from `sched.v` with its SPEF, and use the models
+for setup and for planning.
+
+Two checks read the views. `make check-handoff-lef` compares the abstract
+with the routed database: the size, the pin names, directions and shapes,
+each signal pin reached by its own net's wire and each supply pin on a strap
+of its own net, every signal pin on the die edge, the supply pins on M9, and
+the obstructed layers against the layers that hold metal.
+`make check-handoff-timing` times every port with zero delay against its
+clock, once through the model and once through the routed database with its
+SPEF, at each corner, with the same derates and uncertainty on both sides.
+Each port's setup and hold slack through the model must lie within 5 ps of
+the flat slack, which is below the hold uncertainty of 8 ps.

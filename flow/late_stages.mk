@@ -15,7 +15,7 @@ HANDOFF_SOURCE ?= 6_final
 LATE_FILES := $(TIMING_FILES) flow/settings_late.tcl flow/scripts/late_common.tcl \
 	flow/scripts/settings_late_digest.tcl
 
-.PHONY: scan_stitch cts grt drt route finish handoff eco
+.PHONY: scan_stitch cts grt drt route finish handoff handoff-install eco
 
 # Content stamps of the late stages, as for the stages before
 define late_stamp
@@ -88,21 +88,52 @@ $(LATE_FLOW)/6_final.odb: $(LATE_STAMPS)/finish.sha256
 
 $(LATE_FLOW)/6_final.def $(LATE_FLOW)/6_final.gds: $(LATE_FLOW)/6_final.odb ;
 
-# Hand-off views: netlist, SPEF, LEF and SDC in one session, then the
-# Liberty of each corner in a session of its own
-handoff: $(HANDOFF)/sched_ss.lib $(HANDOFF)/sched_ff.lib
+# Hand-off views
+# One session writes the netlists, the abstract and the SPEF, one session per
+# mode writes its SDC, and one session per corner writes its timing model.
+# The GDS is the source database's own stream. The large views are listed
+# with their sha256 in the manifest, and handoff-install copies the small
+# views and the manifest into views/ for committing.
+HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_SCRIPTS := flow/scripts/handoff.tcl flow/scripts/handoff_common.tcl \
+	flow/scripts/handoff_sdc.tcl flow/scripts/handoff_liberty.tcl
+HANDOFF_LARGE := sched.gds sched.v sched_power.v $(HANDOFF_CORNERS:%=sched_%.spef)
+HANDOFF_SMALL := sched.lef $(HANDOFF_CORNERS:%=sched_%.lib) $(HANDOFF_MODES:%=sched_%.sdc)
 
-$(LATE_STAMPS)/handoff.sha256: $(LATE_FLOW)/$(HANDOFF_SOURCE).odb FORCE
-	$(call late_stamp,handoff,$< flow/scripts/handoff.tcl flow/scripts/handoff_liberty.tcl $(LATE_FILES),$(OPENROAD_VERSION),HANDOFF_SOURCE=$(HANDOFF_SOURCE))
+handoff: $(HANDOFF_SMALL:%=$(HANDOFF)/%) $(HANDOFF)/manifest.sha256
 
-$(HANDOFF)/sched.spef: $(LATE_STAMPS)/handoff.sha256
+$(LATE_STAMPS)/handoff.sha256: $(LATE_FLOW)/$(HANDOFF_SOURCE).odb $(LATE_FLOW)/$(HANDOFF_SOURCE).gds FORCE
+	$(call late_stamp,handoff,$(LATE_FLOW)/$(HANDOFF_SOURCE).odb $(HANDOFF_SCRIPTS) constraints/sched_shift.sdc $(LATE_FILES),$(OPENROAD_VERSION),HANDOFF_SOURCE=$(HANDOFF_SOURCE))
+
+$(HANDOFF)/sched_ss.spef: $(LATE_STAMPS)/handoff.sha256
 	@mkdir -p $(HANDOFF)
 	$(call run_late,handoff,handoff,HANDOFF_SOURCE=$(HANDOFF_SOURCE))
 
-$(HANDOFF)/sched.v $(HANDOFF)/sched.lef $(HANDOFF)/sched_func.sdc $(HANDOFF)/sched_model.sdc: $(HANDOFF)/sched.spef ;
+$(HANDOFF)/sched.v $(HANDOFF)/sched_power.v $(HANDOFF)/sched.lef $(HANDOFF)/sched_tt.spef $(HANDOFF)/sched_ff.spef: $(HANDOFF)/sched_ss.spef ;
 
-$(HANDOFF)/sched_%.lib: $(HANDOFF)/sched.spef
-	$(call run_late,handoff_liberty,handoff_$*,HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_CORNER=$*)
+$(HANDOFF)/sched_model.sdc: $(HANDOFF)/sched_func.sdc ;
+
+$(HANDOFF)/sched_%.sdc: $(HANDOFF)/sched_ss.spef
+	$(call run_late,handoff_sdc,handoff_$*_sdc,HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_MODE=$*)
+
+$(HANDOFF)/sched_%.lib: $(HANDOFF)/sched_model.sdc
+	$(call run_late,handoff_liberty,handoff_$*_lib,HANDOFF_SOURCE=$(HANDOFF_SOURCE) HANDOFF_CORNER=$*)
+
+$(HANDOFF)/sched.gds: $(LATE_STAMPS)/handoff.sha256
+	@mkdir -p $(HANDOFF)
+	cp $(LATE_FLOW)/$(HANDOFF_SOURCE).gds $@
+
+$(HANDOFF)/manifest.sha256: $(HANDOFF_LARGE:%=$(HANDOFF)/%)
+	@{ echo "# sha256 of the large hand-off views, written by make handoff (flow/late_stages.mk) from $(HANDOFF_SOURCE).odb"; \
+	   cd $(HANDOFF) && sha256sum $(HANDOFF_LARGE); } > $@.new
+	@mv $@.new $@
+	@echo "handoff: manifest $@"; grep -v "^#" $@
+
+handoff-install: handoff
+	@mkdir -p views
+	cp $(HANDOFF_SMALL:%=$(HANDOFF)/%) $(HANDOFF)/manifest.sha256 views/
+	@echo "handoff-install: $(words $(HANDOFF_SMALL)) views and the manifest copied from $(HANDOFF) to views/"
 
 # Timing ECO on the routed database
 eco: $(LATE_FLOW)/7_eco.odb
@@ -112,3 +143,5 @@ $(LATE_STAMPS)/eco.sha256: $(LATE_FLOW)/6_final.odb FORCE
 
 $(LATE_FLOW)/7_eco.odb: $(LATE_STAMPS)/eco.sha256
 	$(call run_late,eco,7_eco)
+
+$(LATE_FLOW)/7_eco.def $(LATE_FLOW)/7_eco.gds: $(LATE_FLOW)/7_eco.odb ;

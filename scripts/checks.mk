@@ -19,10 +19,12 @@ CLOCK_DB ?= $(FLOW)/4_cts.odb
 RC_DB ?= $(FLOW)/5_1_grt.odb
 RC_ROUTED_DB ?= $(FLOW)/6_final.odb
 BEAT_DEPTH_NETLIST ?= $(FLOW)/synth/sched.v
+HANDOFF_VIEWS ?= build/handoff
+HANDOFF_DB ?= $(FLOW)/6_final.odb
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 OWN_CHECKS := check-four-state check-scan-shift check-vt-share check-clock-report \
-	check-rc-correlation check-stage-margins check-beat-depth
+	check-rc-correlation check-stage-margins check-beat-depth check-handoff-lef check-handoff-timing
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
 .PHONY: signoff-full check-scripts check-scripts-selftest check-scripts-all layer-rc-table $(OWN_CHECKS) $(OWN_SELFTESTS)
@@ -98,11 +100,12 @@ define expect_failure
 	echo "PASS $(2).selftest failed on $$expect with $(1)"
 endef
 
-# Whole sign-off of the final layout
+# Whole sign-off of the final layout and its hand-off views
 # Only SIGNOFF PASS counts as a pass of the command. SIGNOFF OPEN, with
 # every miss on the pending list, still fails here, since the block is then
-# not signed off.
-signoff-full: $(FLOW)/6_final.gds
+# not signed off. The views are built first, since sign-off compares the
+# committed ones with them.
+signoff-full: $(FLOW)/6_final.gds handoff
 	@mkdir -p $(CHECKS)/steps
 	@rm -f $(CHECKS)/steps/*
 	@echo "signoff-full: signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)"
@@ -234,3 +237,37 @@ check-stage-margins-selftest:
 	@mkdir -p $(CHECKS)/stage_margins
 	python3 tests/cases/stage_margins_changed_figure.py $(SIGNOFF_REPORT) $(CHECKS)/stage_margins/report.json
 	$(call expect_failure,tests/cases/stage_margins_changed_figure.py,stage_margins,check-stage-margins-selftest,$(BAD_RUN))
+
+# Hand-off abstract against the routed database
+check-handoff-lef: CHECK_RUN = env HANDOFF_LEF=$(HANDOFF_VIEWS)/sched.lef HANDOFF_LEF_DB=$(HANDOFF_DB) \
+	$(OPENROAD) -threads $(CHECKS_THREADS) scripts/handoff_lef.tcl
+check-handoff-lef:
+	$(call run_check,check-handoff-lef,handoff_lef,$(CHECK_RUN))
+
+check-handoff-lef-selftest: BAD_RUN = env HANDOFF_LEF=$(CHECKS)/handoff_lef/swapped.lef HANDOFF_LEF_DB=$(HANDOFF_DB) \
+	$(OPENROAD) -threads $(CHECKS_THREADS) scripts/handoff_lef.tcl
+check-handoff-lef-selftest:
+	@mkdir -p $(CHECKS)/handoff_lef
+	tclsh tests/cases/handoff_lef_swapped_pins.tcl $(HANDOFF_VIEWS)/sched.lef $(CHECKS)/handoff_lef/swapped.lef
+	$(call expect_failure,tests/cases/handoff_lef_swapped_pins.tcl,handoff_lef,check-handoff-lef-selftest,$(BAD_RUN))
+
+# Hand-off timing models against flat timing of the routed block
+# Each port's setup and hold slack through the model must lie within the
+# limit, in ps, of the same slack in the routed block with its SPEF.
+HANDOFF_TIMING_LIMIT ?= 5
+check-handoff-timing: CHECK_RUN = env THREADS=$(CHECKS_THREADS) scripts/handoff_timing.sh \
+	$(HANDOFF_VIEWS) $(HANDOFF_DB) $(CHECKS)/handoff_timing $(HANDOFF_TIMING_LIMIT)
+check-handoff-timing:
+	$(call run_check,check-handoff-timing,handoff_timing,$(CHECK_RUN))
+
+# The self-test times the slow corner alone, on a copy of the views whose
+# slow model has longer clock-to-output delays
+check-handoff-timing-selftest: BAD_RUN = env THREADS=$(CHECKS_THREADS) scripts/handoff_timing.sh \
+	$(CHECKS)/handoff_slow_outputs/views $(HANDOFF_DB) $(CHECKS)/handoff_slow_outputs $(HANDOFF_TIMING_LIMIT) ss
+check-handoff-timing-selftest:
+	@rm -rf $(CHECKS)/handoff_slow_outputs
+	@mkdir -p $(CHECKS)/handoff_slow_outputs/views
+	ln -s $(abspath $(HANDOFF_VIEWS)/sched.v $(HANDOFF_VIEWS)/sched.lef $(HANDOFF_VIEWS)/sched_model.sdc $(HANDOFF_VIEWS)/sched_ss.spef) \
+	  $(CHECKS)/handoff_slow_outputs/views/
+	tclsh tests/cases/handoff_timing_slow_outputs.tcl $(HANDOFF_VIEWS)/sched_ss.lib $(CHECKS)/handoff_slow_outputs/views/sched_ss.lib
+	$(call expect_failure,tests/cases/handoff_timing_slow_outputs.tcl,handoff_timing,check-handoff-timing-selftest,$(BAD_RUN))

@@ -33,6 +33,26 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched into chains after global placement"
 
+# Hand-off views
+# The small views in views/ must equal those that make handoff has just built
+# from the final database. The large ones are listed by sha256 in
+# views/manifest.sha256.
+[[rebuilt]]
+committed = "views/sched.lef"
+built = "build/handoff/sched.lef"
+
+[[rebuilt]]
+committed = "views/sched_*.lib"
+built = "build/handoff/sched_*.lib"
+
+[[rebuilt]]
+committed = "views/sched_func.sdc"
+built = "build/handoff/sched_func.sdc"
+
+[[rebuilt]]
+committed = "views/sched_shift.sdc"
+built = "build/handoff/sched_shift.sdc"
+
 [power]
 workload = "test=workload"
 from_ns = "workload_start_ns"

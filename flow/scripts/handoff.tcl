@@ -1,24 +1,19 @@
-# Hand-off views: netlist, parasitics, abstract and constraints
+# Hand-off netlists, parasitics and abstract
 
 source flow/settings.tcl
 source flow/settings_late.tcl
 source flow/scripts/common.tcl
 source flow/scripts/late_common.tcl
+source flow/scripts/handoff_common.tcl
 
-# Pick the source database
-# The views follow the final database, or the ECO's where HANDOFF_SOURCE
-# names it.
-set source 6_final
-if {[info exists ::env(HANDOFF_SOURCE)] && $::env(HANDOFF_SOURCE) ne ""} {
-    set source $::env(HANDOFF_SOURCE)
-}
-load_routed_stage [late_file $source.odb]
+set_thread_count $thread_count
+read_db [late_file $handoff(source).odb]
 set block [ord::get_db_block]
-set folder $late(handoff_dir)
+set folder $handoff(folder)
 file mkdir $folder
 set top $design(top)
 
-# Write the netlist without fill and taps
+# Find the cells without devices
 set physical {}
 foreach lib [[ord::get_db] getLibs] {
     foreach master [$lib getMasters] {
@@ -27,35 +22,57 @@ foreach lib [[ord::get_db] getLibs] {
         }
     }
 }
-write_verilog -remove_cells $physical $folder/$top.v
 
-# Extract with the platform's rules
-# The rules hold one corner, so one SPEF serves both.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $design(platform)/rcx_patterns.rules
-write_spef $folder/$top.spef
+# Write the netlists
+write_verilog -remove_cells $physical $folder/$top.v
+write_verilog -include_pwr_gnd -remove_cells $physical $folder/${top}_power.v
+puts "handoff: netlists $top.v and ${top}_power.v without [llength $physical] physical masters"
 
 # Write the abstract
-write_abstract_lef -bloat_occupied_layers $folder/$top.lef
-
-# Write the mode's constraints as timed here, with the tree's mean arrival
-# resolved into reference pins
-foreach corner {ss ff} {
-    read_spef -corner $corner $folder/$top.spef
+# Each layer's obstruction covers the block's own shapes, bloated and merged,
+# so a layer is blocked only where the block has metal on it. The writer
+# also lists the implant layers of the cells, which no router reads, so they
+# are taken out.
+set raw_lef $folder/${top}_raw.lef
+write_abstract_lef $raw_lef
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] in {ROUTING CUT}} {
+        lappend routing_layers [$layer getName]
+    }
 }
-write_sdc $folder/${top}_$timing_mode.sdc
-
-# Write a copy without port drivers for the timing models, since
-# write_timing_model would count the clock port's driver into every arc
-set channel [open $folder/${top}_$timing_mode.sdc]
-set lines [split [read $channel] "\n"]
-close $channel
-set channel [open $folder/${top}_model.sdc w]
-foreach line $lines {
-    if {![string match *set_driving_cell* $line]} {
-        puts $channel $line
+set channel [open $raw_lef]
+set output [open $folder/$top.lef w]
+set in_obstruction 0
+set keep 1
+set dropped {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set in_obstruction 1
+    } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+        set in_obstruction 0
+        set keep 1
+    } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        set keep [expr {$layer in $routing_layers}]
+        if {!$keep} {
+            lappend dropped $layer
+        }
+    }
+    if {$keep} {
+        puts $output $line
     }
 }
 close $channel
+close $output
+file delete $raw_lef
+puts "handoff: abstract $top.lef, obstructions of [join [lsort -unique $dropped] {, }] left out"
 
-puts "handoff: wrote [join [glob -directory $folder -tails $top.v $top.spef $top.lef ${top}_*.sdc] {, }] in $folder from $source"
+# Extract with the platform's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $design(platform)/rcx_patterns.rules
+set first [lindex [dict keys $handoff(kit_corners)] 0]
+write_spef [handoff_spef $first]
+foreach corner [lrange [dict keys $handoff(kit_corners)] 1 end] {
+    file copy -force [handoff_spef $first] [handoff_spef $corner]
+}
+puts "handoff: parasitics [join [lmap corner [dict keys $handoff(kit_corners)] {file tail [handoff_spef $corner]}] {, }] from $handoff(source)"

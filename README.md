@@ -127,7 +127,8 @@ sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 | `make bench` | the testbench runs on the RTL (Verilator) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow to detailed placement, one stage at a time, each with its own database |
 | `make scan_stitch`, `make cts`, `make grt`, `make drt`, `make finish` | scan chains, clock tree, global and detailed routing, fill and GDS |
-| `make eco`, `make handoff` | the timing ECO on the routed database, and the hand-off views |
+| `make eco`, `make handoff` | the timing ECO on the routed database, and the hand-off views in `build/handoff` |
+| `make handoff-install` | copies the small hand-off views and the manifest of the large ones into `views/` for committing |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-scripts`, `make check-scripts-selftest` | the project's own checks, and each of them on its bad input |
 | `make signoff` | every stage to GDS, the whole `signoff run`, then the own checks (hours; not in CI) |
