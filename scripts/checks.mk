@@ -261,13 +261,13 @@ check-handoff-timing:
 	$(call run_check,check-handoff-timing,handoff_timing,$(CHECK_RUN))
 
 # The self-test times the slow corner alone, on a copy of the views whose
-# slow model has longer clock-to-output delays
+# slow model has lost the arcs of one output
 check-handoff-timing-selftest: BAD_RUN = env THREADS=$(CHECKS_THREADS) scripts/handoff_timing.sh \
-	$(CHECKS)/handoff_slow_outputs/views $(HANDOFF_DB) $(CHECKS)/handoff_slow_outputs $(HANDOFF_TIMING_LIMIT) ss
+	$(CHECKS)/handoff_dropped_arcs/views $(HANDOFF_DB) $(CHECKS)/handoff_dropped_arcs $(HANDOFF_TIMING_LIMIT) ss
 check-handoff-timing-selftest:
-	@rm -rf $(CHECKS)/handoff_slow_outputs
-	@mkdir -p $(CHECKS)/handoff_slow_outputs/views
+	@rm -rf $(CHECKS)/handoff_dropped_arcs
+	@mkdir -p $(CHECKS)/handoff_dropped_arcs/views
 	ln -s $(abspath $(HANDOFF_VIEWS)/sched.v $(HANDOFF_VIEWS)/sched.lef $(HANDOFF_VIEWS)/sched_model.sdc $(HANDOFF_VIEWS)/sched_ss.spef) \
-	  $(CHECKS)/handoff_slow_outputs/views/
-	tclsh tests/cases/handoff_timing_slow_outputs.tcl $(HANDOFF_VIEWS)/sched_ss.lib $(CHECKS)/handoff_slow_outputs/views/sched_ss.lib
-	$(call expect_failure,tests/cases/handoff_timing_slow_outputs.tcl,handoff_timing,check-handoff-timing-selftest,$(BAD_RUN))
+	  $(CHECKS)/handoff_dropped_arcs/views/
+	tclsh tests/cases/handoff_timing_dropped_arcs.tcl $(HANDOFF_VIEWS)/sched_ss.lib $(CHECKS)/handoff_dropped_arcs/views/sched_ss.lib
+	$(call expect_failure,tests/cases/handoff_timing_dropped_arcs.tcl,handoff_timing,check-handoff-timing-selftest,$(BAD_RUN))

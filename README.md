@@ -101,6 +101,11 @@ Status
   synthesis of the frozen RTL keeps all 36 core reset registers apart; the
   layout has not been rebuilt from it yet (*Clock tree at the RTL freeze*).
 * Open: the clock tree's mean insertion, 252 ps at SS against the plan's 200.
+* Open: the hand-off views. `make handoff` and its two checks have run on the
+  first routed database only, so no view is committed yet. On that database
+  the timing models read up to 390 ps more slack than flat timing, because a
+  clock-to-output arc holds only the longest path and the input arcs leave
+  out the block's own OCV (*Hand-off views of the first routed database*).
 * One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
   and is equivalent: with no grant to the port, the forced debit is a debit of
   zero on class 0, which leaves every counter and flag as it was and only
