@@ -1,8 +1,9 @@
 Hand-off views of the first routed database
 ===========================================
 
-The hand-off scripts of db2f0b8 were run on a copy of the first routed
-database (RTL 8767c55, see *First routing pass*), on 2 threads::
+The hand-off scripts and checks of db2f0b8 were run on a copy of the first
+routed database (RTL 8767c55, see *First routing pass*), on 2 threads, and
+the timing check's self-test as it is committed with this record::
 
     make handoff LATE_FLOW=build/flow_late/a -o build/flow_late/a/6_final.odb \
         -o build/flow_late/a/6_final.gds THREADS=2 LATE_THREADS=2
