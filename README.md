@@ -101,6 +101,11 @@ Status
   synthesis of the frozen RTL keeps all 36 core reset registers apart; the
   layout has not been rebuilt from it yet (*Clock tree at the RTL freeze*).
 * Open: the clock tree's mean insertion, 252 ps at SS against the plan's 200.
+* Open: the hand-off views. `make handoff` and its two checks have run on the
+  first routed database only, so no view is committed yet. On that database
+  the timing models read up to 390 ps more slack than flat timing, because a
+  clock-to-output arc holds only the longest path and the input arcs leave
+  out the block's own OCV (*Hand-off views of the first routed database*).
 * One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
   and is equivalent: with no grant to the port, the forced debit is a debit of
   zero on class 0, which leaves every counter and flag as it was and only
@@ -127,7 +132,8 @@ sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 | `make bench` | the testbench runs on the RTL (Verilator) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow to detailed placement, one stage at a time, each with its own database |
 | `make scan_stitch`, `make cts`, `make grt`, `make drt`, `make finish` | scan chains, clock tree, global and detailed routing, fill and GDS |
-| `make eco`, `make handoff` | the timing ECO on the routed database, and the hand-off views |
+| `make eco`, `make handoff` | the timing ECO on the routed database, and the hand-off views in `build/handoff` |
+| `make handoff-install` | copies the small hand-off views and the manifest of the large ones into `views/` for committing |
 | `make cell-lists` | writes the cell lists in `flow/cells/` from the installed kit |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-scripts`, `make check-scripts-selftest` | the project's own checks, and each of them on its bad input |
