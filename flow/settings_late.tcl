@@ -48,6 +48,12 @@ set cts(tap_passes) 3
 # Crossbar registers, one buffer for each egress port's six
 set cts(crossbar_buffer) BUFx4_ASAP7_75t_SL
 
+# Crossbar taps against the register mean at SS, in ps. Run r3's tree put
+# them at the mean (248.7 ps), and xb_sel_valid missed its output budget by
+# 53.6 ps, from a reset copy clocked at 264.5 ps. The offset leaves 20 ps of
+# the 55 ps port register window for routing and the tap search.
+set cts(crossbar_offset) -35
+
 # Clock targets at SS, in ps. The mean and the crossbar window are reported
 # only. The port register window is sign-off's, 5% of the core period.
 set cts(mean_limit) 200

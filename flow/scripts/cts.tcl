@@ -331,13 +331,13 @@ dict for {inst iterms} $ram_pins {
 }
 set ram_taps [hang_on_taps ram [[ord::get_db] findMaster $cts(ram_buffer)] $entries 30.0]
 
-# Hang each egress port's crossbar registers on a tap at the register mean
+# Hang each egress port's crossbar registers on a tap ahead of the mean
 # They launch the crossbar outputs and capture the beat inputs, both against
-# the clock pin. With SLVT registers and output buffers the outputs meet
-# their budget from the mean, and any earlier clock is taken from the beat
-# inputs' setup budget, which is the tighter of the two.
+# the clock pin. Since each beat reaches its registers through one select,
+# the outputs are the tighter of the two budgets, so the taps are set early
+# by the offset, inside the port registers' window around the mean.
 set register_mean [mean [lmap {pin corners} [dict get [clock_arrivals] clk] {dict get $corners ss}]]
-set crossbar_target $register_mean
+set crossbar_target [expr {$register_mean + $cts(crossbar_offset)}]
 puts [format "cts: register mean %.1f ps, crossbar target %.1f ps" $register_mean $crossbar_target]
 set entries {}
 dict for {egress iterms} $crossbar {
