@@ -162,6 +162,7 @@ runs that decided something are named in the last column.
      - 0 of M6.W.2 on the RAM clips
      - not reported
      - *RAM grid via stacks*
+   * - clock tree levels, N = 2
      - 82918f1 (flow of a7b35cd, setup repair off, 3 threads)
      - clock tree and hold repair, rebuilt from the freeze run's stitched database
      - -224.4 (not repaired)
@@ -221,3 +222,23 @@ runs that decided something are named in the last column.
      - not routed
      - 17,976.0
      - *Crossbar beat paths*
+   * - r3 tree, gated side in fewer stages, N = 2
+     - 5541789 (flow of 81271ce with a working tree's tree stage, 2 threads)
+     - clock tree; the stage runs stopped in or before repair, figures from a tree-only run
+     - -95.4 (not repaired)
+     - -40.9 (not repaired)
+     - -172.2 (not repaired)
+     - not routed
+     - not routed
+     - not reported
+     - *Clock tree levels and stray registers*
+   * - r3 tree, branch levels folded, N = 2
+     - 5541789 (flow of 81271ce with a working tree's tree stage, 2 threads)
+     - clock tree; the stage run stopped in repair_design (ORD-2018), figures from a tree-only run
+     - -90.2 (not repaired)
+     - -32.5 (not repaired)
+     - -160.1 (not repaired)
+     - not routed
+     - not routed
+     - not reported
+     - *Clock tree levels and stray registers*
