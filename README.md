@@ -69,38 +69,42 @@ Status
 ------
 
 * Closed: the specification, the plan, the review table, the RTL at full
-  size (frozen at 82918f1), the reference model and the testbench (12 runs,
-  all passing, with coverage and mutants in CI), and the flow from synthesis
-  to GDS as make stages, with the project's own checks and `make signoff`.
+  size, the reference model and the testbench (12 runs, all passing, with
+  coverage and mutants in CI), and the flow from synthesis to GDS as make
+  stages, with the project's own checks and `make signoff`.
+* The RTL was frozen at 82918f1 and changed twice after that, each time for
+  a layout report (*Crossbar beat paths*). Each egress tracker now registers
+  its free mask before the matcher sees it, and a pending match waits for
+  the other trackers' registered matches only (eae0d7c). This spends the
+  last spare cycle of the rematch bound (8 cycles at N = 2 against 8).
+  Every register that a beat reaches now takes the beat as its last select,
+  in a module that synthesis keeps apart until ABC has run (e1b62f5), and
+  `make check-beat-depth` holds each beat to at most 5 cells. Run r3 of that
+  RTL met setup after detailed placement, where run r2 of the first change
+  alone missed by 95 ps.
 * Done once, before the freeze: a routed database and GDS of the full
   design, and a whole sign-off run on it (*First routing pass*, *First whole
-  sign-off run*). Detailed routing of this design needs more than 40 GB of
-  memory and took 2 hours 44 minutes on 5 threads. The database predates
-  the RTL freeze, so the RTL match and the gate-level bench fail on it for
-  that reason; the gate-level bench, power and IR drop were judged again
-  against its own RTL and pass.
-* Open: the layout of the frozen RTL through detailed routing, with the
-  synthesis fix for the reset copies and the tie cells of the floorplan, and
-  a whole sign-off run on it.
-* Open: the RAM grid's M5 to M8 via stacks, which appear to leave M6 pads
-  wider than the 640 nm that the kit allows (26 DRC markers).
-* Open: the crossbar interface. `xb_beat_sent` is timed against the clock
-  pin with a minimum input delay of 0, so a register that captures a beat
-  needs its whole clock insertion (about 180 ps at FF) as data delay on its
-  shortest path, while its longest path, into the activation of another egress
-  tracker, needed more than the 533 ps that the window leaves at SS. Hold
-  repair and setup pulled against each other there (*First clock tree*).
-  An RTL change after the freeze keeps each beat inside its own egress
-  tracker: the free mask is registered before the matcher sees it, and a
-  pending match waits for the other trackers' registered matches only. It
-  spends the last spare cycle of the rematch bound (*Sousel-SCHED block
-  plan*, Pipeline and rematch latency). The layout has not been rebuilt from
-  it yet. The
-  `xb_sel_valid` outputs missed their budget because synthesis had merged the
-  reset copies that gate them. The synthesis script is fixed, and a trial
-  synthesis of the frozen RTL keeps all 36 core reset registers apart; the
-  layout has not been rebuilt from it yet (*Clock tree at the RTL freeze*).
-* Open: the clock tree's mean insertion, 252 ps at SS against the plan's 200.
+  sign-off run*). Its open items are in `signoff/pending`. The frozen RTL's
+  own layout (run r3) has reached the clock tree and global route; it has
+  not been routed or signed off yet.
+* Open: the crossbar outputs. After run r3's tree, `xb_sel_valid[4]` missed
+  its output budget by 53.6 ps from a reset copy clocked at 264.5 ps, with
+  the crossbar taps at the register mean. The taps are now set 35 ps ahead
+  of the mean (1dcb7b9), inside the port registers' window; run r4 builds
+  that tree.
+* Open: the clock tree's mean insertion, 243.7 ps at SS in run r3 against
+  the plan's 200. Three attempts are recorded (*Clock tree levels and stray
+  registers*): larger clusters (242.4 ps), a gated side in fewer stages
+  (239.2 ps) and folded branch levels (231.2 ps); the last two were tree-only
+  runs whose repair stopped on buffers removed through the database.
+* Open: the RAM grid's via stacks have 8 cut rows since 9f1676c (0 M6.W.2
+  markers on the grid alone, 414 before); not yet routed.
+* Open: detailed routing needs more than 40 GB. It runs on 8 threads since
+  a439122 and refuses to start below 46 GiB of free memory and swap, so a
+  machine of 47 GiB needs a swap file (*First routing pass*, Memory guard).
+* Open: extraction correlation at the 95th percentile on M4-M5 (30.1%) and
+  M6-M7 (28.2%) against 25%, led by coupling that one capacitance per layer
+  can't follow (*Extraction correlation fit*).
 * Open: the hand-off views. `make handoff` and its two checks have run on the
   first routed database only, so no view is committed yet. On that database
   the timing models read up to 390 ps more slack than flat timing, because a
@@ -113,10 +117,10 @@ Status
 * `make ci` took about 32 minutes on a clean clone with an empty HOME
   (commit 030a98f), against an aim of 20, most of it in timing-driven global
   placement of about 150,000 cells.
-* The cell count is 2.6 times the first estimate of 50,000; the
+* The cell count is 2.6 times the first estimate of 50,000. The
   specification's limits now plan 128,000 cells, the first synthesis count
-  at `ITERATIONS` = 2, and synthesis of the frozen RTL gave 128,094. The count by unit and the
-  reasons are in *First synthesis count* and in the plan's size section.
+  at `ITERATIONS` = 2. Synthesis of the frozen RTL gave 128,094 and of the
+  current RTL 133,384 (*First synthesis count*, and the plan's size section).
 
 Using the repository
 --------------------
