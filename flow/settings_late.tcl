@@ -54,6 +54,12 @@ set cts(crossbar_buffer) BUFx4_ASAP7_75t_SL
 # the 55 ps port register window for routing and the tap search.
 set cts(crossbar_offset) -35
 
+# The other registers behind each beat, about 45 an egress port, on one
+# buffer each at the crossbar target. Run r4 set the crossbar taps early
+# alone, and hold repair at the tree stopped at -52.5 ps at FF on beat paths
+# into the late registers (u_egress_gen[8].u_egress.pending_valid_reg).
+set cts(beat_buffer) BUFx12f_ASAP7_75t_SL
+
 # Clock targets at SS, in ps. The mean and the crossbar window are reported
 # only. The port register window is sign-off's, 5% of the core period.
 set cts(mean_limit) 200

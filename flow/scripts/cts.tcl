@@ -195,6 +195,33 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: [dict size $ram_pins] RAMs and [llength [concat {*}[dict values $crossbar]]] crossbar registers held off the tree"
 
+# Take the other registers that a beat reaches off the tree
+# They go on a tap of their own at the crossbar registers' target, so that
+# every register behind one beat pin is clocked alike. The beat's hold
+# buffers on its shared stem then serve all of them, and no early register
+# takes the setup budget that a late one needs for its hold delay.
+set crossbar_insts [dict create]
+foreach iterm [concat {*}[dict values $crossbar]] {
+    dict set crossbar_insts [[$iterm getInst] getId] 1
+}
+# Registers behind a clock gate keep their gated branch.
+set clock_net [[$block findBTerm clk] getNet]
+set beat [dict create]
+dict for {egress insts} [beat_registers] {
+    foreach inst $insts {
+        if {[dict exists $crossbar_insts [$inst getId]]} {
+            continue
+        }
+        set iterm [$inst findITerm CLK]
+        if {[$iterm getNet] ne $clock_net} {
+            continue
+        }
+        dict lappend beat $egress $iterm
+        $iterm disconnect
+    }
+}
+puts "cts: [llength [concat {*}[dict values $beat]]] beat registers held off the tree"
+
 # Build the register trees of clk and ring_clk
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
@@ -344,6 +371,11 @@ dict for {egress iterms} $crossbar {
     lappend entries [list $iterms $crossbar_target]
 }
 set crossbar_taps [hang_on_taps crossbar [[ord::get_db] findMaster $cts(crossbar_buffer)] $entries 30.0]
+set entries {}
+dict for {egress iterms} $beat {
+    lappend entries [list $iterms $crossbar_target]
+}
+set beat_taps [hang_on_taps beat [[ord::get_db] findMaster $cts(beat_buffer)] $entries 30.0]
 
 # Legalize the tree
 detailed_placement

@@ -159,6 +159,55 @@ proc crossbar_registers {} {
     return $found
 }
 
+# Registers that each beat input reaches through logic, by egress port
+proc beat_registers {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    for {set port 0} {$port < 16} {incr port} {
+        set bterm [$block findBTerm "xb_beat_sent\[$port\]"]
+        if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+            error "no net on xb_beat_sent\[$port\]"
+        }
+        set nets [list [$bterm getNet]]
+        set seen [dict create]
+        set registers {}
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[dict exists $seen [$inst getId]]} {
+                    continue
+                }
+                dict set seen [$inst getId] 1
+                set master [$inst getMaster]
+                if {[$master isBlock]} {
+                    continue
+                }
+                if {[$inst findITerm CLK] ne "NULL"} {
+                    if {![string match ICG* [$master getName]]} {
+                        lappend registers $inst
+                    }
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+            if {[dict size $seen] > 5000} {
+                error "the fanout of xb_beat_sent\[$port\] runs past 5000 cells"
+            }
+        }
+        dict set found $port $registers
+    }
+    return $found
+}
+
 # Same cell in SLVT
 proc slvt_master {master} {
     set name [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {_ASAP7_75t_SL}]
