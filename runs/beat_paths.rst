@@ -79,8 +79,75 @@ Run r3 also seeds each unit in its area at the start of global placement
      - 914 s
      - repair ends early
 
-What was not checked here: the clock tree, routing and sign-off of run r3
-are recorded in the run table as they finish. The bench, coverage and
+Clock tree and global route of run r3
+-------------------------------------
+
+The late stages of run r3 ran with the flow of bfeaa28 on the detailed
+placement above (`make grt -o build/flow/3_place.odb`, 8 threads): tree
+margins of 40 ps (setup) and 10 ps (hold), crossbar taps at the register
+mean. A first tree run with a hold margin of 50 ps took on 21,468 hold
+endpoints, most of them scan inputs, whose hold arc the kit's scan flop keeps
+with `scan_en` low; it was stopped and the margin set back to 10 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure, SS setup and FF hold
+     - After the tree, before repair
+     - After the tree's repair
+     - After global route and repair
+   * - Worst setup
+     - -89.5 ps
+     - -53.6 ps
+     - -88.8 ps (TNS -27.9 ns)
+   * - Worst hold at FF
+     - -166.2 ps
+     - -17.0 ps (-18.9 ps with the shift paths)
+     - -58.0 ps (TNS -0.84 ns)
+   * - Overflow
+     -
+     -
+     - 0 (M3 the fullest at 63.6%)
+
+The worst setup path after the tree is a crossbar output::
+
+    Startpoint: u_core_reset.port_released[4]_reg
+    Endpoint: xb_sel_valid[4] (output port clocked by clk)
+       48.1  264.3 ^ clock_tap_crossbar_3/Y (BUFx4_ASAP7_75t_SL)
+       61.0  325.5 ^ u_core_reset.port_released[4]_reg/QN (DFFASRHQNx1_ASAP7_75t_SL)
+       22.4  347.9 v _138969_/Y (NOR2x2_ASAP7_75t_SL)
+       30.0  377.9 v _245575_/Y (BUFx2_ASAP7_75t_SL)
+       27.3  405.2 v output29589/Y (BUFx4f_ASAP7_75t_SL)
+              -53.6   slack (VIOLATED)
+
+The output budget is 358 ps from the clock pin, and the tree put the
+crossbar registers at 240.2 to 258.4 ps (mean insertion 243.7 ps, port
+registers within 31.0 ps of it). Global route's repair then left the beat
+paths' hold at -58.0 ps at FF: the repair stops where the hold delay on a
+beat's shared stem would break the setup of another register behind the
+same beat. Run r3 was not routed, since it missed the rule of starting
+detailed routing only within about 30 ps of setup.
+
+Crossbar taps ahead of the mean (runs r4 and r5)
+------------------------------------------------
+
+Run r4 built the tree again from run r3's stitched database with the
+crossbar taps 35 ps ahead of the register mean (1dcb7b9). The crossbar
+registers landed at 203.6 to 231.9 ps against a target of 207.6 ps (the tap
+search leaves up to 28 ps of error), and setup after the tree's repair rose
+from -53.6 to -25.5 ps. Hold repair then stopped at -52.5 ps at FF, on beat
+paths into the egress registers that stayed on the tree
+(`u_egress_gen[8].u_egress.pending_valid_reg`): with the crossbar registers
+early, the hold delay that the late registers need on the shared stem no
+longer fits the early registers' setup. Run r5 therefore also hangs the
+other 704 registers behind the beats (44 a port) on taps of their own at the
+crossbar target (52561d9), so that every register behind one beat pin is
+clocked alike.
+
+What was not checked here: runs r4 and r5 were judged at the tree and global
+route only, as the run table gives; none of the runs in this record was
+routed or signed off. The bench, coverage and
 mutants passed on both changes (12 of 12 runs, 100% of lines, 99.5% of
 branches, 30 of 30 and 19 of 20 mutants); equivalence of the netlist is left
 to the sign-off run on the routed database.

@@ -252,3 +252,23 @@ runs that decided something are named in the last column.
      - not routed
      - not reported
      - *Clock tree levels and stray registers*
+   * - r3 tree and global route, N = 2
+     - 5541789 (flow of bfeaa28 on the placement of b68fbff, 8 threads)
+     - global route with repair
+     - -53.6 after the tree; -88.8 after global route
+     - -8.1 after the tree; -27.9 after global route
+     - -17.0 after the tree; -58.0 after global route
+     - 0
+     - not routed
+     - not reported
+     - *Crossbar beat paths*
+   * - r4 tree, crossbar taps 35 ps early, N = 2
+     - 5541789 (flow of 1dcb7b9 on run r3's stitched database, 8 threads)
+     - clock tree, then global route
+     - -25.5 after the tree
+     - -1.2 after the tree
+     - -52.5 after the tree
+     - see the record
+     - not routed
+     - not reported
+     - *Crossbar beat paths*

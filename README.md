@@ -47,12 +47,12 @@ the figure has not been measured on this commit yet.
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 5541789 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 5541789 |
 | Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | 0.0 ps (hold -14.5 ps at FF) | `make place`, run r3, RTL 5541789, flow b68fbff |
-| Clock insertion, mean at SS | at most 200 ps | 252.3 ps | `make cts`, RTL 82918f1, flow 6f6834c |
-| Port registers from the mean clock arrival | 55 ps | 23.2 ps | `make cts`, RTL 82918f1, flow 6f6834c |
-| Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 259.2 to 275.5 ps | `make cts`, RTL 82918f1, flow 6f6834c |
-| Setup at SS after global route and repair | 0 | -147.5 ps (TNS -51.3 ns) | `make grt`, RTL 82918f1, flow 6f6834c |
-| Hold at FF after global route and repair | 0 | -40.9 ps | `make grt`, RTL 82918f1, flow 6f6834c |
-| Global route overflow | 0 | 0 | `make grt`, RTL 82918f1, flow 6f6834c |
+| Clock insertion, mean at SS | at most 200 ps | 243.7 ps | `make cts`, run r3, RTL 5541789, flow bfeaa28 |
+| Port registers from the mean clock arrival | 55 ps | 31.0 ps | `make cts`, run r3, RTL 5541789, flow bfeaa28 |
+| Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 240.2 to 258.4 ps (203.6 to 231.9 ps with the taps 35 ps early, run r4) | `make cts`, run r3, RTL 5541789, flow bfeaa28 |
+| Setup at SS after global route and repair | 0 | -88.8 ps (TNS -27.9 ns) | `make grt`, run r3, RTL 5541789, flow bfeaa28 |
+| Hold at FF after global route and repair | 0 | -58.0 ps | `make grt`, run r3, RTL 5541789, flow bfeaa28 |
+| Global route overflow | 0 | 0 | `make grt`, run r3, RTL 5541789, flow bfeaa28 |
 | Setup and hold after routing, with OCV | 0 at SS, TT and FF | setup -273 ps (func, SS), crossbar outputs -317 ps; hold -69.9 ps (func, FF), -32.7 ps (shift, FF) | whole `signoff run`, routed database of RTL 8767c55 |
 | Detailed route | no violation, every net routed | 0 violations, 0 open nets | `make drt`, RTL 8767c55, flow 1790288 |
 | DRC and LVS | clean | LVS clean; DRC 26 markers of M6.W.2 and 1 of V7.M7.EN.1 | whole `signoff run`, RTL 8767c55 |
