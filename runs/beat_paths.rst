@@ -145,6 +145,49 @@ other 704 registers behind the beats (44 a port) on taps of their own at the
 crossbar target (52561d9), so that every register behind one beat pin is
 clocked alike.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure, SS setup and FF hold
+     - r3, taps at the mean
+     - r4, crossbar taps early
+     - r5, crossbar and beat taps early
+   * - Setup after the tree's repair
+     - -53.6 ps
+     - -25.5 ps
+     - -57.8 ps
+   * - Hold at FF after the tree's repair
+     - -17.0 ps
+     - -52.5 ps
+     - -38.2 ps (-39.9 ps with the shift paths)
+   * - Crossbar registers at SS
+     - 240.2 to 258.4 ps
+     - 203.6 to 231.9 ps
+     - 231.9 to 262.5 ps
+   * - Worst tap error of the last pass
+     - not reported
+     - 27.9 ps
+     - 41.6 ps (crossbar), 36.5 ps (beat)
+   * - Mean insertion at SS
+     - 243.7 ps
+     - 245.8 ps
+     - 257.2 ps
+   * - Setup and hold after global route
+     - -88.8 and -58.0 ps
+     - -66.0 and -117.5 ps
+     - not run
+
+The taps of run r5 landed up to 42 ps away from their target of about
+207 ps, and the 16 beat taps (BUFx12f, 44 registers each) pulled the mean up
+by 11 ps, so the crossbar outputs lost what run r4 had gained. The tap
+search, which moves a tap buffer between existing tree nets and estimates
+its delay, has not settled in any run and is now what limits both the
+outputs and the beat window. The next step is a branch of its own for the
+crossbar and beat registers, driven from the root and built to its target,
+as the plan's clock paragraph describes (the crossbar registers on the
+earliest branches).
+
 What was not checked here: runs r4 and r5 were judged at the tree and global
 route only, as the run table gives; none of the runs in this record was
 routed or signed off. The bench, coverage and

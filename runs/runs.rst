@@ -265,10 +265,20 @@ runs that decided something are named in the last column.
    * - r4 tree, crossbar taps 35 ps early, N = 2
      - 5541789 (flow of 1dcb7b9 on run r3's stitched database, 8 threads)
      - clock tree, then global route
-     - -25.5 after the tree
+     - -25.5 after the tree; -66.0 after global route
      - -1.2 after the tree
-     - -52.5 after the tree
-     - see the record
+     - -52.5 after the tree; -117.5 after global route
+     - 0
+     - not routed
+     - not reported
+     - *Crossbar beat paths*
+   * - r5 tree, crossbar and beat taps early, N = 2
+     - 5541789 (flow of 52561d9 on run r3's stitched database, 8 threads)
+     - clock tree
+     - -57.8 after the tree
+     - -14.1 after the tree
+     - -38.2 after the tree
+     - not routed
      - not routed
      - not reported
      - *Crossbar beat paths*
