@@ -84,14 +84,21 @@ Status
   alone missed by 95 ps.
 * Done once, before the freeze: a routed database and GDS of the full
   design, and a whole sign-off run on it (*First routing pass*, *First whole
-  sign-off run*). Its open items are in `signoff/pending`. The frozen RTL's
-  own layout (run r3) has reached the clock tree and global route; it has
-  not been routed or signed off yet.
-* Open: the crossbar outputs. After run r3's tree, `xb_sel_valid[4]` missed
-  its output budget by 53.6 ps from a reset copy clocked at 264.5 ps, with
-  the crossbar taps at the register mean. The taps are now set 35 ps ahead
-  of the mean (1dcb7b9), inside the port registers' window; run r4 builds
-  that tree.
+  sign-off run*). Its open items are in `signoff/pending`. The current
+  RTL's own layout (run r3) has reached global route with no overflow; it
+  has not been routed or signed off yet.
+* Open: the crossbar outputs and the beat window. After run r3's tree,
+  `xb_sel_valid[4]` missed its output budget by 53.6 ps from a reset copy
+  clocked at 264.5 ps, with the crossbar taps at the register mean, and
+  global route left -88.8 ps of setup and -58.0 ps of hold at FF on the beat
+  paths. With the taps 35 ps ahead of the mean (run r4, 1dcb7b9) setup after
+  the tree rose to -25.5 ps, but hold fell to -52.5 ps, since the registers
+  behind a beat no longer shared one clock. Hanging those registers on taps
+  at the same target (run r5, 52561d9) gave -57.8 and -38.2 ps: the taps
+  landed up to 42 ps from their target. A branch of its own for these
+  registers, built to its target, is the next step (*Crossbar beat paths*).
+  No run of the current RTL has been routed, since none came within 30 ps
+  of setup at global route.
 * Open: the clock tree's mean insertion, 243.7 ps at SS in run r3 against
   the plan's 200. Three attempts are recorded (*Clock tree levels and stray
   registers*): larger clusters (242.4 ps), a gated side in fewer stages
