@@ -163,9 +163,11 @@ check-tracks-selftest`, on a technology with M6 turned vertical).
 Each stage's database is remade only when the content of its inputs changes
 (the stamps in `build/flow/stamps` hold their sha256, the settings, the tool
 version and the thread count). The stages to placement run on `THREADS` (8)
-and the later ones on `LATE_THREADS` (8), with detailed routing pinned to 5
+and the later ones on `LATE_THREADS` (8), with detailed routing pinned to 8
 threads in the flow settings, so that a run repeats exactly. Detailed routing
-of this design needs more than 40 GB of memory (see "Status").
+of this design needs more than 40 GB of memory and refuses to start with
+less than 46 GiB of free memory and swap together, so a machine of 47 GiB
+needs a swap file of about 16 GiB (see "Status").
 
 Build results go to `build/`, which is not part of the repository.
 
