@@ -1017,8 +1017,9 @@ routed pass (run a, RTL 8767c55) and its whole sign-off run.
        and 39.1 ps (hold) better than sign-off's. Most of the difference is
        in clock wires that grew in routing (a leaf wire of the register
        tree went from 28.7 to 69.4 ps at FF). A hold margin of 50 ps made
-       21,468 endpoints fail in run r3, most of them scan inputs, so hold
-       keeps 10 ps here and is repaired again at global route.
+       21,468 endpoints fail in run r3 (their split between scan and data
+       inputs was not counted), so hold keeps 10 ps here and is repaired
+       again at global route.
    * - Global route and the routed database (`grt`)
      - 0 ps
      - 10 ps

@@ -70,10 +70,10 @@ set cts(port_register_window) 55
 # count. On the first routed pass the tree stage's slack, with margins of 0
 # and 10 ps, was 37.1 ps (setup) and 39.1 ps (hold) better than sign-off's,
 # mostly from clock wires that grew in routing. The setup margin covers that.
-# A hold margin of 50 ps made 21,468 endpoints fail in run r3, most of them
-# scan inputs, whose hold arc the kit's scan flop keeps with scan_en low, so
-# the hold margin stays at 10 ps and global route repairs hold again on its
-# own routes.
+# A hold margin of 50 ps made 21,468 endpoints fail in run r3; how many of
+# them were scan inputs was not counted (the kit's scan flop keeps its scan
+# input's hold arc with scan_en low, read from its Liberty). The hold margin
+# stays at 10 ps and global route repairs hold again on its own routes.
 set cts(setup_margin) 40
 set cts(setup_iterations) 500
 set cts(hold_margin) 10

@@ -86,8 +86,9 @@ The late stages of run r3 ran with the flow of bfeaa28 on the detailed
 placement above (`make grt -o build/flow/3_place.odb`, 8 threads): tree
 margins of 40 ps (setup) and 10 ps (hold), crossbar taps at the register
 mean. A first tree run with a hold margin of 50 ps took on 21,468 hold
-endpoints, most of them scan inputs, whose hold arc the kit's scan flop keeps
-with `scan_en` low; it was stopped and the margin set back to 10 ps.
+endpoints (how many were scan inputs was not counted; the kit's scan flop
+keeps its scan input's hold arc with `scan_en` low, as its Liberty reads); it
+was stopped and the margin set back to 10 ps.
 
 .. list-table::
    :header-rows: 1
