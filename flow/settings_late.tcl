@@ -45,20 +45,18 @@ set cts(ram_buffer) BUFx6f_ASAP7_75t_SL
 set cts(tap_tolerance) 8
 set cts(tap_passes) 3
 
-# Crossbar registers, one buffer for each egress port's six
-set cts(crossbar_buffer) BUFx4_ASAP7_75t_SL
-
-# Crossbar taps against the register mean at SS, in ps. Run r3's tree put
-# them at the mean (248.7 ps), and xb_sel_valid missed its output budget by
-# 53.6 ps, from a reset copy clocked at 264.5 ps. The offset leaves 20 ps of
-# the 55 ps port register window for routing and the tap search.
+# Crossbar and beat registers on a branch of their own from the clock pin,
+# its mean set against the register mean at SS, in ps. Run r3's tree put
+# the crossbar registers at the mean (248.7 ps), and xb_sel_valid missed its
+# output budget by 53.6 ps, from a reset copy clocked at 264.5 ps. The
+# offset leaves 20 ps of the 55 ps port register window for the branch's
+# own spread and for routing. Buffers at the branch head add delay until the
+# mean lies within the tolerance below its target.
 set cts(crossbar_offset) -35
-
-# The other registers behind each beat, about 45 an egress port, on one
-# buffer each at the crossbar target. Run r4 set the crossbar taps early
-# alone, and hold repair at the tree stopped at -52.5 ps at FF on beat paths
-# into the late registers (u_egress_gen[8].u_egress.pending_valid_reg).
-set cts(beat_buffer) BUFx12f_ASAP7_75t_SL
+set cts(branch_head) BUFx16f_ASAP7_75t_SL
+set cts(branch_delay) BUFx2_ASAP7_75t_SL
+set cts(branch_tolerance) 5
+set cts(branch_delay_limit) 16
 
 # Clock targets at SS, in ps. The mean and the crossbar window are reported
 # only. The port register window is sign-off's, 5% of the core period.

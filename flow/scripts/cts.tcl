@@ -172,10 +172,9 @@ foreach inst [$block getInsts] {
 }
 
 # Take the crossbar registers off the tree
-# They go on taps of the finished tree, one buffer for each egress port's
-# select, valid and reset copy registers. They and the crossbar
-# output buffers take SLVT, since their clock-to-pin time is the whole
-# output budget.
+# They go on a branch of their own, with each egress port's select, valid
+# and reset copy registers. They and the crossbar output buffers take SLVT,
+# since their clock-to-pin time is the whole output budget.
 set crossbar [dict create]
 dict for {egress insts} [crossbar_registers] {
     foreach inst $insts {
@@ -196,8 +195,8 @@ foreach bterm [$block getBTerms] {
 puts "cts: [dict size $ram_pins] RAMs and [llength [concat {*}[dict values $crossbar]]] crossbar registers held off the tree"
 
 # Take the other registers that a beat reaches off the tree
-# They go on a tap of their own at the crossbar registers' target, so that
-# every register behind one beat pin is clocked alike. The beat's hold
+# They join the crossbar registers' branch, so that every register behind
+# one beat pin is clocked alike. The beat's hold
 # buffers on its shared stem then serve all of them, and no early register
 # takes the setup budget that a late one needs for its hold delay.
 set crossbar_insts [dict create]
@@ -243,6 +242,41 @@ foreach port {clk ring_clk} {
         $inst setLocation $x $y
     }
 }
+estimate_parasitics -placement
+
+# Give the crossbar and beat registers a branch of their own
+# The branch is a tree of its own from the clock pin, built after the
+# register tree, so that its registers are balanced among themselves and the
+# register tree keeps its balance. Run r5's taps on the register tree landed
+# up to 42 ps from their target. A chain of buffers at the branch head later
+# brings the branch's mean to its target, ahead of the register mean.
+set branch_iterms [concat {*}[dict values $crossbar] {*}[dict values $beat]]
+set branch_pins [lmap iterm $branch_iterms {iterm_name $iterm}]
+set clock_port_net [[$block findBTerm clk] getNet]
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm clk] getBBox]
+set head [odb::dbInst_create $block [[ord::get_db] findMaster $cts(branch_head)] clock_branch_head]
+set head_x [expr {max([$core xMin], min([$core xMax] - [[$head getMaster] getWidth], [$pin_box xMin]))}]
+set head_y [expr {max([$core yMin], min([$core yMax] - [[$head getMaster] getHeight], [$pin_box yMin]))}]
+$head setLocation $head_x $head_y
+$head setPlacementStatus PLACED
+set branch_net [odb::dbNet_create $block clock_branch]
+$branch_net setSigType CLOCK
+[$head findITerm A] connect $clock_port_net
+[$head findITerm Y] connect $branch_net
+foreach iterm $branch_iterms {
+    $iterm connect $branch_net
+}
+
+# Build the branch's tree
+# A second clock_tree_synthesis in one session stops in characterization
+# (CTS-0065) while the first build's wire segment unit is still set.
+cts::reset_wire_segment_distance_unit
+clock_tree_synthesis -clk_nets clock_branch -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
+    -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+    -sink_clustering_max_diameter $cts(cluster_diameter) \
+    -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Give stray registers a leaf buffer of their own
@@ -358,24 +392,81 @@ dict for {inst iterms} $ram_pins {
 }
 set ram_taps [hang_on_taps ram [[ord::get_db] findMaster $cts(ram_buffer)] $entries 30.0]
 
-# Hang each egress port's crossbar registers on a tap ahead of the mean
-# They launch the crossbar outputs and capture the beat inputs, both against
-# the clock pin. Since each beat reaches its registers through one select,
-# the outputs are the tighter of the two budgets, so the taps are set early
-# by the offset, inside the port registers' window around the mean.
-set register_mean [mean [lmap {pin corners} [dict get [clock_arrivals] clk] {dict get $corners ss}]]
-set crossbar_target [expr {$register_mean + $cts(crossbar_offset)}]
-puts [format "cts: register mean %.1f ps, crossbar target %.1f ps" $register_mean $crossbar_target]
-set entries {}
-dict for {egress iterms} $crossbar {
-    lappend entries [list $iterms $crossbar_target]
+proc branch_spread {pins corner} {
+    sta::worst_slack_cmd max
+    set values {}
+    foreach pin $pins {
+        set arrival [pin_arrival [get_pins $pin]]
+        if {[dict exists $arrival clk $corner]} {
+            lappend values [dict get $arrival clk $corner]
+        }
+    }
+    if {[llength $values] == 0} {
+        return {0 0.0 0.0 0.0}
+    }
+    return [list [llength $values] [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
 }
-set crossbar_taps [hang_on_taps crossbar [[ord::get_db] findMaster $cts(crossbar_buffer)] $entries 30.0]
-set entries {}
-dict for {egress iterms} $beat {
-    lappend entries [list $iterms $crossbar_target]
+
+# Lengthen the branch head until its mean at SS reaches the target
+# Each buffer goes between the clock pin and the chain, beside the head.
+# One that overshoots by more than it was short is taken out again.
+proc tune_branch {head pins target} {
+    global cts
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $cts(branch_delay)]
+    set added 0
+    while {1} {
+        lassign [branch_spread $pins ss] count low average high
+        set short [expr {$target - $average}]
+        puts [format "cts: branch of %d pins at %.1f to %.1f ps, mean %.1f, target %.1f" $count $low $high $average $target]
+        if {$short <= $cts(branch_tolerance) || $added >= $cts(branch_delay_limit)} {
+            break
+        }
+        set index $added
+        set buffer [odb::dbInst_create $block $master clock_branch_delay_$index]
+        $buffer setLocation [[$head getBBox] xMin] [[$head getBBox] yMin]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block clock_branch_delay_${index}_net]
+        $net setSigType CLOCK
+        set input [$head findITerm A]
+        set feed [$input getNet]
+        $input disconnect
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm Y] connect $net
+        $input connect $net
+        estimate_parasitics -placement
+        lassign [branch_spread $pins ss] count low after high
+        if {$after - $target > $short} {
+            $input disconnect
+            [$buffer findITerm Y] disconnect
+            [$buffer findITerm A] disconnect
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            $input connect $feed
+            estimate_parasitics -placement
+            puts [format "cts: branch delay buffer would overshoot to %.1f ps, left out" $after]
+            break
+        }
+        incr added
+    }
+    return $added
 }
-set beat_taps [hang_on_taps beat [[ord::get_db] findMaster $cts(beat_buffer)] $entries 30.0]
+# Set the branch target from the register tree's mean at SS
+set on_branch [dict create]
+foreach pin $branch_pins {
+    dict set on_branch $pin 1
+}
+set register_values {}
+dict for {pin corners} [dict get [clock_arrivals] clk] {
+    if {![dict exists $on_branch $pin] && [dict exists $corners ss]} {
+        lappend register_values [dict get $corners ss]
+    }
+}
+set register_mean [mean $register_values]
+set branch_target [expr {$register_mean + $cts(crossbar_offset)}]
+puts [format "cts: register mean %.1f ps, branch target %.1f ps" $register_mean $branch_target]
+set branch_delays [tune_branch $head $branch_pins $branch_target]
+puts "cts: [llength $branch_pins] crossbar and beat registers on their own branch, $branch_delays delay buffers at its head"
 
 # Legalize the tree
 detailed_placement
@@ -413,6 +504,13 @@ estimate_parasitics -placement
 report_corner_timing $report "Timing after repair"
 puts $report [format "  hold WNS at FF with the shift paths %.1f ps" $shift_hold]
 report_clock_insertion $report
+puts $report "\nCrossbar and beat branch, ps"
+foreach corner {ss ff} {
+    lassign [branch_spread $branch_pins $corner] count low average high
+    puts $report [format "  %-3s %d registers: min %.1f, mean %.1f, max %.1f, target %.1f at SS, %d delay buffers" \
+        $corner $count $low $average $high $branch_target $branch_delays]
+    puts [format "CLOCK branch at %s: %d registers at %.1f to %.1f ps, mean %.1f" $corner $count $low $high $average]
+}
 
 puts $report "\nClock tree checks"
 check_result $report "legal placement" [expr {!$placement_failed}] [expr {$placement_failed ? $placement_message : "check_placement clean"}]
