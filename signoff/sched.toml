@@ -95,3 +95,9 @@ reason = "direction, address and write data, held by the ring node while its req
 scheme = "qualified"
 from = ["u_regs.core_read_data*", "u_regs.core_error_reg"]
 reason = "read data and error, held by the core while its acknowledge is high and taken by the ring node only after the synchronized acknowledge"
+
+# Own checks on planted faults
+[[fault]]
+patch = "tests/faults/four_state_lost_reset.patch"
+command = "make check-four-state"
+says = "FAIL four_state_reset.xb_sel_valid"
