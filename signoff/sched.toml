@@ -101,3 +101,10 @@ reason = "read data and error, held by the core while its acknowledge is high an
 patch = "tests/faults/four_state_lost_reset.patch"
 command = "make check-four-state"
 says = "FAIL four_state_reset.xb_sel_valid"
+
+[[fault]]
+name = "scan_moved_si"
+build = "env SCAN_MOVED_SI_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit tests/faults/scan_moved_si.tcl"
+command = "make check-scan-shift"
+says = "FAIL scan_shift.chain_"
+needs = ["build/flow/6_final.odb"]
