@@ -108,3 +108,10 @@ build = "env SCAN_MOVED_SI_DB=build/flow/6_final.odb openroad -no_init -no_splas
 command = "make check-scan-shift"
 says = "FAIL scan_shift.chain_"
 needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "vt_share_swap_slvt"
+build = "env VT_SHARE_SOURCE_DB=build/flow/6_final.odb VT_SHARE_BAD_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit tests/cases/vt_share_swap_slvt.tcl"
+command = "make check-vt-share"
+says = "FAIL vt_share.slvt_share"
+needs = ["build/flow/6_final.odb"]
