@@ -115,3 +115,21 @@ build = "env VT_SHARE_SOURCE_DB=build/flow/6_final.odb VT_SHARE_BAD_DB=build/flo
 command = "make check-vt-share"
 says = "FAIL vt_share.slvt_share"
 needs = ["build/flow/6_final.odb"]
+
+# The layer RC table is fitted by this check and installed by make
+# layer-rc-table, so the fault damages it as a built file.
+[[fault]]
+name = "rc_correlation_scaled_table"
+build = "tclsh tests/cases/rc_correlation_scaled_table.tcl flow/tech/layer_rc_table.tcl flow/tech/layer_rc_table.tcl"
+command = "make check-rc-correlation"
+says = "FAIL rc_correlation.M2-M3_median"
+needs = ["build/flow/5_1_grt.odb", "build/flow/6_final.odb"]
+
+# The check reads the report of the last whole run in build/signoff/sched,
+# which a whole run empties before its faults check. Judge this fault with
+# --only faults and another --out, after a whole run.
+[[fault]]
+name = "stage_margins_changed_figure"
+build = "python3 tests/cases/stage_margins_changed_figure.py build/signoff/sched/report.json build/signoff/sched/report.json"
+command = "make check-stage-margins"
+says = "FAIL stage_margins.post_route_setup"
