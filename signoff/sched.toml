@@ -133,3 +133,10 @@ name = "stage_margins_changed_figure"
 build = "python3 tests/cases/stage_margins_changed_figure.py build/signoff/sched/report.json build/signoff/sched/report.json"
 command = "make check-stage-margins"
 says = "FAIL stage_margins.post_route_setup"
+
+[[fault]]
+name = "clock_port_register_on_root"
+build = "env CLOCK_ROOT_REGISTER_DB=build/flow/4_cts.odb openroad -no_init -no_splash -exit tests/faults/clock_port_register_on_root.tcl"
+command = "make check-clock-report"
+says = "FAIL clock_report.port_registers_clk_ss"
+needs = ["build/flow/4_cts.odb"]
