@@ -95,3 +95,48 @@ reason = "direction, address and write data, held by the ring node while its req
 scheme = "qualified"
 from = ["u_regs.core_read_data*", "u_regs.core_error_reg"]
 reason = "read data and error, held by the core while its acknowledge is high and taken by the ring node only after the synchronized acknowledge"
+
+# Own checks on planted faults
+[[fault]]
+patch = "tests/faults/four_state_lost_reset.patch"
+command = "make check-four-state"
+says = "FAIL four_state_reset.xb_sel_valid"
+
+[[fault]]
+name = "scan_moved_si"
+build = "env SCAN_MOVED_SI_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit tests/faults/scan_moved_si.tcl"
+command = "make check-scan-shift"
+says = "FAIL scan_shift.chain_"
+needs = ["build/flow/6_final.odb"]
+
+[[fault]]
+name = "vt_share_swap_slvt"
+build = "env VT_SHARE_SOURCE_DB=build/flow/6_final.odb VT_SHARE_BAD_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit tests/cases/vt_share_swap_slvt.tcl"
+command = "make check-vt-share"
+says = "FAIL vt_share.slvt_share"
+needs = ["build/flow/6_final.odb"]
+
+# The layer RC table is fitted by this check and installed by make
+# layer-rc-table, so the fault damages it as a built file.
+[[fault]]
+name = "rc_correlation_scaled_table"
+build = "tclsh tests/cases/rc_correlation_scaled_table.tcl flow/tech/layer_rc_table.tcl flow/tech/layer_rc_table.tcl"
+command = "make check-rc-correlation"
+says = "FAIL rc_correlation.M2-M3_median"
+needs = ["build/flow/5_1_grt.odb", "build/flow/6_final.odb"]
+
+# The check reads the report of the last whole run in build/signoff/sched,
+# which a whole run empties before its faults check. Judge this fault with
+# --only faults and another --out, after a whole run.
+[[fault]]
+name = "stage_margins_changed_figure"
+build = "python3 tests/cases/stage_margins_changed_figure.py build/signoff/sched/report.json build/signoff/sched/report.json"
+command = "make check-stage-margins"
+says = "FAIL stage_margins.post_route_setup"
+
+[[fault]]
+name = "clock_port_register_on_root"
+build = "env CLOCK_ROOT_REGISTER_DB=build/flow/4_cts.odb openroad -no_init -no_splash -exit tests/faults/clock_port_register_on_root.tcl"
+command = "make check-clock-report"
+says = "FAIL clock_report.port_registers_clk_ss"
+needs = ["build/flow/4_cts.odb"]
