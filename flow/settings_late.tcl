@@ -46,13 +46,28 @@ set cts(tap_tolerance) 8
 set cts(tap_passes) 3
 
 # Crossbar and beat registers on a branch of their own from the clock pin,
-# its mean set against the register mean at SS, in ps. Run r3's tree put
-# the crossbar registers at the mean (248.7 ps), and xb_sel_valid missed its
-# output budget by 53.6 ps, from a reset copy clocked at 264.5 ps. The
-# offset leaves 20 ps of the 55 ps port register window for the branch's
-# own spread and for routing. Buffers at the branch head add delay until the
-# mean lies within the tolerance below its target.
-set cts(crossbar_offset) -35
+# its mean set against the register mean at SS, in ps. Buffers at the
+# branch head add delay until the mean lies within the tolerance below its
+# target. With the branch 35 ps ahead (run r6) xb_sel_valid missed its
+# output budget by 57.7 ps after the tree, and 65 ps ahead (run r6c) by
+# 25.2 ps, with the beat registers' own setup at -14.3 ps.
+set cts(crossbar_offset) -65
+
+# The branch's registers are clocked apart from the mean for the crossbar's
+# pin timing, so the port register window leaves them out, as sign-off's
+# offset list does. They are reported on their own.
+set cts(offset_registers) {
+    u_core_reset.port_released*
+    u_egress_gen*.u_egress.active_input*
+    u_egress_gen*.u_egress.idle_beat_reg
+    u_egress_gen*.u_egress.in_release*
+    u_egress_gen*.u_egress.out_release_reg
+    u_egress_gen*.u_egress.pending_valid_reg
+    u_egress_gen*.u_egress.released_reg
+    u_egress_gen*.u_egress.remaining*
+    u_egress_gen*.u_egress.select_valid_reg
+    u_egress_gen*.u_egress.xb_sel*
+}
 set cts(branch_head) BUFx16f_ASAP7_75t_SL
 set cts(branch_delay) BUFx2_ASAP7_75t_SL
 set cts(branch_tolerance) 5

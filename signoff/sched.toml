@@ -33,6 +33,23 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched into chains after global placement"
 
+# Crossbar registers and the registers behind each beat, clocked on a branch
+# of their own ahead of the register mean
+[[timing.offset]]
+name = [
+    "u_core_reset.port_released*",
+    "u_egress_gen*.u_egress.active_input*",
+    "u_egress_gen*.u_egress.idle_beat_reg",
+    "u_egress_gen*.u_egress.in_release*",
+    "u_egress_gen*.u_egress.out_release_reg",
+    "u_egress_gen*.u_egress.pending_valid_reg",
+    "u_egress_gen*.u_egress.released_reg",
+    "u_egress_gen*.u_egress.remaining*",
+    "u_egress_gen*.u_egress.select_valid_reg",
+    "u_egress_gen*.u_egress.xb_sel*",
+]
+reason = "the crossbar interface is timed against the clock pin (720 ps each way), so the select registers must be clocked ahead of the register mean for their clock-to-pin time; every register that a beat pin reaches shares their branch, so that one hold delay on the beat's stem serves them all"
+
 # Hand-off views
 # The small views in views/ must equal those that make handoff has just built
 # from the final database. The large ones are listed by sha256 in

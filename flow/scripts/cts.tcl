@@ -408,49 +408,69 @@ proc branch_spread {pins corner} {
 }
 
 # Lengthen the branch head until its mean at SS reaches the target
-# Each buffer goes between the clock pin and the chain, beside the head.
-# One that overshoots by more than it was short is taken out again.
-proc tune_branch {head pins target} {
+# Buffers go between the clock pin and the head, beside it. The first one
+# measures the delay of a stage, the rest needed are added together, and a
+# last one that would overshoot by more than it was short is taken out.
+proc add_branch_delay {head index} {
     global cts
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $cts(branch_delay)]
-    set added 0
-    while {1} {
-        lassign [branch_spread $pins ss] count low average high
-        set short [expr {$target - $average}]
-        puts [format "cts: branch of %d pins at %.1f to %.1f ps, mean %.1f, target %.1f" $count $low $high $average $target]
-        if {$short <= $cts(branch_tolerance) || $added >= $cts(branch_delay_limit)} {
-            break
-        }
-        set index $added
-        set buffer [odb::dbInst_create $block $master clock_branch_delay_$index]
-        $buffer setLocation [[$head getBBox] xMin] [[$head getBBox] yMin]
-        $buffer setPlacementStatus PLACED
-        set net [odb::dbNet_create $block clock_branch_delay_${index}_net]
-        $net setSigType CLOCK
-        set input [$head findITerm A]
-        set feed [$input getNet]
-        $input disconnect
-        [$buffer findITerm A] connect $feed
-        [$buffer findITerm Y] connect $net
-        $input connect $net
-        estimate_parasitics -placement
-        lassign [branch_spread $pins ss] count low after high
-        if {$after - $target > $short} {
-            $input disconnect
-            [$buffer findITerm Y] disconnect
-            [$buffer findITerm A] disconnect
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            $input connect $feed
-            estimate_parasitics -placement
-            puts [format "cts: branch delay buffer would overshoot to %.1f ps, left out" $after]
-            break
-        }
-        incr added
-    }
-    return $added
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts(branch_delay)] clock_branch_delay_$index]
+    $buffer setLocation [[$head getBBox] xMin] [[$head getBBox] yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clock_branch_delay_${index}_net]
+    $net setSigType CLOCK
+    set input [$head findITerm A]
+    set feed [$input getNet]
+    $input disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $input connect $net
+    return $buffer
 }
+
+proc remove_branch_delay {head buffer} {
+    set input [$head findITerm A]
+    set net [$input getNet]
+    set feed [[$buffer findITerm A] getNet]
+    $input disconnect
+    [$buffer findITerm Y] disconnect
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $input connect $feed
+}
+
+proc tune_branch {head pins target} {
+    global cts
+    set buffers {}
+    lassign [branch_spread $pins ss] count low average high
+    puts [format "cts: branch of %d pins at %.1f to %.1f ps, mean %.1f, target %.1f" $count $low $high $average $target]
+    set step 0.0
+    while {$target - $average > $cts(branch_tolerance) && [llength $buffers] < $cts(branch_delay_limit)} {
+        set wanted 1
+        if {$step > 0} {
+            set wanted [expr {max(1, min($cts(branch_delay_limit) - [llength $buffers], int(($target - $average) / $step + 0.5)))}]
+        }
+        set before $average
+        for {set added 0} {$added < $wanted} {incr added} {
+            lappend buffers [add_branch_delay $head [llength $buffers]]
+        }
+        estimate_parasitics -placement
+        lassign [branch_spread $pins ss] count low average high
+        puts [format "cts: branch with %d delay buffers at %.1f to %.1f ps, mean %.1f" [llength $buffers] $low $high $average]
+        set step [expr {max(1.0, ($average - $before) / $wanted)}]
+        if {$average - $target > $cts(branch_tolerance) && $average - $target > $step / 2} {
+            remove_branch_delay $head [lindex $buffers end]
+            set buffers [lrange $buffers 0 end-1]
+            estimate_parasitics -placement
+            lassign [branch_spread $pins ss] count low average high
+            puts [format "cts: one delay buffer taken out, mean %.1f" $average]
+            break
+        }
+    }
+    return [llength $buffers]
+}
+
 # Set the branch target from the register tree's mean at SS
 set on_branch [dict create]
 foreach pin $branch_pins {

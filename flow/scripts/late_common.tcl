@@ -281,8 +281,15 @@ proc report_clock_insertion {report} {
         }
     }
     set port_cells [dict create]
+    set offset_cells [dict create]
     foreach name [port_register_pins] {
-        dict set port_cells $name 1
+        set offset 0
+        foreach pattern $cts(offset_registers) {
+            if {[string match $pattern $name]} {
+                set offset 1
+            }
+        }
+        dict set [expr {$offset ? "offset_cells" : "port_cells"}] $name 1
     }
     puts $report "\nClock insertion, ps"
     puts $report [format "  %-9s %-6s %7s %8s %8s %8s %8s" clock corner sinks mean min max spread]
@@ -292,6 +299,7 @@ proc report_clock_insertion {report} {
             set values {}
             set crossbar_values {}
             set port_values {}
+            set offset_values {}
             dict for {pin corners} $pins {
                 if {![dict exists $corners $corner]} {
                     continue
@@ -301,8 +309,11 @@ proc report_clock_insertion {report} {
                 if {$pin in $crossbar_names} {
                     lappend crossbar_values $value
                 }
-                if {[dict exists $port_cells [regsub {/[^/]+$} $pin {}]]} {
+                set cell [regsub {/[^/]+$} $pin {}]
+                if {[dict exists $port_cells $cell]} {
                     lappend port_values $value
+                } elseif {[dict exists $offset_cells $cell]} {
+                    lappend offset_values $value
                 }
             }
             if {[llength $values] == 0} {
@@ -321,6 +332,11 @@ proc report_clock_insertion {report} {
                 set farthest [expr {max($farthest, abs($value - $average))}]
             }
             dict set figures $clock $corner port [list [llength $port_values] $farthest]
+            set farthest 0.0
+            foreach value $offset_values {
+                set farthest [expr {max($farthest, abs($value - $average))}]
+            }
+            dict set figures $clock $corner offset [list [llength $offset_values] $farthest]
         }
     }
 
@@ -333,6 +349,10 @@ proc report_clock_insertion {report} {
             }
             lassign [dict get $values port] count farthest
             puts $report [format "  %-9s %-3s port registers %5d: farthest %.1f from the mean" $clock $corner $count $farthest]
+            lassign [dict get $values offset] count farthest
+            if {$count > 0} {
+                puts $report [format "  %-9s %-3s offset registers %3d: farthest %.1f from the mean" $clock $corner $count $farthest]
+            }
         }
     }
 
