@@ -54,10 +54,26 @@ set cts(tap_passes) 3
 set cts(crossbar_offset) -65
 
 # The branch's registers are clocked apart from the mean for the crossbar's
-# pin timing, so the port register window leaves them out, as sign-off's
-# offset list does. They are reported on their own.
+# pin timing, so the port register window leaves them out, as the offset
+# list of the sign-off configuration does. Only * is special in a name, as
+# there. They are reported on their own.
 set cts(offset_registers) {
-    u_core_reset.port_released*
+    u_core_reset.port_released[0]_reg
+    u_core_reset.port_released[1]_reg
+    u_core_reset.port_released[2]_reg
+    u_core_reset.port_released[3]_reg
+    u_core_reset.port_released[4]_reg
+    u_core_reset.port_released[5]_reg
+    u_core_reset.port_released[6]_reg
+    u_core_reset.port_released[7]_reg
+    u_core_reset.port_released[8]_reg
+    u_core_reset.port_released[9]_reg
+    u_core_reset.port_released[10]_reg
+    u_core_reset.port_released[11]_reg
+    u_core_reset.port_released[12]_reg
+    u_core_reset.port_released[13]_reg
+    u_core_reset.port_released[14]_reg
+    u_core_reset.port_released[15]_reg
     u_egress_gen*.u_egress.active_input*
     u_egress_gen*.u_egress.idle_beat_reg
     u_egress_gen*.u_egress.in_release*

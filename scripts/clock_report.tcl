@@ -9,6 +9,8 @@ set limits(crossbar_ports) {xb_sel* xb_sel_valid*}
 set limits(constant_ports) {rst_n ring_rst_n scan_en}
 set limits(reset_sync_cells) {DFFASRHQN*}
 
+set limits(signoff_config) signoff/sched.toml
+
 set input [expr {[info exists ::env(CLOCK_REPORT_DB)] ? $::env(CLOCK_REPORT_DB) : "build/flow/4_cts.odb"}]
 set setup [expr {[info exists ::env(CLOCK_REPORT_SETUP)] ? $::env(CLOCK_REPORT_SETUP) : "flow/scripts/timing_setup.tcl"}]
 set parasitics [expr {[info exists ::env(CLOCK_REPORT_PARASITICS)] ? $::env(CLOCK_REPORT_PARASITICS) : "placement"}]
@@ -333,6 +335,47 @@ if {[dict size $port_cells] == 0} {
     give_up "no register on a port path"
 }
 
+# Read the registers clocked apart for pin timing
+# They are the sign-off configuration's offset list, each entry with its
+# reason, and are reported on their own instead of against the window. Only
+# * is special in a name, as there.
+if {![file exists $limits(signoff_config)]} {
+    give_up "missing sign-off configuration $limits(signoff_config)"
+}
+set config_file [open $limits(signoff_config)]
+set offset_patterns {}
+set in_offset 0
+set in_names 0
+foreach line [split [read $config_file] "\n"] {
+    if {[regexp {^\s*\[} $line] && !$in_names} {
+        set in_offset [regexp {^\s*\[\[timing\.offset\]\]\s*$} $line]
+        continue
+    }
+    if {$in_offset && [regexp {^\s*name\s*=} $line]} {
+        set in_names 1
+    }
+    if {$in_names} {
+        foreach {- pattern} [regexp -all -inline {"([^"]*)"} $line] {
+            lappend offset_patterns $pattern
+        }
+        if {[string first "]" [regsub -all {"[^"]*"} $line {}]] >= 0} {
+            set in_names 0
+        }
+    }
+}
+close $config_file
+set offset_cells [dict create]
+dict for {cell -} $port_cells {
+    foreach pattern $offset_patterns {
+        if {[string match [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern] $cell]} {
+            dict set offset_cells $cell 1
+            dict unset port_cells $cell
+            break
+        }
+    }
+}
+puts "clock_report: [llength $offset_patterns] offset patterns from $limits(signoff_config), [dict size $offset_cells] port registers clocked apart"
+
 # Check the port registers against their clock's mean at each corner
 dict for {clock clock_pins} $arrivals {
     foreach corner {ss ff} {
@@ -357,6 +400,16 @@ dict for {clock clock_pins} $arrivals {
         result [expr {$farthest <= $limits(port_window_ps)}] port_registers_${clock}_$corner \
             [format "%.1f ps from the mean of %.1f ps at most, limit %g ps, %d registers, farthest %s" \
                 $farthest $average $limits(port_window_ps) $count $worst]
+        set offsets {}
+        dict for {pin corners} $clock_pins {
+            if {[dict exists $offset_cells [regsub {/[^/]+$} $pin {}]] && [dict exists $corners $corner]} {
+                lappend offsets [expr {[dict get $corners $corner] - $average}]
+            }
+        }
+        if {[llength $offsets] > 0} {
+            puts [format "  %s %s: %d registers clocked apart, %.1f to %.1f ps from the mean" $clock $corner \
+                [llength $offsets] [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+        }
     }
 }
 

@@ -37,7 +37,22 @@ reason = "scan flip-flops are swapped in after floorplan and stitched into chain
 # of their own ahead of the register mean
 [[timing.offset]]
 name = [
-    "u_core_reset.port_released*",
+    "u_core_reset.port_released[0]_reg",
+    "u_core_reset.port_released[1]_reg",
+    "u_core_reset.port_released[2]_reg",
+    "u_core_reset.port_released[3]_reg",
+    "u_core_reset.port_released[4]_reg",
+    "u_core_reset.port_released[5]_reg",
+    "u_core_reset.port_released[6]_reg",
+    "u_core_reset.port_released[7]_reg",
+    "u_core_reset.port_released[8]_reg",
+    "u_core_reset.port_released[9]_reg",
+    "u_core_reset.port_released[10]_reg",
+    "u_core_reset.port_released[11]_reg",
+    "u_core_reset.port_released[12]_reg",
+    "u_core_reset.port_released[13]_reg",
+    "u_core_reset.port_released[14]_reg",
+    "u_core_reset.port_released[15]_reg",
     "u_egress_gen*.u_egress.active_input*",
     "u_egress_gen*.u_egress.idle_beat_reg",
     "u_egress_gen*.u_egress.in_release*",

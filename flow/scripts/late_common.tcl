@@ -285,7 +285,7 @@ proc report_clock_insertion {report} {
     foreach name [port_register_pins] {
         set offset 0
         foreach pattern $cts(offset_registers) {
-            if {[string match $pattern $name]} {
+            if {[string match [string map {\\ \\\\ [ \\[ ] \\] ? \\?} $pattern] $name]} {
                 set offset 1
             }
         }
