@@ -471,8 +471,20 @@ tree*) showed that these registers also capture the activation that the
 beats select, and that this input path is the tighter of the two: an earlier
 clock takes from the beat's setup budget what it gives the outputs. The
 crossbar registers, the reset copies behind `xb_sel_valid` and the crossbar
-output buffers are therefore SLVT, and the registers hang on a tap at the
-register mean, where the outputs still meet their budget.
+output buffers are therefore SLVT.
+
+The crossbar registers and every other register that a beat reaches (800 in
+all) are clocked by a branch of their own. The branch starts at the `clk`
+pin beside the register tree's root and is built by a second run of the
+tree builder on these registers alone, so they are balanced among
+themselves and the register tree keeps its own balance. Buffers at the
+branch head then bring the branch's mean to its target, 65 ps ahead of the
+register mean. Every register behind one beat pin is then clocked alike, so
+one hold delay on the beat's stem serves all of them, and the outputs gain
+what the branch is ahead. These registers lie up to 62 ps from the mean,
+beyond the port register window, and are listed in the sign-off
+configuration as clocked apart for pin timing (see the run record
+*Crossbar branch*).
 
 The clock pins of the RAMs are hung on the register tree after it is built.
 Each RAM has two clock pins of 25 fF, together the load of about 110 `SDFHx1`
