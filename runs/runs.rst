@@ -282,3 +282,33 @@ runs that decided something are named in the last column.
      - not routed
      - not reported
      - *Crossbar beat paths*
+   * - r6 tree, crossbar branch 35 ps early, N = 2
+     - 5541789 (new build; flow of 5645628, 8 threads)
+     - clock tree, then global route
+     - -57.7 after the tree; -86.8 after global route
+     - -6.3 after the tree; -17.3 after global route
+     - -24.2 after the tree; -6.2 after global route
+     - 0
+     - not routed
+     - not reported
+     - *Crossbar branch*
+   * - r6b tree, crossbar branch 45 ps early, N = 2
+     - 5541789 (flow of 5645628 with the offset at -45, 8 threads)
+     - clock tree; stopped after its reports, no database (script edited during the run)
+     - -41.4 after the tree
+     - not reported
+     - -33.3 after the tree
+     - not routed
+     - not routed
+     - not reported
+     - *Crossbar branch*
+   * - r6c tree, crossbar branch 65 ps early, N = 2
+     - 5541789 (flow of 2f6d5fa, 8 threads)
+     - clock tree, then global route
+     - -25.2 after the tree; -64.6 after global route
+     - -0.5 after the tree; -5.1 after global route
+     - -4.4 after the tree; -0.2 after global route
+     - 0
+     - not routed
+     - not reported
+     - *Crossbar branch*

@@ -47,12 +47,12 @@ the figure has not been measured on this commit yet.
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 5541789 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 5541789 |
 | Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | 0.0 ps (hold -14.5 ps at FF) | `make place`, run r3, RTL 5541789, flow b68fbff |
-| Clock insertion, mean at SS | at most 200 ps | 243.7 ps | `make cts`, run r3, RTL 5541789, flow bfeaa28 |
-| Port registers from the mean clock arrival | 55 ps | 31.0 ps | `make cts`, run r3, RTL 5541789, flow bfeaa28 |
-| Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 240.2 to 258.4 ps (203.6 to 231.9 ps with the taps 35 ps early, run r4) | `make cts`, run r3, RTL 5541789, flow bfeaa28 |
-| Setup at SS after global route and repair | 0 | -88.8 ps (TNS -27.9 ns) | `make grt`, run r3, RTL 5541789, flow bfeaa28 |
-| Hold at FF after global route and repair | 0 | -58.0 ps | `make grt`, run r3, RTL 5541789, flow bfeaa28 |
-| Global route overflow | 0 | 0 | `make grt`, run r3, RTL 5541789, flow bfeaa28 |
+| Clock insertion, mean at SS | at most 200 ps | 265.2 ps (243.7 ps in run r3, flow bfeaa28) | `make cts`, run r6c, RTL 5541789, flow 2f6d5fa |
+| Port registers from the mean clock arrival | 55 ps | 25.5 ps; the branch's 800 registers, listed as clocked apart for pin timing, 36.9 to 62.3 ps ahead | `make cts`, run r6c, RTL 5541789, flow 2f6d5fa; clock report of 494ae55 |
+| Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 203.1 to 228.2 ps on their own branch | `make cts`, run r6c, RTL 5541789, flow 2f6d5fa |
+| Setup at SS after global route and repair | 0 | -64.6 ps (TNS -5.1 ns) | `make grt`, run r6c, RTL 5541789, flow 2f6d5fa |
+| Hold at FF after global route and repair | 0 | -0.2 ps | `make grt`, run r6c, RTL 5541789, flow 2f6d5fa |
+| Global route overflow | 0 | 0 (M3 at 63.2%) | `make grt`, run r6c, RTL 5541789, flow 2f6d5fa |
 | Setup and hold after routing, with OCV | 0 at SS, TT and FF | setup -273 ps (func, SS), crossbar outputs -317 ps; hold -69.9 ps (func, FF), -32.7 ps (shift, FF) | whole `signoff run`, routed database of RTL 8767c55 |
 | Detailed route | no violation, every net routed | 0 violations, 0 open nets | `make drt`, RTL 8767c55, flow 1790288 |
 | DRC and LVS | clean | LVS clean; DRC 26 markers of M6.W.2 and 1 of V7.M7.EN.1 | whole `signoff run`, RTL 8767c55 |
@@ -85,23 +85,22 @@ Status
 * Done once, before the freeze: a routed database and GDS of the full
   design, and a whole sign-off run on it (*First routing pass*, *First whole
   sign-off run*). Its open items are in `signoff/pending`. The current
-  RTL's own layout (run r3) has reached global route with no overflow; it
-  has not been routed or signed off yet.
-* Open: the crossbar outputs and the beat window. After run r3's tree,
-  `xb_sel_valid[4]` missed its output budget by 53.6 ps from a reset copy
-  clocked at 264.5 ps, with the crossbar taps at the register mean, and
-  global route left -88.8 ps of setup and -58.0 ps of hold at FF on the beat
-  paths. With the taps 35 ps ahead of the mean (run r4, 1dcb7b9) setup after
-  the tree rose to -25.5 ps, but hold fell to -52.5 ps, since the registers
-  behind a beat no longer shared one clock. Hanging those registers on taps
-  at the same target (run r5, 52561d9) gave -57.8 and -38.2 ps: the taps
-  landed up to 42 ps from their target. A branch of its own for these
-  registers, built to its target, is the next step (*Crossbar beat paths*).
-  No run of the current RTL has been routed, since none came within 30 ps
-  of setup at global route.
-* Open: the clock tree's mean insertion, 243.7 ps at SS in run r3 against
-  the plan's 200. Three attempts are recorded (*Clock tree levels and stray
-  registers*): larger clusters (242.4 ps), a gated side in fewer stages
+  RTL's own layout (runs r3 to r6c) has reached global route with no
+  overflow; it has not been routed or signed off yet.
+* Open: the crossbar outputs and the beat window. The crossbar registers
+  and the other registers behind each beat have a clock branch of their own
+  from the pin since 5645628, which holds them within 25.4 ps, against up to
+  42 ps of tap error before (*Crossbar branch*). With the branch 65 ps ahead
+  of the register mean (run r6c, 2f6d5fa) global route ends with hold at
+  -0.2 ps at FF (-58.0 ps in run r3) and setup at -64.6 ps, on the paths
+  into egress port 10's `active_input` and `remaining` registers; the beat
+  paths carry about 415 ps of hold buffers at SS on their shared stem. No
+  run of the current RTL has been routed, since none came within 30 ps of
+  setup at global route.
+* Open: the clock tree's mean insertion, 243.7 ps at SS in run r3 and
+  265.2 ps in run r6c against the plan's 200; why it rose with the branch's
+  registers taken off the register tree was not found. Three attempts are
+  recorded (*Clock tree levels and stray registers*): larger clusters (242.4 ps), a gated side in fewer stages
   (239.2 ps) and folded branch levels (231.2 ps); the last two were tree-only
   runs whose repair stopped on buffers removed through the database.
 * Open: the RAM grid's via stacks have 8 cut rows since 9f1676c (0 M6.W.2
