@@ -17,8 +17,9 @@ proc iterm_name {iterm} {
 
 # Tap candidates: the input of every buffer of a clock's tree, found from its
 # port through buffers, with its net, place and arrival at SS. Branches behind
-# a clock gate are left out, since the RAMs and the crossbar registers must
-# never lose their clock, and so are the tap buffers themselves.
+# a clock gate are left out, since the RAMs must never lose their clock, and
+# so are the tap buffers themselves and the crossbar branch, whose delay is
+# set after the taps.
 proc clock_taps {clock} {
     sta::worst_slack_cmd max
     set taps {}
@@ -29,7 +30,7 @@ proc clock_taps {clock} {
             foreach iterm [$net getITerms] {
                 set inst [$iterm getInst]
                 if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]
-                    || [string match clock_tap_* [$inst getName]]} {
+                    || [string match clock_tap_* [$inst getName]] || [string match *clock_branch* [$inst getName]]} {
                     continue
                 }
                 set arrival [pin_arrival [get_pins [iterm_name $iterm]]]
