@@ -120,7 +120,22 @@ with the branch has been routed.
 
 The register tree's mean rose from 243.7 ps in run r3 to 265 to 267 ps in
 these runs, although its registers and settings are the same less the 800
-on the branch. The cause was not found in this session.
+on the branch. The cause was not found. Two clock paths of run r6c's tree,
+late at SS with the 5% derate, show where its insertion goes now::
+
+    ungated register (ingress 9 skid_desc0[5])   gated register (ingress 13 bank)
+      21.0 clk (in)                                21.0 clk (in)
+      32.2 delaybuf_10_clk (BUFx24)                30.8 clkbuf_0_clk (BUFx24)
+      49.8 clkbuf_regs_0_clk (BUFx24)              26.2 wire29663 (BUFx12f)
+      25.7 clkbuf_0_clk_regs (BUFx24)              49.8 clkbuf_1_1_0_clk (BUFx16f)
+     116.3 four branch levels (BUFx16f)            58.4 clkbuf_leaf_6_clk (BUFx16f)
+      59.2 clkbuf_leaf_274_clk_regs (BUFx16f)      24.6 bank clock gate (ICGx4)
+     304.8 at the clock pin                        75.4 three levels below the gate
+                                                  286.9 at the clock pin
+
+The builder added 11 `BUFx24` delay buffers to balance the two sides: one
+at the pin in front of the register side, whose own root then sits 50 ps
+of wire away, and ten on leaf nets of the gated side.
 
 Global route
 ------------
