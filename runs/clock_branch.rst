@@ -31,53 +31,63 @@ Results
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - r6, 35 ps ahead
      - r6b, 45 ps ahead
      - r6c, 65 ps ahead
+     - r6d, 85 ps ahead
    * - Branch target
      - 237.7 ps
      - 227.7 ps
      - 207.7 ps
+     - 187.7 ps
    * - Delay buffers at the head
      - 7
      - 6
      - 5
+     - 3
    * - Branch at SS after repair
      - 233.4 to 258.8 ps, mean 245.7
      - not reported
      - 202.9 to 228.3 ps, mean 215.3
+     - 171.0 to 196.3 ps, mean 183.3
    * - Crossbar registers at SS
      - 233.6 to 258.7 ps
      - 218.4 to 243.5 ps
      - 203.1 to 228.2 ps
+     - 171.1 to 196.3 ps
    * - Register mean at SS
      - 267.1 ps
      - 266.2 ps
      - 265.2 ps
+     - 263.3 ps
    * - Setup before and after repair
      - -103.4 and -57.7 ps
      - -96.4 and -41.4 ps
      - -96.4 and -25.2 ps
+     - -125.0 and -11.1 ps
    * - Hold at FF before and after repair
      - -146.4 and -24.2 ps
      - -136.8 and -33.3 ps
      - -127.1 and -4.4 ps
+     - -107.2 and -59.7 ps
    * - Hold at FF with the shift paths
      - -26.3 ps
      - not reported
      - 10.0 ps
+     - -61.5 ps
    * - Port registers from the mean
      - 39.1 ps
      - 48.0 ps
      - 62.3 ps (branch registers included)
+     - 92.3 ps (branch registers included)
 
 The branch holds its 800 registers within 25.4 ps at SS, against 42 ps of
 tap error alone in run r5, and each delay buffer adds 14.5 to 16.7 ps. The
-worst setup path after repair is still a crossbar output in every run, from
-the reset copy behind `xb_sel_valid`::
+worst setup path after repair is still a crossbar output in runs r6, r6c
+and r6d, from the reset copy behind `xb_sel_valid`::
 
     Startpoint: u_core_reset.port_released[4]_reg (run r6)
     Endpoint: xb_sel_valid[4] (output port clocked by clk)
@@ -103,6 +113,13 @@ registers to registers of the register tree, 69 ps later at FF, and hold
 repair stopped at -24.2 ps on such a scan input
 (`u_ingress_gen[9].u_ingress.skid_desc0[5]_reg/SI` from
 `u_egress_gen[9].u_egress.xb_sel[0]_reg`).
+
+With the branch 85 ps ahead (run r6d) setup after the tree's repair reached
+-11.1 ps, but hold repair stopped at -59.7 ps at FF (-61.5 ps with the shift
+paths), again on the scan input of `u_ingress_gen[9].u_ingress.skid_desc0[5]_reg`
+behind `u_egress_gen[9].u_egress.xb_sel[0]_reg`: the chain's step from the
+branch into the register tree now spans the 80 ps between the branch's
+mean and the register mean at SS.
 
 Run r6b's stage stopped after its reports (STA-0341, an incomplete command
 at the end of the script) because its script was edited while it ran; the
