@@ -312,3 +312,13 @@ runs that decided something are named in the last column.
      - not routed
      - not reported
      - *Crossbar branch*
+   * - r6d tree, crossbar branch 85 ps early, N = 2
+     - 5541789 (flow of 2f6d5fa with the offset at -85, 8 threads)
+     - clock tree, then global route
+     - -11.1 after the tree; GRT_SETUP_R6D
+     - -0.1 after the tree; GRT_TNS_R6D
+     - -59.7 after the tree; GRT_HOLD_R6D
+     - GRT_OVERFLOW_R6D
+     - not routed
+     - not reported
+     - *Crossbar branch*
