@@ -120,7 +120,7 @@ paths), again on the scan input of `u_ingress_gen[9].u_ingress.skid_desc0[5]_reg
 behind `u_egress_gen[9].u_egress.xb_sel[0]_reg`: the chain's step from the
 branch into the register tree now spans the 80 ps between the branch's
 mean and the register mean at SS. The source register's output also drives
-`xb_sel[0]`, the most critical setup path, which may be why hold repair
+`xb_sel[0]`, a crossbar output short of its setup budget, which may be why hold repair
 added no further buffer there (RSZ-0064 gives no reason; not confirmed).
 Chains stitched so that each ends on the branch's registers would have no
 step from the branch into the register tree.
