@@ -203,6 +203,11 @@ own parasitics::
     u_egress_gen[10].u_egress.active_input[13]_reg/D    -58.65
     u_egress_gen[10].u_egress.released_reg/D            -58.17
 
+Run r6d's global route read -153.1 ps of setup and -90.4 ps of hold at FF
+before repair, no overflow; its setup repair reached -56.2 ps
+(`xb_sel[45]`) and its hold repair was still running when this record was
+written, so its final figures are not recorded.
+
 The beat paths show what the beat window costs. Hold at FF needs the beat
 to reach a register clocked at about 136 ps no earlier than its hold time
 after, from an input that may change at the pin's edge, and the buffers that

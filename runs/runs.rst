@@ -314,11 +314,11 @@ runs that decided something are named in the last column.
      - *Crossbar branch*
    * - r6d tree, crossbar branch 85 ps early, N = 2
      - 5541789 (flow of 2f6d5fa with the offset at -85, 8 threads)
-     - clock tree, then global route
-     - -11.1 after the tree; GRT_SETUP_R6D
-     - -0.1 after the tree; GRT_TNS_R6D
-     - -59.7 after the tree; GRT_HOLD_R6D
-     - GRT_OVERFLOW_R6D
+     - clock tree, then global route (hold repair still running when this record was written)
+     - -11.1 after the tree; -153.1 at global route before repair, -56.2 after its setup repair, before the nets were routed again
+     - -0.1 after the tree; -0.9 after global route's setup repair
+     - -59.7 after the tree; -90.4 at global route before repair
+     - 0 before repair
      - not routed
      - not reported
      - *Crossbar branch*
