@@ -18,6 +18,9 @@ if {[info exists ::env(FLOW_DIR)] && $::env(FLOW_DIR) ne "" && $::env(FLOW_DIR) 
 # north edge beside its scan ports.
 set stitch(clock_chains) {clk 15 ring_clk 1}
 set stitch(bands) 4
+# Each chain takes its crossbar branch registers last (1), so that no chain
+# steps from the branch into the register tree; 0 keeps the walk order.
+set stitch(branch_last) 1
 set stitch(first_stage_pattern) {*_sync.capture_reg}
 
 # Scan enable tree: each buffer drives at most this many pins of one area

@@ -208,6 +208,33 @@ proc beat_registers {} {
     return $found
 }
 
+# Registers that the tree stage puts on the crossbar branch: the crossbar
+# registers, and the registers behind a beat that sit on the clock port's
+# own net (registers behind a clock gate keep their gated branch). Returns a
+# dict of database instance ids. The scan stitch reads it before the tree
+# exists, when the clock port's net is the same as the tree stage finds it.
+proc branch_registers {} {
+    set block [ord::get_db_block]
+    set clock_net [[$block findBTerm clk] getNet]
+    set found [dict create]
+    dict for {egress insts} [crossbar_registers] {
+        foreach inst $insts {
+            dict set found [$inst getId] $inst
+        }
+    }
+    dict for {egress insts} [beat_registers] {
+        foreach inst $insts {
+            if {[dict exists $found [$inst getId]]} {
+                continue
+            }
+            if {[[$inst findITerm CLK] getNet] eq $clock_net} {
+                dict set found [$inst getId] $inst
+            }
+        }
+    }
+    return $found
+}
+
 # Same cell in SLVT
 proc slvt_master {master} {
     set name [regsub {_ASAP7_75t_(L|R|SL)$} [$master getName] {_ASAP7_75t_SL}]

@@ -104,6 +104,31 @@ foreach {clock chains} $stitch(clock_chains) {
 
 set chain_flops [dict create {*}[lsort -integer -stride 2 -index 0 $chain_flops]]
 
+# End each chain on its crossbar branch registers
+# The tree stage clocks the crossbar and beat registers on a branch of their
+# own, set ahead of the register tree (65 to 85 ps at SS in runs r6c and
+# r6d). A chain step from a branch register into a register of the tree then
+# needs that much more hold delay, and run r6d's hold repair stopped at
+# -59.7 ps at FF on such a step. Each chain keeps its walk order but takes
+# its branch registers last, so that the only step between the two is from
+# the tree into the branch, which has the offset to spare for hold.
+set on_branch [branch_registers]
+set branch_last 0
+dict for {chain order} [expr {$stitch(branch_last) ? $chain_flops : {}}] {
+    set tree_part {}
+    set branch_part {}
+    foreach inst $order {
+        if {[dict exists $on_branch [$inst getId]]} {
+            lappend branch_part $inst
+        } else {
+            lappend tree_part $inst
+        }
+    }
+    incr branch_last [llength $branch_part]
+    dict set chain_flops $chain [concat $tree_part $branch_part]
+}
+puts "scan_stitch: [dict size $on_branch] crossbar branch registers, $branch_last of them scan flops, taken last in their chains"
+
 # Keep a synchronizer's first stage off both ends of its chain
 set moved_ends 0
 dict for {chain order} $chain_flops {
@@ -443,6 +468,7 @@ puts $report [format "  port buffers added         %10d" $new_buffers]
 puts $report [format "  scan enable buffers        %10d in %d levels" $enable_buffers $enable_levels]
 puts $report [format "  tie-off cells removed      %10d" $removed]
 puts $report [format "  first stages moved in      %10d" $moved_ends]
+puts $report [format "  branch registers last      %10d" $branch_last]
 
 puts $report "\nScan checks"
 check_result $report "flops on one clock" [expr {$unclocked == 0 && $mixed == 0}] "$unclocked on no clock, $mixed on two"
@@ -467,6 +493,19 @@ dict for {chain order} $chain_flops {
     }
 }
 check_result $report "no synchronizer at an end" [expr {$bad_ends == 0}] "$bad_ends chain ends on a first stage"
+set branch_steps 0
+dict for {chain order} $chain_flops {
+    set previous_on_branch 0
+    foreach inst $order {
+        set here [dict exists $on_branch [$inst getId]]
+        if {$previous_on_branch && !$here} {
+            incr branch_steps
+        }
+        set previous_on_branch $here
+    }
+}
+check_result $report "no step from the branch into the tree" [expr {$branch_steps == 0}] \
+    "$branch_steps chain steps from a crossbar branch register to a tree register; $branch_last branch scan flops last in their chains"
 check_result $report "chains traced" [expr {[llength $broken] == 0}] \
     [expr {[llength $broken] == 0 ? "scan_in to scan_out" : [lrange $broken 0 4]}]
 check_result $report "scan enable on every flop" [expr {$enable_missing == 0}] "$enable_missing scan flops not on scan_en"
