@@ -53,8 +53,11 @@ set cts(tap_passes) 3
 # branch head add delay until the mean lies within the tolerance below its
 # target. With the branch 35 ps ahead (run r6) xb_sel_valid missed its
 # output budget by 57.7 ps after the tree, and 65 ps ahead (run r6c) by
-# 25.2 ps, with the beat registers' own setup at -14.3 ps.
-set cts(crossbar_offset) -65
+# 25.2 ps, with the beat registers' own setup at -14.3 ps. 85 ps ahead (run
+# r6d) setup after global route's repair was left on crossbar outputs alone
+# (-56.2 ps on xb_sel[45], 13 endpoints), so the branch is set 85 ps ahead
+# with the crossbar registers moved to their pins.
+set cts(crossbar_offset) -85
 
 # The branch's registers are clocked apart from the mean for the crossbar's
 # pin timing, so the port register window leaves them out, as the offset
@@ -87,6 +90,9 @@ set cts(offset_registers) {
     u_egress_gen*.u_egress.select_valid_reg
     u_egress_gen*.u_egress.xb_sel*
 }
+# Buffer for the egress loads that a crossbar register or gate leaves behind
+# when it moves to its port
+set cts(crossbar_split_buffer) BUFx4_ASAP7_75t_SL
 set cts(branch_head) BUFx16f_ASAP7_75t_SL
 set cts(branch_delay) BUFx2_ASAP7_75t_SL
 set cts(branch_tolerance) 5

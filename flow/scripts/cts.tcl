@@ -172,6 +172,158 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Place the crossbar registers at their pins
+# The plan puts each xb_sel and xb_sel_valid register at its pin, driving its
+# own output buffer. Placement left them where their logic pulled them, and
+# in run r6c's global route the register of xb_sel[17] reached its pin 150 ps
+# after its clock (an INVx1 into 10.4 fF of wire took 52.8 ps), against
+# about 90 ps for a register beside its buffer. Each register of an output's
+# cone, and the gates between it and the port's buffer, are moved beside
+# that buffer; the buffers that placement's repair put between them are
+# removed, and legalization then finds them room.
+proc output_cone {bterm} {
+    set port_buffer [driver_of [$bterm getNet]]
+    if {$port_buffer eq "" || ![is_buffer [[$port_buffer getInst] getMaster]]} {
+        error "cts: [plain_name $bterm] has no port buffer"
+    }
+    set port_buffer [$port_buffer getInst]
+    set registers {}
+    set gates {}
+    set buffers {}
+    set frontier [list [[$port_buffer findITerm A] getNet]]
+    set seen [dict create]
+    for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+        set next {}
+        foreach net $frontier {
+            set driver [driver_of $net]
+            if {$driver eq ""} {
+                continue
+            }
+            set inst [$driver getInst]
+            if {[dict exists $seen [$inst getId]]} {
+                continue
+            }
+            dict set seen [$inst getId] 1
+            if {[[$inst getMaster] isSequential]} {
+                lappend registers $inst
+                continue
+            }
+            if {[is_buffer [$inst getMaster]]} {
+                lappend buffers $inst
+            } else {
+                lappend gates $inst
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend next [$iterm getNet]
+                }
+            }
+        }
+        set frontier $next
+    }
+    return [list $port_buffer $registers $gates $buffers]
+}
+
+set moved [dict create]
+set new_place [dict create]
+set removed_buffers {}
+set distances_before {}
+foreach bterm [$block getBTerms] {
+    set name [plain_name $bterm]
+    if {![regexp {^xb_sel(_valid)?\[\d+\]$} $name]} {
+        continue
+    }
+    lassign [output_cone $bterm] port_buffer registers gates buffers
+    if {[llength $gates] > 4 || [llength $registers] > 3} {
+        error "cts: $name has [llength $registers] registers and [llength $gates] gates before its port buffer, more than a crossbar output's"
+    }
+    set x [[$port_buffer getBBox] xMin]
+    set y [[$port_buffer getBBox] yMin]
+    foreach inst [concat $registers $gates] {
+        if {[dict exists $moved [$inst getId]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        lappend distances_before [expr {(abs([$box xMin] - $x) + abs([$box yMin] - $y)) / 1000.0}]
+        dict set new_place [$inst getId] [list $x $y]
+        $inst setLocation $x $y
+        dict set moved [$inst getId] $inst
+    }
+    lappend removed_buffers {*}[lmap inst $buffers {plain_name $inst}]
+}
+# remove_buffers strips every buffer of the design when its argument matches
+# nothing, so each name is matched first.
+set removed_buffers [lsort -unique $removed_buffers]
+foreach name $removed_buffers {
+    if {[llength [get_cells -quiet $name]] != 1} {
+        error "cts: buffer $name between a crossbar register and its port does not match one cell"
+    }
+}
+if {[llength $removed_buffers] > 0} {
+    remove_buffers {*}$removed_buffers
+}
+
+# A moved cell's output also feeds the egress logic it left. Those loads go
+# to a buffer of their own beside the cell, which drives the long wire back,
+# so that the register and its gate drive only the short wire to the port.
+# (With the buffer at the cell's old place, the wire stayed on the register,
+# 9.4 fF on xb_sel[17]'s.)
+set split_master [[ord::get_db] findMaster $cts(crossbar_split_buffer)]
+set split_buffers 0
+dict for {id inst} $moved {
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set net [$output getNet]
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[dict exists $moved [$load getId]] || ([is_buffer [$load getMaster]] && [llength [[[$load findITerm Y] getNet] getBTerms]] > 0)} {
+                continue
+            }
+            lappend far $iterm
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $split_master crossbar_split_$split_buffers]
+        set split_net [odb::dbNet_create $block crossbar_split_${split_buffers}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $split_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $split_net
+        }
+        $buffer setLocation {*}[dict get $new_place $id]
+        $buffer setPlacementStatus PLACED
+        incr split_buffers
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+set distances_after {}
+foreach bterm [$block getBTerms] {
+    set name [plain_name $bterm]
+    if {![regexp {^xb_sel(_valid)?\[\d+\]$} $name]} {
+        continue
+    }
+    lassign [output_cone $bterm] port_buffer registers gates buffers
+    set pbox [$port_buffer getBBox]
+    foreach inst $registers {
+        set box [$inst getBBox]
+        lappend distances_after [expr {(abs([$box xMin] - [$pbox xMin]) + abs([$box yMin] - [$pbox yMin])) / 1000.0}]
+    }
+}
+set crossbar_moved [dict size $moved]
+set crossbar_before [tcl::mathfunc::max {*}$distances_before]
+set crossbar_after [tcl::mathfunc::max {*}$distances_after]
+puts [format "cts: %d crossbar cells moved beside their port buffers (farthest %.1f um before, register farthest %.1f um after), %d buffers removed, %d added for the loads they left" \
+    $crossbar_moved $crossbar_before $crossbar_after [llength $removed_buffers] $split_buffers]
+
 # Take the crossbar registers off the tree
 # They go on a branch of their own, with each egress port's select, valid
 # and reset copy registers. They and the crossbar output buffers take SLVT,
@@ -525,6 +677,10 @@ estimate_parasitics -placement
 report_corner_timing $report "Timing after repair"
 puts $report [format "  hold WNS at FF with the shift paths %.1f ps" $shift_hold]
 report_clock_insertion $report
+puts $report "\nCrossbar registers at their pins"
+puts $report [format "  cells moved beside their port buffers %d, buffers removed %d, added for the loads they left %d" \
+    $crossbar_moved [llength $removed_buffers] $split_buffers]
+puts $report [format "  farthest cell before %.1f um, farthest register after legalization %.1f um" $crossbar_before $crossbar_after]
 puts $report "\nCrossbar and beat branch, ps"
 foreach corner {ss ff} {
     lassign [branch_spread $branch_pins $corner] count low average high
