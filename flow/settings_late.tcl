@@ -125,6 +125,9 @@ set grt(congestion_iterations) 50
 set grt(critical_nets) 0
 set grt(repair_timing) 1
 set grt(setup_iterations) 2000
+# Repair rounds at most, each followed by routing the repaired nets again;
+# a round runs only while setup misses on the routes of the round before.
+set grt(repair_rounds) 2
 
 # Repair margins from global route on, in ps. On the first routed pass the
 # flow's extracted slack equalled sign-off's in setup and stood 10 ps below

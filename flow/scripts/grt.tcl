@@ -82,15 +82,24 @@ if {$grt(repair_timing)} {
     global_route -end_incremental -congestion_report_file $congestion_file
     estimate_parasitics -global_routing
 
-    global_route -start_incremental
-    repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
-    repair_timing -hold -hold_margin $grt(hold_margin)
-    detailed_placement
-    set table [route_and_measure -end_incremental -congestion_report_file $congestion_file -verbose]
-    report_overflow $report "After repair, overflow by layer" $table
-    lassign $table rows overflow
-    estimate_parasitics -global_routing
-    report_corner_timing $report "Timing at global route, after repair"
+    # The nets that repair touches are routed again at the end of each round,
+    # and their new routes can cost setup: run r6c's repair reached -48.5 ps
+    # and read -64.6 ps once its nets were routed again. A further round
+    # repairs on the new routes while setup still misses.
+    for {set round 1} {$round <= $grt(repair_rounds)} {incr round} {
+        global_route -start_incremental
+        repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
+        repair_timing -hold -hold_margin $grt(hold_margin)
+        detailed_placement
+        set table [route_and_measure -end_incremental -congestion_report_file $congestion_file -verbose]
+        report_overflow $report "After repair round $round, overflow by layer" $table
+        lassign $table rows overflow
+        estimate_parasitics -global_routing
+        report_corner_timing $report "Timing at global route, after repair round $round"
+        if {$overflow != 0 || [corner_worst_slack max ss] >= 0} {
+            break
+        }
+    }
 }
 global_connect
 set placement_failed [catch {check_placement -verbose} placement_message]
