@@ -260,6 +260,9 @@ foreach name $removed_buffers {
     }
 }
 if {[llength $removed_buffers] > 0} {
+    # The clock gates were just swapped, and remove_buffers stops on stale
+    # parasitics (EST-0104).
+    estimate_parasitics -placement
     remove_buffers {*}$removed_buffers
 }
 
