@@ -478,13 +478,20 @@ all) are clocked by a branch of their own. The branch starts at the `clk`
 pin beside the register tree's root and is built by a second run of the
 tree builder on these registers alone, so they are balanced among
 themselves and the register tree keeps its own balance. Buffers at the
-branch head then bring the branch's mean to its target, 65 ps ahead of the
+branch head then bring the branch's mean to its target, 85 ps ahead of the
 register mean. Every register behind one beat pin is then clocked alike, so
 one hold delay on the beat's stem serves all of them, and the outputs gain
-what the branch is ahead. These registers lie up to 62 ps from the mean,
-beyond the port register window, and are listed in the sign-off
+what the branch is ahead. These registers lie up to 81 ps from the mean
+(run r7b), beyond the port register window, and are listed in the sign-off
 configuration as clocked apart for pin timing (see the run record
 *Crossbar branch*).
+
+Before the tree is built, the tree stage moves each crossbar register, and
+the gates between it and its port buffer, beside that buffer, as planned
+above; placement had left them up to 58.7 um away. The loads that each
+moved cell leaves in the egress logic take a buffer of their own beside it.
+The scan chains take the branch's registers last, so that no chain steps
+from the branch into the register tree.
 
 The clock pins of the RAMs are hung on the register tree after it is built.
 Each RAM has two clock pins of 25 fF, together the load of about 110 `SDFHx1`

@@ -241,4 +241,178 @@ tree, whose registers are clocked up to 70 ps apart at FF, and hold repair
 at the tree stopped at -24.2 ps on such a scan input. The chains are
 stitched by placement before the tree and do not know the branch.
 
-What was not checked here: none of these runs was routed or signed off.
+Reading run r6c's worst paths again
+-----------------------------------
+
+The worst paths of run r6c's global-route database (above) were read again
+in full. They start at the beat input `xb_beat_sent[10]`, not at a
+register of the register tree: nine hold buffers on the stem (about 290 ps
+at SS), then `hold37451` (`BUFx2`, 18.9 fF, 66.9 ps), a `BUFx6f` of
+fan-out 14 and `hold37433`, a `BUFx2` that hold repair put in front of 19
+loads (23.2 fF, 131 ps slew, 97.5 ps), before the two NAND gates at the
+register. They are beat paths, not paths that the register tree launches
+into the branch, which the reasoning above weighed against the beat. Every one of the
+40 worst `active_input` endpoints of that database (egress ports 10, 3, 11
+and 8) was listed; only the two worst paths were read in full.
+
+The crossbar outputs of the same database reach their pins 140 to 150 ps
+after their register's clock::
+
+    Startpoint: u_egress_gen[4].u_egress.xb_sel[1]_reg (run r6c, global route)
+     255.94 ^ u_egress_gen[4].u_egress.xb_sel[1]_reg/CLK (SDFHx4_ASAP7_75t_SL)
+      49.12  305.06 v .../QN (fan-out 4, 4.4 fF)
+      52.82  357.87 ^ _139240_/Y (INVx1_ASAP7_75t_SL, 10.4 fF, 114 ps slew)
+      40.79  398.67 ^ output29523/Y (BUFx6f_ASAP7_75t_SL)
+     406.07 ^ xb_sel[17] (out)
+     -48.07 slack (VIOLATED)
+
+The register lies about 50 um from its port buffer, which sits at the pin,
+and a weak inverter drives the wire between them. The branch's clock also
+arrives later under global route's parasitics than at the tree stage
+(255.9 ps with the 5% derate at this register, against 203 to 228 ps
+without it after the tree).
+
+Chains that end on the branch
+-----------------------------
+
+The scan stitch now takes each chain's branch registers last (f6f56a5), so
+that the only step between the branch and the register tree goes from the
+tree into the branch, where the branch's lead gives hold its margin. The
+stitch finds the same 800 registers that the tree stage puts on the branch
+(the crossbar registers and the registers behind a beat on the clock port's
+own net); 784 of them are scan flops. Its new check counts the chain steps
+from a branch register to a tree register: 0 on the new stitch, and 70 on a
+stitch of the same placement with the old walk order
+(`stitch(branch_last) 0`), where the check failed as it should::
+
+    CHECK PASS no step from the branch into the tree 0 chain steps from a crossbar branch register to a tree register; 784 branch scan flops last in their chains
+    CHECK FAIL no step from the branch into the tree 70 chain steps from a crossbar branch register to a tree register; 0 branch scan flops last in their chains
+
+Run r7 ran the tree stage of f6f56a5 with the branch 85 ps ahead on this
+stitch (8 threads, 84 minutes, beside other runs). Setup after repair was
+-10.8 ps and hold at FF -31.1 ps (-113.3 ps before repair), against -11.1
+and -59.7 ps in run r6d: the scan steps no longer stop hold repair. The
+remaining hold misses are beat paths into egress port 14's `in_release`
+registers (-31.1 ps at FF, RSZ-0064 after 167 hold buffers) and, from
+-11.2 ps down, scan inputs inside the register tree. The worst one::
+
+    xb_beat_sent[14] to u_egress_gen[14].u_egress.in_release[14]_reg/D, FF
+     105.08 data arrival (three hold buffers, a BUFx8 of fan-out 29, two NAND gates)
+     132.49 clock at the register (branch, 3 delay buffers)
+     -31.11 slack (VIOLATED)
+
+The same endpoint's setup path at SS comes from `u_core_reset.released_reg`
+through ten buffers of the reset distribution and has 19.5 ps to spare.
+The register tree's mean was 263.5 ps and the branch 169.9 to 204.6 ps at
+SS (105.3 to 140.4 ps at FF).
+
+Run r7's global route (flow of bef2c9f on run r7's tree) read -91.9 ps of
+setup and -38.1 ps of hold at FF before repair, without overflow. Its setup
+repair ended at -58.7 ps on `xb_sel[45]`, with 18 endpoints left, as in run
+r6d (-56.2 ps on the same output). The run was stopped by hand in its hold
+repair, 30 minutes in, to give its threads to run r7b below; it wrote no
+database.
+
+Crossbar registers at their pins
+--------------------------------
+
+The plan puts the `xb_sel` and `xb_sel_valid` registers at their pins, each
+driving its own output buffer. The tree stage now does this before the tree
+(bef2c9f): each register in an output's cone, and the gates between it and
+the port buffer, move beside the port buffer, the repair buffers between
+them are removed, and the loads that each moved cell leaves in the egress
+logic go to a buffer of their own beside it, which drives the long wire
+back. On the stitched database with ideal clocks and placement parasitics
+(a test script that runs this part of the stage alone), 176 cells moved,
+from up to 58.7 um away to within 3.6 um, 68 buffers were removed and 110
+added. The worst crossbar output went from 225.8 to 161.8 ps after its
+register's clock, and the worst path into an `xb_sel` register from -1.2
+to -15.0 ps (egress port 4's, whose registers moved farthest). With the new
+buffers left at the cells' old places instead, the long wire stayed on the
+register and the worst output did not improve (239.2 ps).
+
+Run r7b ran the tree stage of bef2c9f (crossbar registers at their pins,
+branch 85 ps ahead, now the flow's setting) on the same stitch, beside run
+r7's global route (8 threads, 82 minutes). The branch's registers before
+the delay buffers lay within 20.6 ps (125.2 to 145.8 ps at SS), against
+34.3 ps in run r7, since the crossbar registers now sit together at the
+pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, SS setup and FF hold
+     - r7, chains end on the branch
+     - r7b, and crossbar registers at their pins
+   * - Setup before and after repair
+     - -127.8 and -10.8 ps
+     - -122.8 and -11.7 ps
+   * - Worst setup endpoint after repair
+     - `xb_sel_valid[4]`
+     - `u_matcher.u_reservation.reserve_out[0]_reg/D`
+   * - Hold at FF before and after repair
+     - -113.3 and -31.1 ps
+     - -113.3 and -18.0 ps
+   * - Hold at FF with the shift paths
+     - -30.8 ps
+     - -19.8 ps (`u_ingress_gen[9].u_ingress.ing_gnt_handle[18]_reg/SI`)
+   * - Register mean at SS
+     - 263.5 ps
+     - 265.9 ps
+   * - Branch at SS
+     - 169.9 to 204.6 ps, mean 185.4
+     - 185.1 to 205.0 ps, mean 195.9
+   * - Crossbar registers at SS
+     - 170.2 to 203.7 ps
+     - 192.2 to 204.8 ps
+   * - Port registers from the mean
+     - 26.5 ps
+     - 29.5 ps
+
+Run r7b's global route (flow of bef2c9f, 8 threads, 68 minutes, the first
+12 of them beside run r7's global route, 5.1 GB) is the first of the frozen RTL to meet setup and hold
+there. It read -82.8 ps of setup and -49.4 ps of hold at FF before repair,
+without overflow. The first repair round brought setup to 0.1 ps before
+the 4,399 repaired nets were routed again, and -1.1 ps (TNS -2.8 ps) after;
+hold at FF came to 3.8 ps (-50.5 ps before, on `u_matcher.in_blocked[8]`;
+RSZ-0064 against the 10 ps margin). The second round, run because setup
+still missed, added 4 buffers and routed 110 nets again:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure, run r7b at global route
+     - after round 1
+     - after round 2
+   * - Setup WNS and TNS at SS
+     - -1.1 ps, -2.8 ps
+     - 0.1 ps, 0
+   * - Hold WNS at FF
+     - 3.8 ps
+     - 3.8 ps
+   * - Overflow, fullest layer
+     - 0, M3 at 63.54%
+     - 0, M3 at 63.55%
+
+The crossbar outputs, 56 to 59 ps short at this stage in runs r6d and r7
+with the branch as early, no longer lead. Read again from the saved
+database with global route's parasitics, the worst setup endpoint is
+`u_matcher.u_reservation.reserve_out[0]_reg/D` at -0.95 ps (the stage's own
+reading was 0.1 ps), and the worst crossbar output `xb_sel[22]` has 0.9 ps,
+its register beside its port buffer::
+
+    Startpoint: u_egress_gen[5].u_egress.xb_sel[2]_reg (run r7b, global route)
+     235.51 ^ .../CLK (branch, 4 delay buffers, 5% derate)
+      51.17  286.67 v .../QN (SDFHx4_ASAP7_75t_SL)
+      18.47  305.15 ^ _138401_/Y (INVx1_ASAP7_75t_SL)
+      36.80  341.95 ^ output29529/Y (BUFx4_ASAP7_75t_SL)
+      15.19  357.14 ^ xb_sel[22] (out)
+       0.86 slack (MET)
+
+Hold at FF is led by egress port 13's `xb_sel` registers (3.8 ps). Detailed
+routing of run r7b was started on this database.
+
+What was not checked here: none of these runs was signed off, and only run
+r7b went on to detailed routing.

@@ -322,3 +322,23 @@ runs that decided something are named in the last column.
      - not routed
      - not reported
      - *Crossbar branch*
+   * - r7 tree, chains end on the branch, branch 85 ps early, N = 2
+     - 5541789 (stitch of f6f56a5, tree of f6f56a5 with the offset at -85, global route of bef2c9f; 8 threads)
+     - clock tree, then global route (stopped by hand in hold repair, no database)
+     - -10.8 after the tree; -91.9 at global route before repair, -58.7 after its setup repair
+     - -0.02 after the tree; -1.0 after global route's setup repair
+     - -31.1 after the tree; -38.1 at global route before repair
+     - 0 before repair
+     - not routed
+     - not reported
+     - *Crossbar branch*
+   * - r7b tree, crossbar registers at their pins, branch 85 ps early, N = 2
+     - 5541789 (stitch of f6f56a5, tree and global route of bef2c9f; 8 threads)
+     - clock tree, then global route; detailed route started
+     - -11.7 after the tree; -82.8 at global route before repair, 0.1 after two repair rounds
+     - -0.09 after the tree; 0 after global route
+     - -18.0 after the tree; -49.4 at global route before repair, 3.8 after
+     - 0 (M3 at 63.55%)
+     - not routed
+     - not reported
+     - *Crossbar branch*

@@ -47,12 +47,12 @@ the figure has not been measured on this commit yet.
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 5541789 |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 5541789 |
 | Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | 0.0 ps (hold -14.5 ps at FF) | `make place`, run r3, RTL 5541789, flow b68fbff |
-| Clock insertion, mean at SS | at most 200 ps | 265.2 ps (243.7 ps in run r3, flow bfeaa28) | `make cts`, run r6c, RTL 5541789, flow 2f6d5fa |
-| Port registers from the mean clock arrival | 55 ps | 25.5 ps; the branch's 800 registers, listed as clocked apart for pin timing, 36.9 to 62.3 ps ahead | `make cts`, run r6c, RTL 5541789, flow 2f6d5fa; clock report of 494ae55 |
-| Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 203.1 to 228.2 ps on their own branch | `make cts`, run r6c, RTL 5541789, flow 2f6d5fa |
-| Setup at SS after global route and repair | 0 | -64.6 ps (TNS -5.1 ns) | `make grt`, run r6c, RTL 5541789, flow 2f6d5fa |
-| Hold at FF after global route and repair | 0 | -0.2 ps | `make grt`, run r6c, RTL 5541789, flow 2f6d5fa |
-| Global route overflow | 0 | 0 (M3 at 63.2%) | `make grt`, run r6c, RTL 5541789, flow 2f6d5fa |
+| Clock insertion, mean at SS | at most 200 ps | 265.9 ps (243.7 ps in run r3, flow bfeaa28) | `make cts`, run r7b, RTL 5541789, flow bef2c9f |
+| Port registers from the mean clock arrival | 55 ps | 29.5 ps; the branch's 800 registers, listed as clocked apart for pin timing, up to 80.8 ps ahead | `make cts`, run r7b, RTL 5541789, flow bef2c9f |
+| Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 192.2 to 204.8 ps on their own branch | `make cts`, run r7b, RTL 5541789, flow bef2c9f |
+| Setup at SS after global route and repair | 0 | 0.1 ps (TNS 0) | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
+| Hold at FF after global route and repair | 0 | 3.8 ps | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
+| Global route overflow | 0 | 0 (M3 at 63.55%) | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
 | Setup and hold after routing, with OCV | 0 at SS, TT and FF | setup -273 ps (func, SS), crossbar outputs -317 ps; hold -69.9 ps (func, FF), -32.7 ps (shift, FF) | whole `signoff run`, routed database of RTL 8767c55 |
 | Detailed route | no violation, every net routed | 0 violations, 0 open nets | `make drt`, RTL 8767c55, flow 1790288 |
 | DRC and LVS | clean | LVS clean; DRC 26 markers of M6.W.2 and 1 of V7.M7.EN.1 | whole `signoff run`, RTL 8767c55 |
@@ -85,20 +85,22 @@ Status
 * Done once, before the freeze: a routed database and GDS of the full
   design, and a whole sign-off run on it (*First routing pass*, *First whole
   sign-off run*). Its open items are in `signoff/pending`. The current
-  RTL's own layout (runs r3 to r6c) has reached global route with no
-  overflow; it has not been routed or signed off yet.
-* Open: the crossbar outputs and the beat window. The crossbar registers
-  and the other registers behind each beat have a clock branch of their own
-  from the pin since 5645628, which holds them within 25.4 ps, against up to
-  42 ps of tap error before (*Crossbar branch*). With the branch 65 ps ahead
-  of the register mean (run r6c, 2f6d5fa) global route ends with hold at
-  -0.2 ps at FF (-58.0 ps in run r3) and setup at -64.6 ps, on the paths
-  into egress port 10's `active_input` and `remaining` registers; the beat
-  paths carry about 415 ps of hold buffers at SS on their shared stem. No
-  run of the current RTL has been routed, since none came within 30 ps of
-  setup at global route.
+  RTL's own layout met setup (0.1 ps) and hold (3.8 ps at FF) at global
+  route in run r7b, with no overflow, and its detailed route was started;
+  it has not been routed to the end or signed off yet.
+* Closed at global route, open after it: the crossbar outputs and the beat
+  window. The crossbar registers and the other registers behind each beat
+  have a clock branch of their own from the pin since 5645628, which holds
+  them within 25.4 ps, against up to 42 ps of tap error before (*Crossbar
+  branch*). Since bef2c9f the branch is 85 ps ahead of the register mean,
+  the crossbar registers sit beside their port buffers as the plan says,
+  and the scan chains take the branch's registers last (f6f56a5). Run r7b
+  of that flow met setup and hold at global route; the worst crossbar
+  output kept 0.9 ps there. Runs r6c (branch 65 ps ahead, -64.6 ps) and r7
+  (85 ps ahead, registers where placement left them, -58.7 ps after setup
+  repair on `xb_sel[45]`) show what each change gave.
 * Open: the clock tree's mean insertion, 243.7 ps at SS in run r3 and
-  265.2 ps in run r6c against the plan's 200; why it rose with the branch's
+  265.9 ps in run r7b against the plan's 200; why it rose with the branch's
   registers taken off the register tree was not found. Three attempts are
   recorded (*Clock tree levels and stray registers*): larger clusters (242.4 ps), a gated side in fewer stages
   (239.2 ps) and folded branch levels (231.2 ps); the last two were tree-only
