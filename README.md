@@ -110,6 +110,9 @@ Status
 * Open: detailed routing needs more than 40 GB. It runs on 8 threads since
   a439122 and refuses to start below 46 GiB of free memory and swap, so a
   machine of 47 GiB needs a swap file (*First routing pass*, Memory guard).
+  Run r7b's route reached 43.1 GB in its first pass (52,257 violations,
+  60 minutes, 61% of them on M2); where they lie is not known, since the
+  router wrote no report after that pass (*Detailed route of run r7b*).
 * Open: extraction correlation at the 95th percentile on M4-M5 (30.1%) and
   M6-M7 (28.2%) against 25%, led by coupling that one capacitance per layer
   can't follow (*Extraction correlation fit*).
