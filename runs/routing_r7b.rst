@@ -45,9 +45,58 @@ for the router's report after every pass (`-drc_report_iter_step 1`), and
 this version wrote none after the first pass: the reports folder held only
 the stage's own empty report when the second pass began.
 `scripts/drc_map.py`, which maps a report's markers by kind, layer and
-tile, was therefore not run on a report of this route; it was run only on
-a two-marker sample and on a malformed sample, which it refused
-(`line not understood`).
+tile, refuses a line it does not know; on a malformed sample it stopped
+with `line not understood`.
+
+Second pass
+-----------
+
+The second pass took 76 minutes and left 10,361 violations, at a peak of
+46.86 GB (the machine's 47 GiB, with the swap file untouched when read).
+After it the router wrote its first report, `5_2_route_drc.rpt-1.rpt`
+beside the stage's report: the report after a pass is numbered from the
+second pass on. Its markers, mapped by `scripts/drc_map.py` with the RAMs'
+boxes read from the global-route database::
+
+    kind                          M1      M2      M3      M4      M5      M6      M7      V2      V3      V4      V5      V6    total
+    Corner Spacing                 0       1       0       0       0       0       0       0       0       0       0       0        1
+    Cut Short                      0       0       0       0       0       0       0      37       1       2       0       0       40
+    Lef58CutSpacingTable           0       0       0       0       0       0       0       0     254     129      23       8      414
+    Lef58EolKeepOut                0    3192    1099     906     147      19       8       0       0       0       0       0     5371
+    Lef58SpacingEndOfLine          0     724     315     179      27       3       1       0       0       0       0       0     1249
+    Metal Spacing                438     245     528     218      46      69       2       0       0       0       0       0     1546
+    Recheck                        3     179     122      13       0       0       0       0       0       0       0       0      317
+    Short                          0     700     483     212      14      13       1       0       0       0       0       0     1423
+
+    On or within 3 um of a macro: 475 of 10361 markers (4.6%), over 9098 um2
+
+The RAMs and the 3 um around them cover about 22% of the die and hold
+4.6% of the markers, so pin access at the RAMs is not where the router
+struggles. The markers by 20 um column (x) and 25 um row (y), from a
+one-off count of the same report::
+
+    y\x     0    20    40    60    80   100   120   140   160
+     225    29    83   115    65   101   136   150    46     5
+     200    43    67   188   261   329   312   113    72     5
+     175    43    93   144   272   201   135   101    46     2
+     150    58    12    28    74    15    12    60    35    15
+     125    45     8    11    33   124    48    45    17    23
+     100    67    51    23   313    98    25    91    76    37
+      75    61    52    36   875   111    46    43    50    16
+      50    69    63    68   640   144    93    49    58    49
+      25    62    21    23   123    28    22    40    42    45
+       0    55    30   288   424   846   972   113    64    39
+
+Three areas hold about 60% of them: the south band below y = 25 um from
+x = 40 to 120 um (2,530), where the egress trackers, the crossbar pins and,
+since bef2c9f, the crossbar registers beside their port buffers sit; the
+centre column at x = 60 to 80 um from y = 50 to 100 um (1,515), the
+matcher; and the north band from y = 175 to 225 um (about 2,400), the
+credit tracker and the register file. The ten densest 10 um tiles are
+all in the first two, led by (90, 10) and (110, 10) um with 439 and 435
+markers, most of them end-of-line keep-out and shorts on M2 and M3. How
+these areas compare in cell and pin density was not measured here.
 
 Against the issue's aim of a detailed route within 32 GB at the pinned
-thread count, this route needs 43.1 GB in its first pass.
+thread count, this route needs 43.1 GB in its first pass and 46.9 GB in
+its second.

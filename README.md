@@ -111,8 +111,10 @@ Status
   a439122 and refuses to start below 46 GiB of free memory and swap, so a
   machine of 47 GiB needs a swap file (*First routing pass*, Memory guard).
   Run r7b's route reached 43.1 GB in its first pass (52,257 violations,
-  60 minutes, 61% of them on M2); where they lie is not known, since the
-  router wrote no report after that pass (*Detailed route of run r7b*).
+  60 minutes, 61% of them on M2) and 46.9 GB in its second (10,361 left
+  after 76 minutes). The second pass's markers lie mostly in the south band
+  of the egress trackers and crossbar pins, the matcher's centre column and
+  the north band; 4.6% lie at the RAMs (*Detailed route of run r7b*).
 * Open: extraction correlation at the 95th percentile on M4-M5 (30.1%) and
   M6-M7 (28.2%) against 25%, led by coupling that one capacitance per layer
   can't follow (*Extraction correlation fit*).
