@@ -97,6 +97,16 @@ all in the first two, led by (90, 10) and (110, 10) um with 439 and 435
 markers, most of them end-of-line keep-out and shorts on M2 and M3. How
 these areas compare in cell and pin density was not measured here.
 
+Third pass
+----------
+
+The third pass took 52 minutes and left 8,276 violations (peak still
+46.86 GB). Its report gives the same picture: 3.0% of the markers on or
+within 3 um of a RAM, and the five densest 10 um tiles in the south band
+at y = 10 um, x = 60 to 120 um (1,441 markers), led by end-of-line
+keep-out on M2. The fourth pass began at 01:57 UTC; its result was not in
+when this was written.
+
 Against the issue's aim of a detailed route within 32 GB at the pinned
 thread count, this route needs 43.1 GB in its first pass and 46.9 GB in
 its second.
