@@ -104,8 +104,9 @@ The third pass took 52 minutes and left 8,276 violations (peak still
 46.86 GB). Its report gives the same picture: 3.0% of the markers on or
 within 3 um of a RAM, and the five densest 10 um tiles in the south band
 at y = 10 um, x = 60 to 120 um (1,441 markers), led by end-of-line
-keep-out on M2. The fourth pass began at 01:57 UTC; its result was not in
-when this was written.
+keep-out on M2. The fourth pass left 240 violations after about 25
+minutes, and the fifth was near its end with 91 when this was written; the
+passes after it, the route's end and its run time are not recorded here.
 
 Against the issue's aim of a detailed route within 32 GB at the pinned
 thread count, this route needs 43.1 GB in its first pass and 46.9 GB in
