@@ -104,9 +104,24 @@ The third pass took 52 minutes and left 8,276 violations (peak still
 46.86 GB). Its report gives the same picture: 3.0% of the markers on or
 within 3 um of a RAM, and the five densest 10 um tiles in the south band
 at y = 10 um, x = 60 to 120 um (1,441 markers), led by end-of-line
-keep-out on M2. The fourth pass left 240 violations after about 25
-minutes, and the fifth was near its end with 91 when this was written; the
-passes after it, the route's end and its run time are not recorded here.
+keep-out on M2. The fourth pass left 240 violations after about 24
+minutes, and the ninth (the router's eighth iteration) none.
+
+Result
+------
+
+The route ended with no violation, every net routed and no antenna over
+its ratio, by the stage's own checks::
+
+    CHECK PASS no violations                0 markers in build/flow/reports/5_2_route_drc.rpt
+    CHECK PASS every net routed             0 open
+    CHECK PASS antennas                     0 nets over the ratio
+    drt: exit 0 after 14216 s, peak 47980784 kB, log build/flow/logs/5_2_route.log
+
+The router's own time was 3 hours 41 minutes, the stage's 3 hours 57
+minutes, at a peak of 48.0 GB (45.8 GiB) of resident memory. Fill, the
+final database, sign-off and the project's own checks had not run on it
+when this was written.
 
 Against the issue's aim of a detailed route within 32 GB at the pinned
 thread count, this route needs 43.1 GB in its first pass and 46.9 GB in

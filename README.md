@@ -86,8 +86,9 @@ Status
   design, and a whole sign-off run on it (*First routing pass*, *First whole
   sign-off run*). Its open items are in `signoff/pending`. The current
   RTL's own layout met setup (0.1 ps) and hold (3.8 ps at FF) at global
-  route in run r7b, with no overflow, and its detailed route was started;
-  it has not been routed to the end or signed off yet.
+  route in run r7b, with no overflow, and its detailed route ended with no
+  violation and every net routed (3 h 57 min, 48.0 GB); fill, sign-off and
+  the own checks have not run on it yet.
 * Closed at global route, open after it: the crossbar outputs and the beat
   window. The crossbar registers and the other registers behind each beat
   have a clock branch of their own from the pin since 5645628, which holds
