@@ -6,8 +6,8 @@ Run r7b (RTL 5541789, flow bef2c9f) met setup (0.1 ps at SS) and hold
 detailed route was started on that database, the first of the frozen RTL.
 It runs the drt stage on 8 threads with nothing else on the machine but
 the short reading of the global-route database recorded in *Crossbar
-branch* (2 threads, its first minutes). This record gives the route as far
-as it had run when it was written; the figures after that are not in it.
+branch* (2 threads, its first minutes). This record gives the route to
+its end.
 
 Memory guard
 ------------
