@@ -39,10 +39,24 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-# Core ports on clk
-# Every port takes 40% of its clock's period in shift, the crossbar ports too.
-set core_inputs [get_ports {xb_beat_sent ing_valid ing_queue ing_desc cr_* scan_en}]
-set core_outputs [get_ports {xb_sel xb_sel_valid ing_ready ing_gnt_valid ing_gnt_queue ing_gnt_handle core_ready}]
+# Crossbar ports on clk, from the clock pin
+# The crossbar's registers outside are clocked from the same edge as the
+# block's clock pin in both modes, so these ports take their 40% of the period
+# from the clock pin, as in func, and not from the mean arrival. The crossbar
+# registers and the registers behind each beat are clocked ahead of the mean
+# on their own branch, so the mean arrival would ask them for hold that the
+# crossbar outside never needs.
+set crossbar_inputs [get_ports xb_beat_sent*]
+set crossbar_outputs [get_ports {xb_sel xb_sel_valid}]
+set_input_delay -clock clk -max [expr {0.4 * $core_period}] $crossbar_inputs
+set_input_delay -clock clk -min 0 $crossbar_inputs
+set_output_delay -clock clk -max [expr {0.4 * $core_period}] $crossbar_outputs
+set_output_delay -clock clk -min 0 $crossbar_outputs
+
+# Other core ports on clk
+# Every other port takes 40% of its clock's period in shift.
+set core_inputs [get_ports {ing_valid ing_queue ing_desc cr_* scan_en}]
+set core_outputs [get_ports {ing_ready ing_gnt_valid ing_gnt_queue ing_gnt_handle core_ready}]
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_inputs [get_ports "scan_in\[$chain\]"]
   lappend core_outputs [get_ports "scan_out\[$chain\]"]

@@ -244,7 +244,9 @@ outside delay of zero on every port.
 
 Each ingress port's 119 pins lie in a band beside its own RAM, two ports to
 each RAM row. The crossbar budget counts from the `clk` pin, so the block's
-clock insertion is inside it. The other budgets count from the mean arrival
+clock insertion is inside it; in `shift` the crossbar ports take 40% of the
+period (4 ns), also from the `clk` pin, and the other ports 40% from the mean
+arrival. The other budgets count from the mean arrival
 of the block's clock tree, which is planned at no more than 200 ps at SS and
 is part of the Liberty model.
 

@@ -440,7 +440,7 @@ arrival. The other budgets count from that mean, and each port has a driver of
      - inputs (1111 - 500 - 33 - 55 - 40) / 1.05 = 460 ps, outputs
        (1111 - 500 - 33 - 55) / 1.05 = 498 ps
    * - Crossbar, south
-     - 720 ps from the pin
+     - 720 ps from the pin (in `shift`, 40% of the period, also from the pin)
      - see `Crossbar outputs`_
    * - Credit return, north
      - 550 ps
