@@ -11,7 +11,10 @@ LATE_THREADS ?= 8
 LATE_STAMPS := $(LATE_FLOW)/stamps
 LATE_LOGS := $(LATE_FLOW)/logs
 HANDOFF := $(if $(filter $(FLOW),$(LATE_FLOW)),build/handoff,$(LATE_FLOW)/handoff)
-HANDOFF_SOURCE ?= 6_final
+# The database that sign-off reads and the hand-off views come from: the
+# timing ECO's, written after fill and streaming of the routed database
+SIGNOFF_STAGE ?= 7_eco
+HANDOFF_SOURCE ?= $(SIGNOFF_STAGE)
 LATE_FILES := $(TIMING_FILES) flow/settings_late.tcl flow/scripts/late_common.tcl \
 	flow/scripts/settings_late_digest.tcl
 

@@ -164,7 +164,10 @@ set finish(empty_cells) {fakeregfile_.*}
 
 # Engineering change
 set eco(input) 6_final.odb
-set eco(setup_margin) 0
+# The ECO repairs on its own extraction of the routed database, whose setup
+# equalled sign-off's on run r7b (-28.1 ps at SS in both). The 5 ps cover the
+# estimate of the wires that the ECO adds until they are routed.
+set eco(setup_margin) 5
 set eco(setup_iterations) 2000
 set eco(hold_margin) 5
 

@@ -12,15 +12,16 @@ CHECKS_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 # Inputs of the checks
 # The checks read what the flow has built and never start the flow, so a
 # missing database fails its check.
-SCAN_DB ?= $(FLOW)/6_final.odb
+SIGNOFF_STAGE ?= 7_eco
+SCAN_DB ?= $(FLOW)/$(SIGNOFF_STAGE).odb
 SCAN_CHAINS ?= $(FLOW)/reports/scan_chains.txt
-VT_SHARE_DB ?= $(FLOW)/6_final.odb
+VT_SHARE_DB ?= $(FLOW)/$(SIGNOFF_STAGE).odb
 CLOCK_DB ?= $(FLOW)/4_cts.odb
 RC_DB ?= $(FLOW)/5_1_grt.odb
-RC_ROUTED_DB ?= $(FLOW)/6_final.odb
+RC_ROUTED_DB ?= $(FLOW)/$(SIGNOFF_STAGE).odb
 BEAT_DEPTH_NETLIST ?= $(FLOW)/synth/sched.v
 HANDOFF_VIEWS ?= build/handoff
-HANDOFF_DB ?= $(FLOW)/6_final.odb
+HANDOFF_DB ?= $(FLOW)/$(SIGNOFF_STAGE).odb
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 OWN_CHECKS := check-four-state check-scan-shift check-vt-share check-clock-report \
@@ -105,7 +106,7 @@ endef
 # every miss on the pending list, still fails here, since the block is then
 # not signed off. The views are built first, since sign-off compares the
 # committed ones with them.
-signoff-full: $(FLOW)/6_final.gds handoff
+signoff-full: $(FLOW)/$(SIGNOFF_STAGE).gds handoff
 	@mkdir -p $(CHECKS)/steps
 	@rm -f $(CHECKS)/steps/*
 	@echo "signoff-full: signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)"
@@ -240,12 +241,13 @@ layer-rc-table:
 	cp $(CHECKS)/rc_correlation/layer_rc_table.tcl flow/tech/layer_rc_table.tcl
 
 # Stage slack against sign-off
-check-stage-margins: CHECK_RUN = scripts/stage_margins.py --flow-dir $(FLOW) --signoff $(SIGNOFF_REPORT)
+STAGE_MARGINS_ROUTE := $(if $(filter 7_eco,$(SIGNOFF_STAGE)),--eco,)
+check-stage-margins: CHECK_RUN = scripts/stage_margins.py --flow-dir $(FLOW) --signoff $(SIGNOFF_REPORT) $(STAGE_MARGINS_ROUTE)
 check-stage-margins:
 	$(call run_check,check-stage-margins,stage_margins,$(CHECK_RUN))
 
 check-stage-margins-selftest: BAD_RUN = scripts/stage_margins.py --flow-dir $(FLOW) \
-	--signoff $(CHECKS)/stage_margins/report.json
+	--signoff $(CHECKS)/stage_margins/report.json $(STAGE_MARGINS_ROUTE)
 check-stage-margins-selftest:
 	@mkdir -p $(CHECKS)/stage_margins
 	python3 tests/cases/stage_margins_changed_figure.py $(SIGNOFF_REPORT) $(CHECKS)/stage_margins/report.json

@@ -3,14 +3,14 @@ include = "signoff/sched.limits.toml"
 design = "design.json"
 patience = 4
 
-# Folder of the final database
+# Folder of the final database (the timing ECO's, written after fill)
 [vars]
 flow = "build/flow"
 
 [files]
 synth = "build/flow/synth/sched.v"
-odb = "$flow/6_final.odb"
-gds = "$flow/6_final.gds"
+odb = "$flow/7_eco.odb"
+gds = "$flow/7_eco.gds"
 
 [[mode]]
 name = "func"
@@ -136,17 +136,17 @@ says = "FAIL four_state_reset.xb_sel_valid"
 
 [[fault]]
 name = "scan_moved_si"
-build = "env SCAN_MOVED_SI_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit tests/faults/scan_moved_si.tcl"
+build = "env SCAN_MOVED_SI_DB=build/flow/7_eco.odb openroad -no_init -no_splash -exit tests/faults/scan_moved_si.tcl"
 command = "make check-scan-shift"
 says = "FAIL scan_shift.chain_"
-needs = ["build/flow/6_final.odb"]
+needs = ["build/flow/7_eco.odb"]
 
 [[fault]]
 name = "vt_share_swap_slvt"
-build = "env VT_SHARE_SOURCE_DB=build/flow/6_final.odb VT_SHARE_BAD_DB=build/flow/6_final.odb openroad -no_init -no_splash -exit tests/cases/vt_share_swap_slvt.tcl"
+build = "env VT_SHARE_SOURCE_DB=build/flow/7_eco.odb VT_SHARE_BAD_DB=build/flow/7_eco.odb openroad -no_init -no_splash -exit tests/cases/vt_share_swap_slvt.tcl"
 command = "make check-vt-share"
 says = "FAIL vt_share.slvt_share"
-needs = ["build/flow/6_final.odb"]
+needs = ["build/flow/7_eco.odb"]
 
 # The layer RC table is fitted by this check and installed by make
 # layer-rc-table, so the fault damages it as a built file.
@@ -155,7 +155,7 @@ name = "rc_correlation_scaled_table"
 build = "tclsh tests/cases/rc_correlation_scaled_table.tcl flow/tech/layer_rc_table.tcl flow/tech/layer_rc_table.tcl"
 command = "make check-rc-correlation"
 says = "FAIL rc_correlation.M2-M3_median"
-needs = ["build/flow/5_1_grt.odb", "build/flow/6_final.odb"]
+needs = ["build/flow/5_1_grt.odb", "build/flow/7_eco.odb"]
 
 # The check reads the report of the last whole run in build/signoff/sched,
 # which a whole run empties before its faults check. Judge this fault with
