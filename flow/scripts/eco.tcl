@@ -80,10 +80,11 @@ dict for {id state} $cells_after {
     }
 }
 set touched {}
-dict for {id pins} $nets_after {
-    set changed [expr {![dict exists $nets_before $id] || [dict get $nets_before $id] ne $pins}]
+# (net_pins, since the settings hold a global array named pins)
+dict for {id net_pins} $nets_after {
+    set changed [expr {![dict exists $nets_before $id] || [dict get $nets_before $id] ne $net_pins}]
     if {!$changed} {
-        foreach pin $pins {
+        foreach pin $net_pins {
             if {[dict exists $moved [lindex [split $pin /] 0]]} {
                 set changed 1
                 break
