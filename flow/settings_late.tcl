@@ -164,12 +164,18 @@ set finish(empty_cells) {fakeregfile_.*}
 
 # Engineering change
 set eco(input) 6_final.odb
+# in_place: flavour swaps only, every wire kept; reroute: every repair move and
+# a detailed route of the whole die, which on run r7b's database needed more
+# than the machine's 47 GiB and 16 GiB of swap (run record of the ECO)
+set eco(mode) in_place
 # The ECO repairs on its own extraction of the routed database, whose setup
 # equalled sign-off's on run r7b (-28.1 ps at SS in both). The 5 ps cover the
 # estimate of the wires that the ECO adds until they are routed.
 set eco(setup_margin) 5
 set eco(setup_iterations) 2000
 set eco(hold_margin) 5
+# Rounds of flavour swaps in mode in_place
+set eco(swap_rounds) 20
 
 # Local overrides, such as a run on a copy
 if {[info exists ::env(FLOW_OVERRIDE)] && $::env(FLOW_OVERRIDE) ne ""} {

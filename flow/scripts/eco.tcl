@@ -1,4 +1,19 @@
 # Timing ECO on the routed database
+#
+# The ECO extracts the routed and filled database, times it at both corners
+# and repairs what sign-off would find. It has two modes (eco(mode)):
+#
+# in_place  changes only cells' flavours. The LVT, RVT and SLVT variants of
+#           a cell share size, pins and layout apart from the threshold
+#           implant, so every cell keeps its place and every wire stays as
+#           routed; the stage checks that and streams the GDS again.
+#           Drivers of nets over the slew limit take their fastest flavour,
+#           and setup is repaired by flavour swaps alone.
+# reroute   repairs with every move (sizing, buffers, pin swaps), legalizes
+#           the new and resized cells and routes the touched nets again.
+#           On this design the router's pass over the whole die needs more
+#           memory than the machine has (see the run record of the ECO on
+#           run r7b), so it is not the default.
 
 source flow/settings.tcl
 source flow/settings_late.tcl
@@ -13,9 +28,6 @@ load_routed_stage [late_file $source]
 set block [ord::get_db_block]
 set report [open_late_report 7_eco]
 source flow/tech/routing_layers.tcl
-foreach {layer adjustment} $grt(layer_adjustments) {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
 
 # Extract the routed database and read it at both corners
 source flow/tech/extraction.tcl
@@ -47,108 +59,196 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
-# Repair with the fill taken out, keeping the global routes as the start
-remove_fillers
-global_route -start_incremental
-lassign [snapshot] cells_before nets_before
-repair_design
-repair_timing -setup -setup_margin $eco(setup_margin) -skip_last_gasp -max_iterations $eco(setup_iterations)
-repair_timing -hold -hold_margin $eco(hold_margin)
-
-# Legalize with every unchanged cell locked, so that only new and resized
-# cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set id [$inst getId]
-    if {[dict exists $cells_before $id] && [lindex [dict get $cells_before $id] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Find the nets whose pins changed or whose cells moved
-lassign [snapshot] cells_after nets_after
-set moved {}
-dict for {id state} $cells_after {
-    if {![dict exists $cells_before $id] || [dict get $cells_before $id] ne $state} {
-        dict set moved $id 1
-    }
-}
-set touched {}
-# (net_pins, since the settings hold a global array named pins)
-dict for {id net_pins} $nets_after {
-    set changed [expr {![dict exists $nets_before $id] || [dict get $nets_before $id] ne $net_pins}]
-    if {!$changed} {
-        foreach pin $net_pins {
-            if {[dict exists $moved [lindex [split $pin /] 0]]} {
-                set changed 1
-                break
-            }
-        }
-    }
-    if {$changed} {
-        lappend touched [odb::dbNet_getNet $block $id]
-    }
-}
-puts "eco: [dict size $moved] cells new, resized or moved, [llength $touched] nets touched"
-
-# Route the touched nets again
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-global_route -end_incremental -congestion_report_file [file join $late(flow_dir) reports 7_eco_congestion.rpt]
-set_thread_count $drt(threads)
-
-# Route in detail
-# On a routed block the router can stop with DRT-1231 on a pin without an
-# access point, on a net that the ECO did not touch. Those nets lose their
-# wires too, and the route runs once more.
-set drc_file [file join $late(flow_dir) reports 7_eco_drc.rpt]
-set route_arguments [list -output_drc $drc_file -droute_end_iter $drt(end_iteration) -verbose 1]
-file delete -force $drc_file
-if {[catch {detailed_route {*}$route_arguments} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    set released 0
-    set lines [lsearch -all -inline [split $message "\n"] *DRT-1231*]
-    foreach {match name} [regexp -all -inline {([^\s/]+)/[^\s/]+} [join $lines " "]] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
+# Pins over their slew limit, from the timer's own report, read line by line
+# so that a line it cannot read stops the stage
+proc slew_violators {} {
+    set file [late_file 7_eco_slew.rpt]
+    report_check_types -max_slew -violators -no_line_splits > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set found {}
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+            || [regexp {^-+$} $line]} {
             continue
         }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr released
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)$} $line match pin]} {
+            error "eco: slew report line not understood: $line"
+        }
+        if {$pin ni $found} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+# The same cell in its fastest flavour, or the cell itself
+proc fastest_flavour {master} {
+    if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
+        return $master
+    }
+    if {[[ord::get_db] findMaster $faster] eq "NULL"} {
+        return $master
+    }
+    return $faster
+}
+
+# Register and clock gate masters, which keep their flavour: a faster
+# register would shorten the scan paths that hold in shift depends on
+proc is_sequential_master {master} {
+    return [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]
+}
+
+# Setup by flavour swaps: on each path at SS below the margin, the slowest
+# stage whose cell has a faster flavour takes it, in rounds, until no path is
+# below the margin or none has a stage left to swap. Returns the swapped
+# cells with their first masters. Clock buffers are SLVT already and never
+# chosen.
+proc flavour_swap_setup {margin rounds} {
+    set swaps [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay max -corner ss -slack_max $margin \
+            -group_path_count 5000 -endpoint_path_count 1]
+        if {[llength $paths] == 0} {
+            break
+        }
+        set chosen [dict create]
+        foreach path $paths {
+            set best ""
+            set best_delay -1.0
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && ![sta::Pin_is_top_level_port $pin]
+                    && [get_property $pin direction] eq "output"} {
+                    set inst [get_cells -of_objects $pin]
+                    set master [get_property $inst ref_name]
+                    if {![is_sequential_master $master] && [fastest_flavour $master] ne $master
+                        && $arrival - $previous > $best_delay} {
+                        set best $inst
+                        set best_delay [expr {$arrival - $previous}]
+                    }
+                }
+                set previous $arrival
+            }
+            if {$best ne ""} {
+                dict set chosen [get_full_name $best] $best
+            }
+        }
+        if {[dict size $chosen] == 0} {
+            break
+        }
+        dict for {name inst} $chosen {
+            set master [get_property $inst ref_name]
+            if {![dict exists $swaps $name]} {
+                dict set swaps $name $master
+            }
+            replace_cell $inst [fastest_flavour $master]
+        }
+        puts "eco: round $round, [llength $paths] paths below [format %.1f $margin] ps at SS, [dict size $chosen] cells swapped"
+    }
+    return $swaps
+}
+
+# Hold: a swapped cell on a path that misses hold at FF or SS gets its first
+# master back. Returns the number of cells swapped back.
+proc flavour_swap_hold {swaps} {
+    set reverted 0
+    foreach corner {ff ss} {
+        set paths [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+            -group_path_count 5000 -endpoint_path_count 1]
+        foreach path $paths {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[sta::Pin_is_top_level_port $pin]} {
+                    continue
+                }
+                set name [get_full_name [get_cells -of_objects $pin]]
+                if {[dict exists $swaps $name] && [get_property [get_cells $name] ref_name] ne [dict get $swaps $name]} {
+                    replace_cell [get_cells $name] [dict get $swaps $name]
+                    incr reverted
+                }
             }
         }
     }
-    puts "eco: DRT-1231, $released more nets unrouted, routing again"
-    detailed_route {*}$route_arguments
+    return $reverted
 }
 
-# Count the violations in the router's last report
-# The router's messages cannot be caught with tee on this version (STA-0574).
-set violations -1
-if {[file exists $drc_file]} {
-    set channel [open $drc_file]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
+if {$eco(mode) ni {in_place reroute}} {
+    error "eco: unknown mode $eco(mode)"
+}
+lassign [snapshot] cells_before nets_before
+
+if {$eco(mode) eq "in_place"} {
+    # Drivers of nets over the slew limit take their fastest flavour
+    set slew_before [slew_violators]
+    set swapped_for_slew 0
+    foreach pin_name $slew_before {
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        foreach driver [get_pins -of_objects $net -filter "direction==output"] {
+            set inst [get_cells -of_objects $driver]
+            set master [get_property $inst ref_name]
+            set faster [fastest_flavour $master]
+            if {$faster ne $master} {
+                replace_cell $inst $faster
+                incr swapped_for_slew
+            }
+        }
+    }
+    set slew_after [slew_violators]
+    puts "eco: [llength $slew_before] pins over the slew limit, $swapped_for_slew drivers swapped to their fastest flavour, [llength $slew_after] pins over after"
+
+    # Setup by flavour swaps alone
+    # The resizer's own flavour move stops this version (a crash in the
+    # global router's callback when it swaps a master without a global route
+    # in memory), so the swaps are made here.
+    set swaps [flavour_swap_setup $eco(setup_margin) $eco(swap_rounds)]
+    set reverted [flavour_swap_hold $swaps]
+    puts "eco: [dict size $swaps] cells swapped for setup, $reverted swapped back for hold"
+
+    # Every cell must keep its size, place and orientation, and every net its pins
+    lassign [snapshot] cells_after nets_after
+    set changed_layout 0
+    set changed_flavour 0
+    dict for {id state} $cells_after {
+        if {![dict exists $cells_before $id]} {
+            incr changed_layout
+            continue
+        }
+        set before [dict get $cells_before $id]
+        set master_before [[ord::get_db] findMaster [lindex $before 0]]
+        set master_after [[ord::get_db] findMaster [lindex $state 0]]
+        if {[lrange $before 1 end] ne [lrange $state 1 end]
+            || [$master_before getWidth] != [$master_after getWidth]
+            || [$master_before getHeight] != [$master_after getHeight]} {
+            incr changed_layout
+        } elseif {[lindex $before 0] ne [lindex $state 0]} {
+            incr changed_flavour
+        }
+    }
+    dict for {id state} $cells_before {
+        if {![dict exists $cells_after $id]} {
+            incr changed_layout
+        }
+    }
+    set changed_nets 0
+    dict for {id net_pins} $nets_after {
+        if {![dict exists $nets_before $id] || [dict get $nets_before $id] ne $net_pins} {
+            incr changed_nets
+        }
+    }
+    puts "eco: $changed_flavour cells changed flavour, $changed_layout cells changed size or place, $changed_nets nets changed pins"
+    set placement_failed [catch {check_placement -verbose} placement_message]
+    set violations 0
+    set moved {}
+    set touched {}
+} else {
+    source flow/scripts/eco_reroute.tcl
 }
 
-# Fill again and write the result before extraction
-filler_placement $finish(fill_cells)
-global_connect
-set placement_failed [catch {check_placement -verbose} placement_message]
 write_db [late_file 7_eco.odb]
 write_def [late_file 7_eco.def]
 puts "eco: streaming [late_file 7_eco.gds]"
@@ -161,16 +261,33 @@ write_spef $spef
 foreach corner {ss ff} {
     read_spef -corner $corner $spef
 }
+set slew_final [slew_violators]
 
 puts $report "\nECO"
 puts $report [format "  input                      %10s" $source]
-puts $report [format "  cells new, resized, moved  %10d" [dict size $moved]]
-puts $report [format "  nets routed again          %10d" [llength $touched]]
-puts $report [format "  router violations          %10d" $violations]
+puts $report [format "  mode                       %10s" $eco(mode)]
+if {$eco(mode) eq "in_place"} {
+    puts $report [format "  pins over slew, before     %10d" [llength $slew_before]]
+    puts $report [format "  drivers swapped for slew   %10d" $swapped_for_slew]
+    puts $report [format "  cells changed flavour      %10d" $changed_flavour]
+    puts $report [format "  cells changed size, place  %10d" $changed_layout]
+    puts $report [format "  nets changed pins          %10d" $changed_nets]
+} else {
+    puts $report [format "  cells new, resized, moved  %10d" [dict size $moved]]
+    puts $report [format "  nets routed again          %10d" [llength $touched]]
+    puts $report [format "  router violations          %10d" $violations]
+}
+puts $report [format "  pins over slew, after      %10d" [llength $slew_final]]
 report_corner_timing $report "After the ECO, extracted"
 
 puts $report "\nECO checks"
-check_result $report "no violations" [expr {$violations == 0}] "$violations violations"
+if {$eco(mode) eq "in_place"} {
+    check_result $report "layout kept" [expr {$changed_layout == 0 && $changed_nets == 0}] \
+        "$changed_layout cells changed size or place, $changed_nets nets changed pins"
+} else {
+    check_result $report "no violations" [expr {$violations == 0}] "$violations violations"
+}
+check_result $report "no slew violation" [expr {[llength $slew_final] == 0}] "[llength $slew_final] pins over the slew limit"
 check_result $report "legal placement" [expr {!$placement_failed}] [expr {$placement_failed ? $placement_message : "check_placement clean"}]
 check_result $report "layout streamed" $streamed "[file tail [late_file 7_eco.gds]], $stream_errors errors"
 
