@@ -59,31 +59,6 @@ proc snapshot {} {
     return [list $cells $nets]
 }
 
-# Pins over their slew limit, from the timer's own report, read line by line
-# so that a line it cannot read stops the stage
-proc slew_violators {} {
-    set file [late_file 7_eco_slew.rpt]
-    report_check_types -max_slew -violators -no_line_splits > $file
-    set channel [open $file]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set found {}
-    foreach line $lines {
-        set line [string trim $line]
-        if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
-            || [regexp {^-+$} $line]} {
-            continue
-        }
-        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)$} $line match pin]} {
-            error "eco: slew report line not understood: $line"
-        }
-        if {$pin ni $found} {
-            lappend found $pin
-        }
-    }
-    return $found
-}
-
 # The same cell in its fastest flavour, or the cell itself
 proc fastest_flavour {master} {
     if {![regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster]} {
@@ -184,7 +159,7 @@ lassign [snapshot] cells_before nets_before
 
 if {$eco(mode) eq "in_place"} {
     # Drivers of nets over the slew limit take their fastest flavour
-    set slew_before [slew_violators]
+    set slew_before [slew_violators [late_file 7_eco_slew.rpt]]
     set swapped_for_slew 0
     foreach pin_name $slew_before {
         set net [get_nets -of_objects [get_pins $pin_name]]
@@ -198,7 +173,7 @@ if {$eco(mode) eq "in_place"} {
             }
         }
     }
-    set slew_after [slew_violators]
+    set slew_after [slew_violators [late_file 7_eco_slew.rpt]]
     puts "eco: [llength $slew_before] pins over the slew limit, $swapped_for_slew drivers swapped to their fastest flavour, [llength $slew_after] pins over after"
 
     # Setup by flavour swaps alone
@@ -261,7 +236,7 @@ write_spef $spef
 foreach corner {ss ff} {
     read_spef -corner $corner $spef
 }
-set slew_final [slew_violators]
+set slew_final [slew_violators [late_file 7_eco_slew.rpt]]
 
 puts $report "\nECO"
 puts $report [format "  input                      %10s" $source]

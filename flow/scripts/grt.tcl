@@ -77,7 +77,7 @@ estimate_parasitics -global_routing
 report_corner_timing $report "Timing at global route, before repair"
 if {$grt(repair_timing)} {
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $grt(slew_margin)
     detailed_placement
     global_route -end_incremental -congestion_report_file $congestion_file
     estimate_parasitics -global_routing
@@ -86,8 +86,15 @@ if {$grt(repair_timing)} {
     # and their new routes can cost setup: run r6c's repair reached -48.5 ps
     # and read -64.6 ps once its nets were routed again. A further round
     # repairs on the new routes while setup still misses.
+    #
+    # Each round repairs slew first. The nets that a round routes again were
+    # never checked for slew before: run r7b's database read pins up to 461 ps
+    # at global route (limit 320) and 82 pins over the limit at sign-off, up
+    # to 405 ps. The margin covers the routed wires' spread around the
+    # estimate, and a further round runs while a pin is over the limit.
     for {set round 1} {$round <= $grt(repair_rounds)} {incr round} {
         global_route -start_incremental
+        repair_design -slew_margin $grt(slew_margin)
         repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
         repair_timing -hold -hold_margin $grt(hold_margin)
         detailed_placement
@@ -96,11 +103,14 @@ if {$grt(repair_timing)} {
         lassign $table rows overflow
         estimate_parasitics -global_routing
         report_corner_timing $report "Timing at global route, after repair round $round"
-        if {$overflow != 0 || [corner_worst_slack max ss] >= 0} {
+        set slew_pins [slew_violators [file join $late(flow_dir) reports 5_1_grt_slew.rpt]]
+        puts $report [format "  pins over the slew limit   %10d" [llength $slew_pins]]
+        if {$overflow != 0 || ([corner_worst_slack max ss] >= 0 && [llength $slew_pins] == 0)} {
             break
         }
     }
 }
+set slew_pins [slew_violators [file join $late(flow_dir) reports 5_1_grt_slew.rpt]]
 global_connect
 set placement_failed [catch {check_placement -verbose} placement_message]
 
@@ -136,6 +146,7 @@ puts $report "  diode cells                [format %10s [expr {[llength $diodes]
 
 puts $report "\nGlobal route checks"
 check_result $report "no overflow" [expr {$overflow == 0}] "$overflow overflow"
+check_result $report "no slew violation" [expr {[llength $slew_pins] == 0}] "[llength $slew_pins] pins over the slew limit"
 check_result $report "antennas" [expr {$antenna_nets == 0}] "$antenna_nets nets over the ratio"
 check_result $report "legal placement" [expr {!$placement_failed}] [expr {$placement_failed ? $placement_message : "check_placement clean"}]
 

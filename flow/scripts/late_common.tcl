@@ -480,3 +480,27 @@ proc stream_gds {def gds} {
     set warnings [regexp -all -line {^.*[Ww]arning.*$} $text]
     return [list [expr {!$failed && $errors == 0 && [file exists $gds]}] $errors $warnings $log]
 }
+
+# Pins over their slew limit, from the timer's own report, read line by line
+# so that a line it cannot read stops the stage
+proc slew_violators {file} {
+    report_check_types -max_slew -violators -no_line_splits > $file
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set found {}
+    foreach line $lines {
+        set line [string trim $line]
+        if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+            || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)$} $line match pin]} {
+            error "slew_violators: line of $file not understood: $line"
+        }
+        if {$pin ni $found} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
