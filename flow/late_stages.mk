@@ -89,7 +89,7 @@ $(LATE_STAMPS)/finish.sha256: $(LATE_FLOW)/5_2_route.odb FORCE
 $(LATE_FLOW)/6_final.odb: $(LATE_STAMPS)/finish.sha256
 	$(call run_late,finish,6_final)
 
-$(LATE_FLOW)/6_final.def $(LATE_FLOW)/6_final.gds: $(LATE_FLOW)/6_final.odb ;
+$(LATE_FLOW)/6_final.def $(LATE_FLOW)/6_final.gds $(LATE_FLOW)/6_final.spef: $(LATE_FLOW)/6_final.odb ;
 
 # Hand-off views
 # One session writes the netlists, the abstract and the SPEF, one session per
@@ -142,7 +142,7 @@ handoff-install: handoff
 eco: $(LATE_FLOW)/7_eco.odb
 
 $(LATE_STAMPS)/eco.sha256: $(LATE_FLOW)/6_final.odb FORCE
-	$(call late_stamp,eco,$< flow/scripts/eco.tcl flow/scripts/eco_reroute.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
+	$(call late_stamp,eco,$< $(LATE_FLOW)/6_final.spef flow/scripts/eco.tcl flow/scripts/eco_reroute.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
 
 $(LATE_FLOW)/7_eco.odb: $(LATE_STAMPS)/eco.sha256
 	$(call run_late,eco,7_eco)

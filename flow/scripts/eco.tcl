@@ -29,11 +29,16 @@ set block [ord::get_db_block]
 set report [open_late_report 7_eco]
 source flow/tech/routing_layers.tcl
 
-# Extract the routed database and read it at both corners
+# Read the input's own extraction at both corners
+# The finish stage writes the database's SPEF beside it. Extracting here
+# instead would drop most of the router's wire segments from the database in
+# memory before it is written: the first in-place ECO wrote a DEF with
+# 397,326 wire segments against the routed database's 3,681,584.
 source flow/tech/extraction.tcl
-extract_parasitics -ext_model_file $extraction_rules
-set spef [late_file 7_eco_input.spef]
-write_spef $spef
+set spef [late_file [file rootname $source].spef]
+if {![file exists $spef]} {
+    error "eco: no extraction $spef beside the input $source; run its stage again"
+}
 foreach corner {ss ff} {
     read_spef -corner $corner $spef
 }
