@@ -88,6 +88,7 @@ proc is_sequential_master {master} {
 # chosen.
 proc flavour_swap_setup {margin rounds} {
     set swaps [dict create]
+    set kept [dict create]
     for {set round 1} {$round <= $rounds} {incr round} {
         set paths [find_timing_paths -path_delay max -corner ss -slack_max $margin \
             -group_path_count 5000 -endpoint_path_count 1]
@@ -107,6 +108,7 @@ proc flavour_swap_setup {margin rounds} {
                     set inst [get_cells -of_objects $pin]
                     set master [get_property $inst ref_name]
                     if {![is_sequential_master $master] && [fastest_flavour $master] ne $master
+                        && ![dict exists $kept [get_full_name $inst]]
                         && $arrival - $previous > $best_delay} {
                         set best $inst
                         set best_delay [expr {$arrival - $previous}]
@@ -128,30 +130,48 @@ proc flavour_swap_setup {margin rounds} {
             }
             replace_cell $inst [fastest_flavour $master]
         }
-        puts "eco: round $round, [llength $paths] paths below [format %.1f $margin] ps at SS, [dict size $chosen] cells swapped"
+        # A swapped cell on a path that now misses hold gets its first master
+        # back and is not chosen again, so that a later round can take
+        # another stage of its setup path
+        set reverted 0
+        dict for {name inst} [hold_path_cells] {
+            if {[dict exists $swaps $name] && [get_property $inst ref_name] ne [dict get $swaps $name]} {
+                replace_cell $inst [dict get $swaps $name]
+                dict set kept $name 1
+                incr reverted
+            }
+        }
+        puts "eco: round $round, [llength $paths] paths below [format %.1f $margin] ps at SS, [dict size $chosen] cells swapped, $reverted swapped back for hold"
     }
     return $swaps
+}
+
+# Cells on the paths that miss hold at FF or SS, by name
+proc hold_path_cells {} {
+    set cells [dict create]
+    foreach corner {ff ss} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
+            -group_path_count 5000 -endpoint_path_count 1] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {![sta::Pin_is_top_level_port $pin]} {
+                    set inst [get_cells -of_objects $pin]
+                    dict set cells [get_full_name $inst] $inst
+                }
+            }
+        }
+    }
+    return $cells
 }
 
 # Hold: a swapped cell on a path that misses hold at FF or SS gets its first
 # master back. Returns the number of cells swapped back.
 proc flavour_swap_hold {swaps} {
     set reverted 0
-    foreach corner {ff ss} {
-        set paths [find_timing_paths -path_delay min -corner $corner -slack_max 0 \
-            -group_path_count 5000 -endpoint_path_count 1]
-        foreach path $paths {
-            foreach point [get_property $path points] {
-                set pin [get_property $point pin]
-                if {[sta::Pin_is_top_level_port $pin]} {
-                    continue
-                }
-                set name [get_full_name [get_cells -of_objects $pin]]
-                if {[dict exists $swaps $name] && [get_property [get_cells $name] ref_name] ne [dict get $swaps $name]} {
-                    replace_cell [get_cells $name] [dict get $swaps $name]
-                    incr reverted
-                }
-            }
+    dict for {name inst} [hold_path_cells] {
+        if {[dict exists $swaps $name] && [get_property $inst ref_name] ne [dict get $swaps $name]} {
+            replace_cell $inst [dict get $swaps $name]
+            incr reverted
         }
     }
     return $reverted
