@@ -79,7 +79,7 @@ if {$grt(repair_timing)} {
     global_route -start_incremental
     repair_design -slew_margin $grt(slew_margin)
     detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_file
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
     estimate_parasitics -global_routing
 
     # The nets that repair touches are routed again at the end of each round,
@@ -98,7 +98,11 @@ if {$grt(repair_timing)} {
         repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
         repair_timing -hold -hold_margin $grt(hold_margin)
         detailed_placement
-        set table [route_and_measure -end_incremental -congestion_report_file $congestion_file -verbose]
+        # The incremental route may end with overflow, which the round's
+        # table shows and the stage's check stops on, rather than stop
+        # inside the router: the slew repair of the first try of 0c77c82
+        # stopped round 1 with GRT-0232 and left no congestion report.
+        set table [route_and_measure -end_incremental -allow_congestion -congestion_report_file $congestion_file -verbose]
         report_overflow $report "After repair round $round, overflow by layer" $table
         lassign $table rows overflow
         estimate_parasitics -global_routing
