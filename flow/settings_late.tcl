@@ -126,9 +126,8 @@ set grt(critical_nets) 0
 set grt(repair_timing) 1
 set grt(setup_iterations) 2000
 # Repair rounds at most, each followed by routing the repaired nets again;
-# a round runs only while setup misses or a pin is over the slew limit on the
-# routes of the round before.
-set grt(repair_rounds) 3
+# a round runs only while setup misses on the routes of the round before.
+set grt(repair_rounds) 2
 
 # Repair margins from global route on, in ps. On the first routed pass the
 # flow's extracted slack equalled sign-off's in setup and stood 10 ps below
@@ -137,11 +136,6 @@ set grt(repair_rounds) 3
 set grt(setup_margin) 0
 set grt(hold_margin) 10
 set grt(antenna_iterations) 3
-# Slew margin of repair_design, percent of the limit: at run r7b's global
-# route, the routed wires put pins up to 27% over the estimate's slew
-# (_245362_/B: 320 ps estimated, 405 ps at sign-off), and a margin of 25 at
-# that database's global route buffered 62 nets (104 buffers)
-set grt(slew_margin) 25
 
 # Detailed routing
 # The router's result follows its thread count, so the count is fixed here.

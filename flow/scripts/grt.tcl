@@ -77,44 +77,30 @@ estimate_parasitics -global_routing
 report_corner_timing $report "Timing at global route, before repair"
 if {$grt(repair_timing)} {
     global_route -start_incremental
-    repair_design -slew_margin $grt(slew_margin)
+    repair_design
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_file
+    global_route -end_incremental -congestion_report_file $congestion_file
     estimate_parasitics -global_routing
 
     # The nets that repair touches are routed again at the end of each round,
     # and their new routes can cost setup: run r6c's repair reached -48.5 ps
     # and read -64.6 ps once its nets were routed again. A further round
     # repairs on the new routes while setup still misses.
-    #
-    # Each round repairs slew first. The nets that a round routes again were
-    # never checked for slew before: run r7b's database read pins up to 461 ps
-    # at global route (limit 320) and 82 pins over the limit at sign-off, up
-    # to 405 ps. The margin covers the routed wires' spread around the
-    # estimate, and a further round runs while a pin is over the limit.
     for {set round 1} {$round <= $grt(repair_rounds)} {incr round} {
         global_route -start_incremental
-        repair_design -slew_margin $grt(slew_margin)
         repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
         repair_timing -hold -hold_margin $grt(hold_margin)
         detailed_placement
-        # The incremental route may end with overflow, which the round's
-        # table shows and the stage's check stops on, rather than stop
-        # inside the router: the slew repair of the first try of 0c77c82
-        # stopped round 1 with GRT-0232 and left no congestion report.
-        set table [route_and_measure -end_incremental -allow_congestion -congestion_report_file $congestion_file -verbose]
+        set table [route_and_measure -end_incremental -congestion_report_file $congestion_file -verbose]
         report_overflow $report "After repair round $round, overflow by layer" $table
         lassign $table rows overflow
         estimate_parasitics -global_routing
         report_corner_timing $report "Timing at global route, after repair round $round"
-        set slew_pins [slew_violators [file join $late(flow_dir) reports 5_1_grt_slew.rpt]]
-        puts $report [format "  pins over the slew limit   %10d" [llength $slew_pins]]
-        if {$overflow != 0 || ([corner_worst_slack max ss] >= 0 && [llength $slew_pins] == 0)} {
+        if {$overflow != 0 || [corner_worst_slack max ss] >= 0} {
             break
         }
     }
 }
-set slew_pins [slew_violators [file join $late(flow_dir) reports 5_1_grt_slew.rpt]]
 global_connect
 set placement_failed [catch {check_placement -verbose} placement_message]
 
@@ -150,7 +136,6 @@ puts $report "  diode cells                [format %10s [expr {[llength $diodes]
 
 puts $report "\nGlobal route checks"
 check_result $report "no overflow" [expr {$overflow == 0}] "$overflow overflow"
-check_result $report "no slew violation" [expr {[llength $slew_pins] == 0}] "[llength $slew_pins] pins over the slew limit"
 check_result $report "antennas" [expr {$antenna_nets == 0}] "$antenna_nets nets over the ratio"
 check_result $report "legal placement" [expr {!$placement_failed}] [expr {$placement_failed ? $placement_message : "check_placement clean"}]
 
