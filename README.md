@@ -20,15 +20,20 @@ column, the register file and ring node along the north edge, and each
 ingress unit beside its RAM. `runs/layout_routed.png` shows M5 to M7 of the
 first routed database (RTL 8767c55, run "detailed route 2").
 
-The block is **not signed off**. The first routed database, made from the
-RTL before its freeze, routed without a violation and passed placement,
-grid, LVS, crossings, equivalence and the logic checks, and misses setup
-by 317 ps, hold by 70 ps, the slew limit behind one tie cell and two DRC
-rules (see "Status" and `signoff/pending`). The RTL was frozen at 82918f1
-and changed twice since, each time for a report of the layout (see "RTL
-freeze"): the crossbar beat now reaches only its own egress tracker, as the
-last select in front of each register. Run r3 of that RTL met setup after
-detailed placement (*Crossbar beat paths* in `runs/`).
+The block is **not signed off**. The frozen RTL's own layout (run r7b,
+RTL 5541789) was routed without a violation, filled, streamed and given the
+flow's timing ECO, which swaps cells' flavours and keeps every wire. The
+whole sign-off run on that database passed setup and hold in both modes at
+SS, TT and FF, DRC, LVS, equivalence, the RTL and gate-level benches and
+the checks of placement, grid and crossings; it misses the slew limit on
+60 pins of a few long nets (worst 390.9 ps against 320 at SS), which only
+buffering mends, and the ECO that buffers and routes again needs more
+memory than the machine has (*Sign-off of run r7b* in `runs/`, and
+`signoff/pending`). The hand-off views are not committed, since the
+database is not signed off. The RTL was frozen at 82918f1 and changed twice
+since, each time for a report of the layout (see "RTL freeze"): the
+crossbar beat now reaches only its own egress tracker, as the last select
+in front of each register.
 
 Targets and results
 -------------------
@@ -53,15 +58,16 @@ the figure has not been measured on this commit yet.
 | Setup at SS after global route and repair | 0 | 0.1 ps (TNS 0) | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
 | Hold at FF after global route and repair | 0 | 3.8 ps | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
 | Global route overflow | 0 | 0 (M3 at 63.55%) | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
-| Setup and hold after routing, with OCV | 0 at SS, TT and FF | setup -273 ps (func, SS), crossbar outputs -317 ps; hold -69.9 ps (func, FF), -32.7 ps (shift, FF) | whole `signoff run`, routed database of RTL 8767c55 |
-| Detailed route | no violation, every net routed | 0 violations, 0 open nets | `make drt`, RTL 8767c55, flow 1790288 |
-| DRC and LVS | clean | LVS clean; DRC 26 markers of M6.W.2 and 1 of V7.M7.EN.1 | whole `signoff run`, RTL 8767c55 |
-| Static IR drop per rail | 2% | 1.49% (VSS), 1.24% (VDD) | `signoff run --only ir` from the database's own RTL (130a22e), RTL 8767c55 |
+| Setup and hold after routing, with OCV | 0 at SS, TT and FF | every slack item passed in `func` and `shift` at SS, TT and FF (ECO setup 5.4 ps at SS, hold 0.4 ps at FF by the flow's own extraction); before the ECO setup -28.1 ps (func, SS) and output hold in `shift` -20.6 ps (FF) | whole `signoff run`, run r7b ECO database, RTL 5541789, flow 88fc20e |
+| Detailed route | no violation, every net routed | 0 violations, 0 open nets (3 h 57 min, 48.0 GB on 8 threads) | `make drt`, run r7b, RTL 5541789, flow bef2c9f |
+| DRC and LVS | clean | DRC and LVS pass | whole `signoff run`, run r7b ECO database, RTL 5541789, flow 88fc20e |
+| Slew at every pin | 320 ps (the library limit) | 60 pins over at SS in both modes, worst 390.9 ps on a 71-load net; 82 pins, worst 405.2 ps, before the ECO | whole `signoff run`, run r7b ECO database, RTL 5541789, flow 88fc20e |
+| Static IR drop per rail | 2% | 1.23% (VDD), 1.22% (VSS) | whole `signoff run` on the filled database before the ECO, run r7b, RTL 5541789 |
 | Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
-| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.6%, -5.8%, -5.1%; 95th percentiles 22.6%, 30.1%, 28.2% with the fitted table | `scripts/rc_correlation.tcl`, RTL 8767c55 |
-| SLVT share of instances | at most 32% | 13.2% | `scripts/vt_share.tcl` on the routed database, RTL 8767c55 |
+| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.8%, -6.8%, -6.8%; 95th percentiles 23.8%, 27.0%, 29.0% (27.5% and 29.2% on M4-M5 and M6-M7 with the fitted table) | `make check-rc-correlation`, run r7b (global route of bef2c9f, ECO database of 88fc20e) |
+| SLVT share of instances | at most 32% | 14.52% of 166,305 standard cells | `make check-vt-share`, run r7b ECO database, flow 88fc20e |
 | Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup equal, hold 10 ps pessimistic; after the tree: 37.1 and 39.1 ps optimistic | `scripts/stage_margins.py`, RTL 8767c55 |
-| Scan chains | 16, every flop, shift through each | 16 chains, 12,824 flops, all shift | `scripts/scan_shift.sh` on the routed database, RTL 8767c55 |
+| Scan chains | 16, every flop, shift through each | 16 chains, 13,128 flops, all shift | `make check-scan-shift`, run r7b ECO database, flow 88fc20e |
 | No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
 | Outline | 1.5:1 at 50% starting utilization, die area at most 41,854 um2 (fixed at the freeze) | 167.04 x 250.56 um die (41,854 um2), 51.08% | `make floorplan`, run r3, RTL 5541789 |
 
@@ -84,11 +90,24 @@ Status
   alone missed by 95 ps.
 * Done once, before the freeze: a routed database and GDS of the full
   design, and a whole sign-off run on it (*First routing pass*, *First whole
-  sign-off run*). Its open items are in `signoff/pending`. The current
-  RTL's own layout met setup (0.1 ps) and hold (3.8 ps at FF) at global
-  route in run r7b, with no overflow, and its detailed route ended with no
-  violation and every net routed (3 h 57 min, 48.0 GB); fill, sign-off and
-  the own checks have not run on it yet.
+  sign-off run*).
+* The current RTL's own layout, run r7b, met setup (0.1 ps) and hold
+  (3.8 ps at FF) at global route with no overflow, and its detailed route
+  ended with no violation and every net routed (3 h 57 min, 48.0 GB). On
+  the filled database sign-off read setup -28.1 ps at SS, output hold in
+  `shift` -20.6 ps at FF, and 82 pins over the slew limit; DRC, LVS, the
+  gate-level bench, power and IR drop passed there. The shift constraints
+  now time the crossbar ports from the clock pin, as func does (68f17f1),
+  and the ECO stage, whose result sign-off now reads, swapped 212 cells'
+  flavours (88fc20e): every slack item then passed (*Sign-off of run
+  r7b*).
+* Open: slew on 60 pins of a few long nets (worst 390.9 ps against 320 at
+  SS). Swapping the drivers' flavour took the worst pin from 405.2 to
+  395.5 ps only, since the slew is the wire's. The ECO that buffers and
+  routes again stopped at 20% of its detailed route's first pass, at 47 GB
+  with 13.5 GB of swap in use; a global route that repairs slew with a 25%
+  margin in every round stopped in its incremental route with GRT-0232, and
+  the stage is back to run r7b's rounds.
 * Closed at global route, open after it: the crossbar outputs and the beat
   window. The crossbar registers and the other registers behind each beat
   have a clock branch of their own from the pin since 5645628, which holds
@@ -106,8 +125,8 @@ Status
   recorded (*Clock tree levels and stray registers*): larger clusters (242.4 ps), a gated side in fewer stages
   (239.2 ps) and folded branch levels (231.2 ps); the last two were tree-only
   runs whose repair stopped on buffers removed through the database.
-* Open: the RAM grid's via stacks have 8 cut rows since 9f1676c (0 M6.W.2
-  markers on the grid alone, 414 before); not yet routed.
+* Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
+  r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It runs on 8 threads since
   a439122 and refuses to start below 46 GiB of free memory and swap, so a
   machine of 47 GiB needs a swap file (*First routing pass*, Memory guard).
@@ -116,11 +135,14 @@ Status
   after 76 minutes). The second pass's markers lie mostly in the south band
   of the egress trackers and crossbar pins, the matcher's centre column and
   the north band; 4.6% lie at the RAMs (*Detailed route of run r7b*).
-* Open: extraction correlation at the 95th percentile on M4-M5 (30.1%) and
-  M6-M7 (28.2%) against 25%, led by coupling that one capacitance per layer
-  can't follow (*Extraction correlation fit*).
-* Open: the hand-off views. `make handoff` and its two checks have run on the
-  first routed database only, so no view is committed yet. On that database
+  A rerouting ECO's detailed route runs over the whole die as well and
+  needed more than the machine's memory and swap (*Sign-off of run r7b*).
+* Open: extraction correlation at the 95th percentile on M4-M5 (27.0%) and
+  M6-M7 (29.0%) against 25% in run r7b (30.1% and 28.2% on the first routed
+  database), led by coupling that one capacitance per layer can't follow
+  (*Extraction correlation fit*, *Sign-off of run r7b*).
+* Open: the hand-off views. `make handoff` has built them from run r7b's
+  ECO database, which is not signed off, so no view is committed yet. On that database
   the timing models read up to 390 ps more slack than flat timing, because a
   clock-to-output arc holds only the longest path and the input arcs leave
   out the block's own OCV (*Hand-off views of the first routed database*).
