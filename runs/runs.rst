@@ -334,11 +334,11 @@ runs that decided something are named in the last column.
      - *Crossbar branch*
    * - r7b tree, crossbar registers at their pins, branch 85 ps early, N = 2
      - 5541789 (stitch of f6f56a5, tree and global route of bef2c9f; 8 threads)
-     - clock tree, then global route; detailed route (52,257 violations after the first pass, 10,361 after the second, 8,276 after the third, 240 after the fourth, 0 at the end; 3 h 57 min, 48.0 GB; *Detailed route of run r7b*)
-     - -11.7 after the tree; -82.8 at global route before repair, 0.1 after two repair rounds
-     - -0.09 after the tree; 0 after global route
-     - -18.0 after the tree; -49.4 at global route before repair, 3.8 after
+     - clock tree, then global route; detailed route (52,257 violations after the first pass, 10,361 after the second, 8,276 after the third, 240 after the fourth, 0 at the end; 3 h 57 min, 48.0 GB; *Detailed route of run r7b*); fill and GDS; ECO in place (flow 88fc20e, 212 flavour swaps); whole sign-off run on the ECO database (*Sign-off of run r7b*)
+     - -11.7 after the tree; -82.8 at global route before repair, 0.1 after two repair rounds; -28.1 extracted after routing (sign-off equal); 5.4 after the ECO (every slack item of sign-off passed)
+     - -0.09 after the tree; 0 after global route; -2.27 after routing; 0 after the ECO
+     - -18.0 after the tree; -49.4 at global route before repair, 3.8 after; 0.4 extracted after routing and after the ECO
      - 0 (M3 at 63.55%)
-     - 0 (router)
+     - 0 (router); sign-off DRC passed
      - not reported
-     - *Crossbar branch*
+     - *Crossbar branch*, *Detailed route of run r7b*, *Sign-off of run r7b*
