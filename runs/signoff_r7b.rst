@@ -241,3 +241,16 @@ routes (0c7281d) stopped in the same place with the same message, and the
 router wrote no congestion report either time, so where it ran out of
 tracks was not read. The stage is back to run r7b's rounds (1fce372), so
 that make rebuilds the routed database; the slew of these nets stays open.
+
+Layout picture
+--------------
+
+`runs/layout_r7b_units.png` shows the ECO's database by unit (`make
+unit-picture UNIT_DB=build/flow/7_eco.odb
+UNIT_PNG=runs/layout_r7b_units.png`). The picture's script now leaves the
+fill out as it left the taps out: with the 533,487 fill cells counted as
+unassigned, the first picture was a grey field. The matcher holds the
+centre column between the inner RAM columns from the south band to the
+middle of the die, the egress trackers the south band, the credit tracker
+the north half beside the register file and ring node under the north
+pins, and each ingress half its own edge and outer RAM column.

@@ -31,7 +31,9 @@ foreach inst [$block getInsts] {
         puts $out "ram [box_text [$inst getBBox]]"
         continue
     }
-    if {[$master getType] eq "CORE_WELLTAP" || ![$inst isPlaced]} {
+    # Taps and fill belong to no unit, and on a filled database the fill
+    # would cover the die
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER} || ![$inst isPlaced]} {
         continue
     }
     set unit other

@@ -9,16 +9,19 @@ per egress port and class, and is configured over a byte-wide register ring.
 It is built flat in ASAP7 for a 900 MHz core clock, with 16 descriptor RAMs,
 through the project's own Yosys and OpenROAD Tcl flow.
 
-![Detailed placement by unit](runs/layout_units.png)
+![Run r7b's ECO database by unit](runs/layout_r7b_units.png)
 
-The picture shows the detailed placement of run r3 (RTL 5541789, flow
-b68fbff, `make unit-picture UNIT_DB=build/flow/3_place.odb`): the outline,
-the 16 descriptor RAMs in four columns, the cells coloured by unit and the
-pin groups of each edge. The egress trackers sit above the crossbar pins on
-the south edge, the matcher and the credit tracker above them in the centre
-column, the register file and ring node along the north edge, and each
-ingress unit beside its RAM. `runs/layout_routed.png` shows M5 to M7 of the
-first routed database (RTL 8767c55, run "detailed route 2").
+The picture shows run r7b's ECO database, the one that sign-off judged
+(RTL 5541789, flow 88fc20e, `make unit-picture
+UNIT_DB=build/flow/7_eco.odb UNIT_PNG=runs/layout_r7b_units.png`; taps and
+fill left out): the outline, the 16 descriptor RAMs in four columns, the
+cells coloured by unit and the pin groups of each edge. The egress trackers
+fill the south band above the crossbar pins, the matcher the centre column
+between the RAM columns, the credit tracker the north half and the register
+file and ring node the north edge under their pins; each ingress unit lies
+along its own edge beside its RAMs. `runs/layout_units.png` shows run r3's
+detailed placement and `runs/layout_routed.png` M5 to M7 of the first
+routed database (RTL 8767c55).
 
 The block is **not signed off**. The frozen RTL's own layout (run r7b,
 RTL 5541789) was routed without a violation, filled, streamed and given the
