@@ -128,6 +128,14 @@ Status
   recorded (*Clock tree levels and stray registers*): larger clusters (242.4 ps), a gated side in fewer stages
   (239.2 ps) and folded branch levels (231.2 ps); the last two were tree-only
   runs whose repair stopped on buffers removed through the database.
+* Run r7c rebuilt run r7b from the committed files on a new machine whose
+  build folder started empty (`make cts`, then `make grt`, 8 threads): every
+  figure read up to the clock tree equals run r7b's (133,384 cells after
+  synthesis; placed setup 0.0 ps; tree setup -11.7 ps at SS and hold
+  -18.0 ps at FF; mean insertion 265.9 ps). Its routed database, and with it
+  a sign-off run that ends with a verdict, are still to come: run r7b's
+  databases went with the old machine (*Rebuild of run r7b on a new
+  machine* in `runs/`).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It runs on 8 threads since
