@@ -22,7 +22,7 @@ TIMING_FILES := flow/scripts/timing_setup.tcl flow/scripts/common.tcl \
 	constraints/sched_func.sdc /opt/signoff/sdc.tcl
 
 .PHONY: signoff all cell-lists synth floorplan scan pdn global_place place unit-picture ci-flow check-floorplan \
-	check-floorplan-selftest check-tracks-selftest signoff-early signoff-ci ci bench clean-flow FORCE
+	check-floorplan-selftest check-tracks-selftest check-slew-parse-selftest signoff-early signoff-ci ci bench clean-flow FORCE
 
 all: place
 
@@ -162,6 +162,11 @@ check-floorplan-selftest: $(CHECK_STAGE)
 	done
 
 # The track set-up must refuse a layer in the wrong direction
+# The slew list of the global route and ECO stages refuses a line it does not
+# understand (scripts/slew_violators_selftest.tcl)
+check-slew-parse-selftest:
+	tclsh scripts/slew_violators_selftest.tcl
+
 check-tracks-selftest:
 	@mkdir -p $(LOGS)
 	@case=tests/cases/tracks_m6_vertical.tcl; \
@@ -185,7 +190,7 @@ signoff-ci:
 
 # The test command of continuous integration
 ci:
-	$(MAKE) check-cell-lists check-cell-lists-selftest check-tracks-selftest
+	$(MAKE) check-cell-lists check-cell-lists-selftest check-tracks-selftest check-slew-parse-selftest
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-beat-depth check-beat-depth-selftest
