@@ -68,9 +68,27 @@ Global route
 Two global routes started from this tree database side by side, 8 threads
 each: the committed stage (run r7c) and, on a copy of the tree database in
 a folder of its own, the same stage with a slew pass after its repair
-rounds (run r7c-slew, *Slew pass after the repair rounds* below). Their
-results are given below where they were read before this record was
-committed.
+rounds (run r7c-slew, *Slew pass after the repair rounds* below).
+
+Both routed with no overflow (40.80% usage, 1,626,455 um) and read setup
+-84.0 ps at SS and hold -32.8 ps at FF before repair (run r7b's record
+gives -82.8 ps setup there). The first repair_design found 12 slew
+violations and put 19 buffers on 12 nets. Both stages then stopped in the
+first setup repair of round 1, at its first move, with the same error::
+
+    [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (184, 129) usage=65535 limit=3300
+
+An edge's usage of 65535 is a count below zero. The flavour swap is the
+move that the ECO found crashing in the router's dirty-net callback
+(`grt::GlobalRouter::addDirtyNet` from `dbInst::swapMaster`, *Sign-off of
+run r7b*), so the stage's setup repair now skips flavour swaps while the
+router follows it (`-skip_vt_swap`); the ECO stage swaps flavours on the
+routed database. Both global routes were started again with that change;
+their results were not in when this record was committed. Why run r7b's
+global route of the same scripts passed this point was not found: the
+OpenROAD build of that machine was not recorded, and this machine's
+reports `26Q2`.
 
 Slew pass after the repair rounds
 ---------------------------------
