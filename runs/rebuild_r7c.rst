@@ -79,16 +79,22 @@ first setup repair of round 1, at its first move, with the same error::
     [INFO RSZ-0100] Repair move sequence: UnbufferMove VTSwapSpeed SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
     [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (184, 129) usage=65535 limit=3300
 
-An edge's usage of 65535 is a count below zero. The flavour swap is the
-move that the ECO found crashing in the router's dirty-net callback
-(`grt::GlobalRouter::addDirtyNet` from `dbInst::swapMaster`, *Sign-off of
-run r7b*), so the stage's setup repair now skips flavour swaps while the
-router follows it (`-skip_vt_swap`); the ECO stage swaps flavours on the
-routed database. Both global routes were started again with that change;
-their results were not in when this record was committed. Why run r7b's
-global route of the same scripts passed this point was not found: the
-OpenROAD build of that machine was not recorded, and this machine's
-reports `26Q2`.
+An edge's usage of 65535 is a count below zero. The flavour swap was the
+first suspect, since the ECO found it crashing in the router's dirty-net
+callback (*Sign-off of run r7b*), and both stages were started again with
+`repair_timing -skip_vt_swap` (29e7f59). Both stopped again at the first
+move of round 1's setup repair, with the same error on another edge::
+
+    [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (211, 427) usage=65535 limit=3300
+
+so the flavour swap is not the cause, and the change was taken back. The
+repair's first move on this machine's OpenROAD build (`26Q2`) breaks the
+router's usage count while it follows the repair; why run r7b's global
+route of the same scripts passed this point was not found, since that
+machine's OpenROAD build was not recorded. Routing the repaired nets from
+scratch after the repair, instead of following each move, is the next
+thing to try. This machine therefore has no global-route database of the
+current flow.
 
 Slew pass after the repair rounds
 ---------------------------------

@@ -344,7 +344,7 @@ runs that decided something are named in the last column.
      - *Crossbar branch*, *Detailed route of run r7b*, *Sign-off of run r7b*
    * - r7c rebuild of r7b on a new machine, N = 2
      - 5541789 (flow of ba849d5, stages up to global route as bef2c9f; 8 threads)
-     - clock tree; global route stopped with GRT-0228 in round 1's first flavour swap, started again without flavour swaps (running when this row was written)
+     - clock tree; global route stopped twice with GRT-0228 at round 1's first setup move, with and without flavour swaps
      - 0.0 after placement; -11.7 after the tree; -84.0 at global route before repair
      - -0.09 after the tree
      - -14.5 after placement; -18.0 after the tree; -32.8 at global route before repair

@@ -88,12 +88,7 @@ if {$grt(repair_timing)} {
     # repairs on the new routes while setup still misses.
     for {set round 1} {$round <= $grt(repair_rounds)} {incr round} {
         global_route -start_incremental
-        # No flavour swap while the router follows the repair: on run r7c the
-        # first swap of round 1 stopped the stage with GRT-0228 (an edge's
-        # usage read 65535, below zero), and a swap in another session
-        # crashed in the router's dirty-net callback (*Sign-off of run r7b*).
-        # The ECO stage swaps flavours on the routed database instead.
-        repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -skip_vt_swap -max_iterations $grt(setup_iterations)
+        repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
         repair_timing -hold -hold_margin $grt(hold_margin)
         detailed_placement
         set table [route_and_measure -end_incremental -congestion_report_file $congestion_file -verbose]
