@@ -134,6 +134,13 @@ set grt(repair_rounds) 2
 # it in hold with these margins, so the routed stages carry their own
 # margins, apart from the tree's.
 set grt(setup_margin) 0
+# Slew and capacitance margins of global route's design repair, in percent.
+# Run r7b's sign-off counted 60 pins over the slew limit at SS, worst
+# 390.9 ps, on nets that global route had left clean; detailed routes are
+# longer than their global routes (see the extraction correlation record),
+# so the repair keeps a fifth of the limit in hand.
+set grt(slew_margin) 20
+set grt(cap_margin) 20
 set grt(hold_margin) 10
 set grt(antenna_iterations) 3
 

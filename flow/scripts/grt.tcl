@@ -72,26 +72,42 @@ if {$overflow > 0} {
 }
 
 # Repair on global-route parasitics
-# Each repair moves cells, so the nets that they touch are routed again.
+# On this OpenROAD version (26Q2) repair_design and repair_timing open an
+# incremental routing session of their own whenever the parasitics come from
+# global routing, and route each net that they change as they go. A second
+# session opened around them counts every move twice: run r7c's stage stopped
+# at the first move of its setup repair with GRT-0228 (edge usage 65535, a
+# count below zero). So only legalization, which does not route, runs inside
+# the flow's own session, as the platform's reference global-route script
+# does on this version.
+proc legalize_and_route {args} {
+    global_route -start_incremental
+    detailed_placement
+    return [route_and_measure -end_incremental {*}$args -verbose]
+}
+
 estimate_parasitics -global_routing
 report_corner_timing $report "Timing at global route, before repair"
+set slew_first {}
+set slew_last {}
 if {$grt(repair_timing)} {
-    global_route -start_incremental
-    repair_design
-    detailed_placement
-    global_route -end_incremental -congestion_report_file $congestion_file
+    # The margin leaves room for the routes that detailed routing lengthens:
+    # run r7b's sign-off counted 60 pins over the slew limit at SS on nets
+    # that were clean here.
+    repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
+    set table [legalize_and_route -congestion_report_file $congestion_file]
+    report_overflow $report "After repair of slew, capacitance and fanout, overflow by layer" $table
+    lassign $table rows overflow
     estimate_parasitics -global_routing
 
-    # The nets that repair touches are routed again at the end of each round,
-    # and their new routes can cost setup: run r6c's repair reached -48.5 ps
-    # and read -64.6 ps once its nets were routed again. A further round
-    # repairs on the new routes while setup still misses.
+    # Each round repairs setup, then hold, then legalizes and routes the
+    # moved cells' nets again. A further round repairs on the new routes while
+    # setup still misses: run r6c's repair reached -48.5 ps and read -64.6 ps
+    # once its nets were routed again.
     for {set round 1} {$round <= $grt(repair_rounds)} {incr round} {
-        global_route -start_incremental
         repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
         repair_timing -hold -hold_margin $grt(hold_margin)
-        detailed_placement
-        set table [route_and_measure -end_incremental -congestion_report_file $congestion_file -verbose]
+        set table [legalize_and_route -congestion_report_file $congestion_file]
         report_overflow $report "After repair round $round, overflow by layer" $table
         lassign $table rows overflow
         estimate_parasitics -global_routing
@@ -100,7 +116,26 @@ if {$grt(repair_timing)} {
             break
         }
     }
+
+    # The timing repair's buffers and sizes can leave nets over the slew
+    # limit; one more pass at the same margin takes them back under it.
+    set slew_first [slew_violators [late_file 5_1_grt_slew.rpt]]
+    if {[llength $slew_first] > 0} {
+        repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
+        set table [legalize_and_route -congestion_report_file $congestion_file]
+        report_overflow $report "After the last slew repair, overflow by layer" $table
+        lassign $table rows overflow
+        estimate_parasitics -global_routing
+        report_corner_timing $report "Timing at global route, after the last slew repair"
+    }
 }
+set slew_last [slew_violators [late_file 5_1_grt_slew.rpt]]
+puts $report "\nSlew"
+puts $report [format "  pins over the limit after the repair rounds  %6d" [llength $slew_first]]
+puts $report [format "  pins over the limit at the end              %6d" [llength $slew_last]]
+# The count is reported, not checked: the routes change in detailed routing,
+# and the ECO stage's check "no slew violation" holds the routed database.
+puts "grt: [llength $slew_last] pins over the slew limit at the end (see [late_file 5_1_grt_slew.rpt])"
 global_connect
 set placement_failed [catch {check_placement -verbose} placement_message]
 
