@@ -22,7 +22,7 @@ TIMING_FILES := flow/scripts/timing_setup.tcl flow/scripts/common.tcl \
 	constraints/sched_func.sdc /opt/signoff/sdc.tcl
 
 .PHONY: signoff all cell-lists synth floorplan scan pdn global_place place unit-picture ci-flow check-floorplan \
-	check-floorplan-selftest check-tracks-selftest check-slew-parse-selftest signoff-early signoff-ci ci bench clean-flow FORCE
+	check-floorplan-selftest check-tracks-selftest check-slew-parse-selftest check-eco-layout-selftest signoff-early signoff-ci ci bench clean-flow FORCE
 
 all: place
 
@@ -167,6 +167,14 @@ check-floorplan-selftest: $(CHECK_STAGE)
 check-slew-parse-selftest:
 	tclsh scripts/slew_violators_selftest.tcl
 
+# The ECO's check "layout kept" must count a cell of another size, a moved
+# cell and a changed net, and let a flavour swap pass
+# (scripts/eco_layout_selftest.tcl)
+check-eco-layout-selftest: $(CHECK_STAGE)
+	@mkdir -p $(LOGS)
+	@CHECK_DB=$< $(OPENROAD) -threads 1 scripts/eco_layout_selftest.tcl 2>&1 | tee $(LOGS)/eco_layout_selftest.log | grep -E "^(PASS|FAIL|eco_layout_selftest)"; \
+	grep -q "^eco_layout_selftest: PASS$$" $(LOGS)/eco_layout_selftest.log
+
 check-tracks-selftest:
 	@mkdir -p $(LOGS)
 	@case=tests/cases/tracks_m6_vertical.tcl; \
@@ -194,7 +202,7 @@ ci:
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-beat-depth check-beat-depth-selftest
-	$(MAKE) CHECK_STAGE=$(FLOW)/3_gpl.odb signoff-early check-floorplan check-floorplan-selftest
+	$(MAKE) CHECK_STAGE=$(FLOW)/3_gpl.odb signoff-early check-floorplan check-floorplan-selftest check-eco-layout-selftest
 
 include flow/late_stages.mk
 include scripts/checks.mk

@@ -142,7 +142,7 @@ handoff-install: handoff
 eco: $(LATE_FLOW)/7_eco.odb
 
 $(LATE_STAMPS)/eco.sha256: $(LATE_FLOW)/6_final.odb FORCE
-	$(call late_stamp,eco,$< $(LATE_FLOW)/6_final.spef flow/scripts/eco.tcl flow/scripts/eco_reroute.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
+	$(call late_stamp,eco,$< $(LATE_FLOW)/6_final.spef flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_reroute.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
 
 $(LATE_FLOW)/7_eco.odb: $(LATE_STAMPS)/eco.sha256
 	$(call run_late,eco,7_eco)

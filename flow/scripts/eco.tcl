@@ -8,7 +8,8 @@
 #           implant, so every cell keeps its place and every wire stays as
 #           routed; the stage checks that and streams the GDS again.
 #           Drivers of nets over the slew limit take their fastest flavour,
-#           and setup is repaired by flavour swaps alone.
+#           setup is repaired by flavour swaps to faster ones, and hold by
+#           swaps to slower ones where setup allows.
 # reroute   repairs with every move (sizing, buffers, pin swaps), legalizes
 #           the new and resized cells and routes the touched nets again.
 #           On this design the router's pass over the whole die needs more
@@ -19,6 +20,7 @@ source flow/settings.tcl
 source flow/settings_late.tcl
 source flow/scripts/common.tcl
 source flow/scripts/late_common.tcl
+source flow/scripts/eco_common.tcl
 
 set source $eco(input)
 if {[info exists ::env(ECO_INPUT)] && $::env(ECO_INPUT) ne ""} {
@@ -44,25 +46,6 @@ foreach corner {ss ff} {
 }
 report_corner_timing $report "Before the ECO, extracted"
 
-# Record every cell's master and place, and every net's pins
-proc snapshot {} {
-    set cells [dict create]
-    set nets [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getId] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins {}
-        foreach iterm [$net getITerms] {
-            lappend pins [[$iterm getInst] getId]/[[$iterm getMTerm] getName]
-        }
-        dict set nets [$net getId] [lsort $pins]
-    }
-    return [list $cells $nets]
-}
 
 # The same cell in its fastest flavour, or the cell itself
 proc fastest_flavour {master} {
@@ -177,6 +160,131 @@ proc flavour_swap_hold {swaps} {
     return $reverted
 }
 
+# The same cell in its slowest flavour (RVT; LVT and SLVT are faster), or
+# the cell itself
+proc slowest_flavour {master} {
+    if {![regsub {_ASAP7_75t_(SL|L)$} $master {_ASAP7_75t_R} slower]} {
+        return $master
+    }
+    if {[[ord::get_db] findMaster $slower] eq "NULL"} {
+        return $master
+    }
+    return $slower
+}
+
+# Worst setup slack through a cell's output pins, in ps
+proc cell_setup_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction==output"] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Hold at a set of endpoints as {worst deficit}: the worst hold slack over
+# them and over the whole design at FF and SS, and the sum of their slack
+# below the margin, in ps
+proc hold_state {endpoints margin} {
+    set worst [expr {min([corner_worst_slack min ff], [corner_worst_slack min ss])}]
+    set deficit 0.0
+    foreach endpoint $endpoints {
+        set slack [get_property [get_pins $endpoint] slack_min]
+        if {$slack eq "" || $slack eq "INF"} {
+            continue
+        }
+        set worst [expr {min($worst, $slack)}]
+        set deficit [expr {$deficit + min($slack - $margin, 0.0)}]
+    }
+    return [list $worst $deficit]
+}
+
+# Hold by flavour swaps: on each path at FF or SS below the hold margin, the
+# combinational cells that have a slower flavour are tried in the order of
+# their setup slack, and the first whose swap keeps setup through it above
+# the setup margin, leaves the worst hold slack no worse and lessens the
+# paths' shortfall keeps it. A path's delay grows with no new cell and no
+# wire, so the layout is kept. Each swap is judged on its own, since a
+# slower cell's smaller input load speeds up its driver, and with it every
+# other path through that driver: on run r8's global-route database, swaps
+# judged by setup alone took the worst hold at FF from -13.5 to -15.7 ps.
+# That database left the crossbar beat input xb_beat_sent[13] 13.5 ps short
+# of hold at FF behind eight hold buffers, where the resizer's hold repair
+# stopped (RSZ-0064). Returns the swapped cells with their first masters.
+proc flavour_swap_hold_up {hold_margin setup_margin rounds} {
+    set swaps [dict create]
+    set kept [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        # Each path's cells are read before any slack query, since a new
+        # search frees the path ends of the one before (a crash otherwise)
+        set path_cells {}
+        set endpoints {}
+        foreach corner {ff ss} {
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                    -group_path_count 5000 -endpoint_path_count 1] {
+                set cells {}
+                foreach point [get_property $path points] {
+                    set pin [get_property $point pin]
+                    if {![sta::Pin_is_top_level_port $pin] && [get_property $pin direction] eq "output"} {
+                        lappend cells [get_full_name [get_cells -of_objects $pin]]
+                    }
+                }
+                lappend path_cells $cells
+                set endpoint [get_full_name [get_property $path endpoint]]
+                if {$endpoint ni $endpoints} {
+                    lappend endpoints $endpoint
+                }
+            }
+        }
+        if {[llength $path_cells] == 0} {
+            break
+        }
+        set tried 0
+        set accepted 0
+        set state [hold_state $endpoints $hold_margin]
+        foreach cells $path_cells {
+            set candidates {}
+            foreach name $cells {
+                set inst [get_cells $name]
+                set master [get_property $inst ref_name]
+                if {[is_sequential_master $master] || [slowest_flavour $master] eq $master
+                    || [dict exists $kept $name]} {
+                    continue
+                }
+                set slack [cell_setup_slack $inst]
+                if {$slack > $setup_margin} {
+                    lappend candidates [list $name $slack]
+                }
+            }
+            foreach candidate [lsort -real -decreasing -index 1 $candidates] {
+                set name [lindex $candidate 0]
+                set inst [get_cells $name]
+                set master [get_property $inst ref_name]
+                replace_cell $inst [slowest_flavour $master]
+                incr tried
+                set new_state [hold_state $endpoints $hold_margin]
+                if {[cell_setup_slack $inst] < $setup_margin || [lindex $new_state 0] < [lindex $state 0] - 0.01
+                    || [lindex $new_state 1] <= [lindex $state 1] + 0.01} {
+                    replace_cell $inst $master
+                    dict set kept $name 1
+                    continue
+                }
+                dict set swaps $name $master
+                set state $new_state
+                incr accepted
+                break
+            }
+        }
+        puts "eco: hold round $round, [llength $path_cells] paths below [format %.1f $hold_margin] ps, $tried swaps tried, $accepted kept, worst hold [format %.1f [lindex $state 0]] ps"
+        if {$accepted == 0} {
+            break
+        }
+    }
+    return $swaps
+}
+
 if {$eco(mode) ni {in_place reroute}} {
     error "eco: unknown mode $eco(mode)"
 }
@@ -209,37 +317,14 @@ if {$eco(mode) eq "in_place"} {
     set reverted [flavour_swap_hold $swaps]
     puts "eco: [dict size $swaps] cells swapped for setup, $reverted swapped back for hold"
 
+    # Hold by slower flavours
+    set slowed [flavour_swap_hold_up $eco(hold_margin) $eco(setup_margin) $eco(swap_rounds)]
+    puts "eco: [dict size $slowed] cells swapped to a slower flavour for hold"
+
     # Every cell must keep its size, place and orientation, and every net its pins
     lassign [snapshot] cells_after nets_after
-    set changed_layout 0
-    set changed_flavour 0
-    dict for {id state} $cells_after {
-        if {![dict exists $cells_before $id]} {
-            incr changed_layout
-            continue
-        }
-        set before [dict get $cells_before $id]
-        set master_before [[ord::get_db] findMaster [lindex $before 0]]
-        set master_after [[ord::get_db] findMaster [lindex $state 0]]
-        if {[lrange $before 1 end] ne [lrange $state 1 end]
-            || [$master_before getWidth] != [$master_after getWidth]
-            || [$master_before getHeight] != [$master_after getHeight]} {
-            incr changed_layout
-        } elseif {[lindex $before 0] ne [lindex $state 0]} {
-            incr changed_flavour
-        }
-    }
-    dict for {id state} $cells_before {
-        if {![dict exists $cells_after $id]} {
-            incr changed_layout
-        }
-    }
-    set changed_nets 0
-    dict for {id net_pins} $nets_after {
-        if {![dict exists $nets_before $id] || [dict get $nets_before $id] ne $net_pins} {
-            incr changed_nets
-        }
-    }
+    lassign [layout_changes $cells_before $nets_before $cells_after $nets_after] \
+        changed_layout changed_flavour changed_nets
     puts "eco: $changed_flavour cells changed flavour, $changed_layout cells changed size or place, $changed_nets nets changed pins"
     set placement_failed [catch {check_placement -verbose} placement_message]
     set violations 0
@@ -269,6 +354,7 @@ puts $report [format "  mode                       %10s" $eco(mode)]
 if {$eco(mode) eq "in_place"} {
     puts $report [format "  pins over slew, before     %10d" [llength $slew_before]]
     puts $report [format "  drivers swapped for slew   %10d" $swapped_for_slew]
+    puts $report [format "  cells slowed for hold      %10d" [dict size $slowed]]
     puts $report [format "  cells changed flavour      %10d" $changed_flavour]
     puts $report [format "  cells changed size, place  %10d" $changed_layout]
     puts $report [format "  nets changed pins          %10d" $changed_nets]
