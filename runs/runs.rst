@@ -352,3 +352,13 @@ runs that decided something are named in the last column.
      - not routed
      - not reported
      - *Rebuild of run r7b on a new machine*
+   * - r8 rebuild on another new machine, global route without a nested incremental session, N = 2
+     - 5541789 (stages to the tree as run r7c; global route of 63478dc, ECO of 15c7210; 8 threads)
+     - clock tree, global route, detailed route (51,933 violations after the first pass, 0 at the end; 1 h 55 min, 47.4 GB), fill and GDS, ECO in place; whole sign-off run on the ECO database (*Global route without a nested incremental session*)
+     - -11.7 after the tree; -84.0 at global route before repair, -1.9 after; -37.0 extracted after routing; 5.1 after the ECO
+     - -0.09 after the tree; -0.002 after global route; -4.6 extracted after routing; 0 after the ECO
+     - -18.0 after the tree; -32.8 at global route before repair, -13.5 after; -7.1 extracted after routing; -6.1 after the ECO (two endpoints behind xb_beat_sent[13])
+     - 0 (M3 at 63.9%)
+     - 0 (router)
+     - not reported
+     - *Global route without a nested incremental session*

@@ -9,34 +9,38 @@ per egress port and class, and is configured over a byte-wide register ring.
 It is built flat in ASAP7 for a 900 MHz core clock, with 16 descriptor RAMs,
 through the project's own Yosys and OpenROAD Tcl flow.
 
-![Run r7b's ECO database by unit](runs/layout_r7b_units.png)
+![Run r8's ECO database by unit](runs/layout_r8_units.png)
 
-The picture shows run r7b's ECO database, the one that sign-off judged
-(RTL 5541789, flow 88fc20e, `make unit-picture
-UNIT_DB=build/flow/7_eco.odb UNIT_PNG=runs/layout_r7b_units.png`; taps and
+The picture shows run r8's ECO database, the one that sign-off judged last
+(RTL 5541789, flow 15c7210, `make unit-picture
+UNIT_DB=build/flow/7_eco.odb UNIT_PNG=runs/layout_r8_units.png`; taps and
 fill left out): the outline, the 16 descriptor RAMs in four columns, the
 cells coloured by unit and the pin groups of each edge. The egress trackers
 fill the south band above the crossbar pins, the matcher the centre column
 between the RAM columns, the credit tracker the north half and the register
 file and ring node the north edge under their pins; each ingress unit lies
-along its own edge beside its RAMs. `runs/layout_units.png` shows run r3's
-detailed placement and `runs/layout_routed.png` M5 to M7 of the first
-routed database (RTL 8767c55).
+along its own edge beside its RAMs. `runs/layout_r7b_units.png` shows run
+r7b's ECO database, `runs/layout_units.png` run r3's detailed placement and
+`runs/layout_routed.png` M5 to M7 of the first routed database (RTL
+8767c55).
 
-The block is **not signed off**. The frozen RTL's own layout (run r7b,
-RTL 5541789) was routed without a violation, filled, streamed and given the
-flow's timing ECO, which swaps cells' flavours and keeps every wire. The
-whole sign-off run on that database passed setup and hold in both modes at
-SS, TT and FF, DRC, LVS, equivalence, the RTL and gate-level benches and
-the checks of placement, grid and crossings; it misses the slew limit on
-60 pins of a few long nets (worst 390.9 ps against 320 at SS), which only
-buffering mends, and the ECO that buffers and routes again needs more
-memory than the machine has (*Sign-off of run r7b* in `runs/`, and
-`signoff/pending`). The hand-off views are not committed, since the
-database is not signed off. The RTL was frozen at 82918f1 and changed twice
-since, each time for a report of the layout (see "RTL freeze"): the
-crossbar beat now reaches only its own egress tracker, as the last select
-in front of each register.
+The block is **not signed off**. Run r8 rebuilt the frozen RTL's own layout
+(RTL 5541789) from the committed files on a new machine, routed it without
+a violation, filled and streamed it, and gave it the flow's timing ECO,
+which changes only cells' flavours and keeps every wire (*Global route
+without a nested incremental session* in `runs/`). The whole sign-off run
+on that database passed DRC, LVS, equivalence, the RTL and gate-level
+benches, power, IR drop, the grid, placement and crossing checks, and the
+electrical checks: the 60 pins over the slew limit of run r7b are gone,
+since global route now repairs slew at a 20% margin and once more after
+its timing repair. It misses hold at FF by 6.1 ps on 4 endpoints, all
+behind the crossbar beat input `xb_beat_sent[13]`, where one buffered stem
+serves the setup and the hold of 13 registers (see `signoff/pending`).
+The hand-off views are built but not committed, since the database is not
+signed off. The RTL was frozen at 82918f1 and changed twice since, each
+time for a report of the layout (see "RTL freeze"): the crossbar beat now
+reaches only its own egress tracker, as the last select in front of each
+register.
 
 Targets and results
 -------------------
@@ -58,19 +62,19 @@ the figure has not been measured on this commit yet.
 | Clock insertion, mean at SS | at most 200 ps | 265.9 ps (243.7 ps in run r3, flow bfeaa28) | `make cts`, run r7b, RTL 5541789, flow bef2c9f |
 | Port registers from the mean clock arrival | 55 ps | 29.5 ps; the branch's 800 registers, listed as clocked apart for pin timing, up to 80.8 ps ahead | `make cts`, run r7b, RTL 5541789, flow bef2c9f |
 | Crossbar registers' insertion at SS | 150 to 190 ps (plan, given up) | 192.2 to 204.8 ps on their own branch | `make cts`, run r7b, RTL 5541789, flow bef2c9f |
-| Setup at SS after global route and repair | 0 | 0.1 ps (TNS 0) | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
-| Hold at FF after global route and repair | 0 | 3.8 ps | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
-| Global route overflow | 0 | 0 (M3 at 63.55%) | `make grt`, run r7b, RTL 5541789, flow bef2c9f |
-| Setup and hold after routing, with OCV | 0 at SS, TT and FF | every slack item passed in `func` and `shift` at SS, TT and FF (ECO setup 5.4 ps at SS, hold 0.4 ps at FF by the flow's own extraction); before the ECO setup -28.1 ps (func, SS) and output hold in `shift` -20.6 ps (FF) | whole `signoff run`, run r7b ECO database, RTL 5541789, flow 88fc20e |
-| Detailed route | no violation, every net routed | 0 violations, 0 open nets (3 h 57 min, 48.0 GB on 8 threads) | `make drt`, run r7b, RTL 5541789, flow bef2c9f |
-| DRC and LVS | clean | DRC and LVS pass | whole `signoff run`, run r7b ECO database, RTL 5541789, flow 88fc20e |
-| Slew at every pin | 320 ps (the library limit) | 60 pins over at SS in both modes, worst 390.9 ps on a 71-load net; 82 pins, worst 405.2 ps, before the ECO | whole `signoff run`, run r7b ECO database, RTL 5541789, flow 88fc20e |
-| Static IR drop per rail | 2% | 1.23% (VDD), 1.22% (VSS) | whole `signoff run` on the filled database before the ECO, run r7b, RTL 5541789 |
+| Setup at SS after global route and repair | 0 | -1.9 ps (TNS -1.9 ps); 0.1 ps in run r7b | `make grt`, run r8, RTL 5541789, flow 63478dc |
+| Hold at FF after global route and repair | 0 | -13.5 ps (TNS -51.8 ps) behind `xb_beat_sent[13]`; 3.8 ps in run r7b | `make grt`, run r8, RTL 5541789, flow 63478dc |
+| Global route overflow | 0 | 0 (M3 at 63.9%) | `make grt`, run r8, RTL 5541789, flow 63478dc |
+| Setup and hold after routing, with OCV | 0 at SS, TT and FF | every setup item passed in `func` and `shift` at SS, TT and FF; hold at FF -6.1 ps in both modes on 4 endpoints behind `xb_beat_sent[13]` (ECO setup 5.1 ps at SS, hold -6.1 ps at FF by the flow's own extraction; before the ECO -37.0 and -7.1 ps) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
+| Detailed route | no violation, every net routed | 0 violations, 0 open nets (1 h 55 min, 47.4 GB on 8 threads; 3 h 57 min on run r7b's machine) | `make drt`, run r8, RTL 5541789, flow 63478dc |
+| DRC and LVS | clean | DRC and LVS pass | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
+| Slew at every pin | 320 ps (the library limit) | none over the limit (60 pins over, worst 390.9 ps, on run r7b before the slew repair at global route) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
+| Static IR drop per rail | 2% | 1.18% (VDD), 1.22% (VSS) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
 | Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
-| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.8%, -6.8%, -6.8%; 95th percentiles 23.8%, 27.0%, 29.0% (27.5% and 29.2% on M4-M5 and M6-M7 with the fitted table) | `make check-rc-correlation`, run r7b (global route of bef2c9f, ECO database of 88fc20e) |
-| SLVT share of instances | at most 32% | 14.52% of 166,305 standard cells | `make check-vt-share`, run r7b ECO database, flow 88fc20e |
+| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.9%, -7.0%, -7.1%; 95th percentiles 23.6%, 26.8%, 29.0% | `make check-rc-correlation`, run r8 (global route of 63478dc, ECO database of 15c7210) |
+| SLVT share of instances | at most 32% | 14.49% of 166,361 standard cells | `make check-vt-share`, run r8 ECO database, flow 15c7210 |
 | Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup equal, hold 10 ps pessimistic; after the tree: 37.1 and 39.1 ps optimistic | `scripts/stage_margins.py`, RTL 8767c55 |
-| Scan chains | 16, every flop, shift through each | 16 chains, 13,128 flops, all shift | `make check-scan-shift`, run r7b ECO database, flow 88fc20e |
+| Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r8 ECO database, flow 15c7210 |
 | No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
 | Outline | 1.5:1 at 50% starting utilization, die area at most 41,854 um2 (fixed at the freeze) | 167.04 x 250.56 um die (41,854 um2), 51.08% | `make floorplan`, run r3, RTL 5541789 |
 
@@ -104,13 +108,21 @@ Status
   and the ECO stage, whose result sign-off now reads, swapped 212 cells'
   flavours (88fc20e): every slack item then passed (*Sign-off of run
   r7b*).
-* Open: slew on 60 pins of a few long nets (worst 390.9 ps against 320 at
-  SS). Swapping the drivers' flavour took the worst pin from 405.2 to
-  395.5 ps only, since the slew is the wire's. The ECO that buffers and
-  routes again stopped at 20% of its detailed route's first pass, at 47 GB
-  with 13.5 GB of swap in use; a global route that repairs slew with a 25%
-  margin in every round stopped in its incremental route with GRT-0232, and
-  the stage is back to run r7b's rounds.
+* Closed on run r8: slew. Run r7b's sign-off found 60 pins over the slew
+  limit (worst 390.9 ps at SS), and three attempts on that database failed
+  (*Sign-off of run r7b*). Global route now repairs slew and capacitance at
+  a 20% margin before its timing repair and once more after it (63478dc);
+  run r8's sign-off found no pin over the limit.
+* Closed: the global-route stage on this machine's OpenROAD (26Q2). Its
+  repair commands route their own moves, and a session that the stage
+  opened around them made run r7c stop with GRT-0228; the stage now opens
+  one only around legalization (*Global route without a nested incremental
+  session*).
+* Open: hold at FF, -6.1 ps on 4 endpoints behind `xb_beat_sent[13]` in
+  both modes on run r8. Global route's hold repair stopped at -13.5 ps
+  (RSZ-0064), and the ECO's swaps to slower flavours took -7.1 to -6.1 ps
+  only: one buffered stem carries the beat to 13 registers and serves their
+  setup too. The fix belongs to the beat's logic (the issue's first class).
 * Closed at global route, open after it: the crossbar outputs and the beat
   window. The crossbar registers and the other registers behind each beat
   have a clock branch of their own from the pin since 5645628, which holds
@@ -128,14 +140,14 @@ Status
   recorded (*Clock tree levels and stray registers*): larger clusters (242.4 ps), a gated side in fewer stages
   (239.2 ps) and folded branch levels (231.2 ps); the last two were tree-only
   runs whose repair stopped on buffers removed through the database.
-* Run r7c rebuilt run r7b from the committed files on a new machine whose
-  build folder started empty (`make cts`, then `make grt`, 8 threads): every
-  figure read up to the clock tree equals run r7b's (133,384 cells after
-  synthesis; placed setup 0.0 ps; tree setup -11.7 ps at SS and hold
-  -18.0 ps at FF; mean insertion 265.9 ps). Its routed database, and with it
-  a sign-off run that ends with a verdict, are still to come: run r7b's
-  databases went with the old machine (*Rebuild of run r7b on a new
-  machine* in `runs/`).
+* Runs r7c and r8 rebuilt the layout from the committed files on new
+  machines whose build folder started empty: every figure read up to the
+  clock tree equals run r7b's (133,384 cells after synthesis; placed setup
+  0.0 ps; tree setup -11.7 ps at SS and hold -18.0 ps at FF; mean insertion
+  265.9 ps). Run r8 went on to global route, detailed route, fill, the ECO
+  and the whole sign-off run; on its machine each stage took about half of
+  run r7c's time (*Rebuild of run r7b on a new machine*, *Global route
+  without a nested incremental session*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It runs on 8 threads since
@@ -143,20 +155,23 @@ Status
   machine of 47 GiB needs a swap file (*First routing pass*, Memory guard).
   Run r7b's route reached 43.1 GB in its first pass (52,257 violations,
   60 minutes, 61% of them on M2) and 46.9 GB in its second (10,361 left
-  after 76 minutes). The second pass's markers lie mostly in the south band
+  after 76 minutes); run r8's, on a faster machine, 43.1 GB and 46.3 GB
+  (51,933 and 10,101 violations) in 1 h 55 min. The second pass's markers lie mostly in the south band
   of the egress trackers and crossbar pins, the matcher's centre column and
   the north band; 4.6% lie at the RAMs (*Detailed route of run r7b*).
   A rerouting ECO's detailed route runs over the whole die as well and
   needed more than the machine's memory and swap (*Sign-off of run r7b*).
-* Open: extraction correlation at the 95th percentile on M4-M5 (27.0%) and
-  M6-M7 (29.0%) against 25% in run r7b (30.1% and 28.2% on the first routed
-  database), led by coupling that one capacitance per layer can't follow
+* Open: extraction correlation at the 95th percentile on M4-M5 (26.8%) and
+  M6-M7 (29.0%) against 25% in run r8 (27.0% and 29.0% in run r7b, 30.1% and
+  28.2% on the first routed database), led by coupling that one capacitance per layer can't follow
   (*Extraction correlation fit*, *Sign-off of run r7b*).
-* Open: the hand-off views. `make handoff` has built them from run r7b's
-  ECO database, which is not signed off, so no view is committed yet. On that database
-  the timing models read up to 390 ps more slack than flat timing, because a
-  clock-to-output arc holds only the longest path and the input arcs leave
-  out the block's own OCV (*Hand-off views of the first routed database*).
+* Open: the hand-off views. `make handoff` has built them from run r8's
+  ECO database, which is not signed off, so no view is committed yet. On that
+  database the timing models read up to 115.3 ps more hold slack than flat
+  timing at SS (`ing_ready[9]`; 390 ps on the first routed database), and
+  20 to 28 ps on the input groups: a clock-to-output arc holds only the
+  longest path, and the input arcs leave out the block's own OCV (*Hand-off
+  views of the first routed database*).
 * One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
   and is equivalent: with no grant to the port, the forced debit is a debit of
   zero on class 0, which leaves every counter and flag as it was and only
@@ -198,7 +213,12 @@ its checks, the crossbar beat depth check on the synthesized netlist
 (`make check-beat-depth`), `signoff run --early` on the placed database, and
 the floorplan and scan check. These own checks also run on their bad inputs,
 as does the layer direction check of the track set-up (`make
-check-tracks-selftest`, on a technology with M6 turned vertical).
+check-tracks-selftest`, on a technology with M6 turned vertical). Two flow
+procedures have self-tests of their own in CI: the slew list that global
+route and the ECO read (`make check-slew-parse-selftest`, on a report line
+without its violation mark) and the ECO's layout comparison behind its
+check "layout kept" (`make check-eco-layout-selftest`, on a placed database
+with a cell of another size, a moved cell and a net with a pin taken off).
 
 Each stage's database is remade only when the content of its inputs changes
 (the stamps in `build/flow/stamps` hold their sha256, the settings, the tool
