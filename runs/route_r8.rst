@@ -207,3 +207,39 @@ the one left, `_246327_`, feeds the buffer that drives the beat to 13
 registers, whose setup it serves too. This is the crossbar beat input of
 the issue's first class, where hold repair and setup pull against each
 other on one shared stem; an in-place ECO cannot add delay there.
+
+Whole sign-off run of run r8
+----------------------------
+
+`signoff run signoff/sched.toml --record` on the ECO database (signoff
+1.6d, 21:55 to 23:12, beside `make handoff` and the project's own checks)
+ended::
+
+    SIGNOFF FAIL sched (not signed off): 25 passed; failed: slack, electrical, sdc, record; open: rebuilt, faults; not applicable: frozen, antenna, levels
+
+By group: drc, lvs, equiv, rtl, gatesim, bench, coverage, mutants,
+crossings, placement, power, ir (1.18% on VDD, 1.22% on VSS), grid,
+macros, parasitics, corners, constrained, clocks and routing passed.
+
+* slack: 40 of 42; hold at FF in `func` and `shift`, -6.1 ps on 4 of
+  27,612 endpoints behind `xb_beat_sent[13]` (above). Setup passed
+  everywhere (5.1 ps at SS).
+* electrical: its one failure is the stale pending row of the slew, since
+  no pin is over the limit; the row is gone from `signoff/pending`.
+* sdc: the crossbar ports in `shift`, which the shift constraints time from
+  the clock pin and the locked limits' catch-all entry from the mean clock
+  arrival (rows sched:sdc:input_delay/shift and output_delay/shift).
+* record: the run wrote `runs/signoff.csv` (19 figures); its failure is the
+  stale pending row, now gone.
+* faults: 3 of 6 caught; the other three checks fail without their fault
+  (clock report, extraction correlation, stage margins), so their faults
+  cannot be judged yet.
+
+The project's own checks on the same database (`make check-scripts`, and
+`make check-stage-margins` after the run): four-state reset, scan shift (16
+chains), SLVT share (14.49%), beat depth, cell lists and the hand-off
+abstract passed; the clock report (mean insertion 265.9 ps against 200,
+crossbar registers at 192.2 to 204.8 ps against 150 to 190), the extraction
+correlation (95th percentiles 26.8% on M4-M5 and 29.0% on M6-M7 against
+25%), the hand-off timing models (up to 115.3 ps against 5 ps at SS) and
+the post-tree setup margin (56.8 ps pessimistic against at most 30) failed.

@@ -73,7 +73,7 @@ the figure has not been measured on this commit yet.
 | Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
 | Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.9%, -7.0%, -7.1%; 95th percentiles 23.6%, 26.8%, 29.0% | `make check-rc-correlation`, run r8 (global route of 63478dc, ECO database of 15c7210) |
 | SLVT share of instances | at most 32% | 14.49% of 166,361 standard cells | `make check-vt-share`, run r8 ECO database, flow 15c7210 |
-| Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup equal, hold 10 ps pessimistic; after the tree: 37.1 and 39.1 ps optimistic | `scripts/stage_margins.py`, RTL 8767c55 |
+| Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup and hold 5.0 ps pessimistic; after the tree: hold 23.7 ps pessimistic, setup 56.8 ps pessimistic (its 40 ps margin is too large now that global route repairs) | `make check-stage-margins`, run r8 ECO database, flow 15c7210 |
 | Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r8 ECO database, flow 15c7210 |
 | No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
 | Outline | 1.5:1 at 50% starting utilization, die area at most 41,854 um2 (fixed at the freeze) | 167.04 x 250.56 um die (41,854 um2), 51.08% | `make floorplan`, run r3, RTL 5541789 |
