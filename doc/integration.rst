@@ -286,10 +286,10 @@ routed database, and the README says so.
        obstructions on each layer where the block has metal, and `VDD` and
        `VSS` on M9
    * - `sched_ss.lib`, `sched_tt.lib`, `sched_ff.lib`
-     - timing model of each corner: setup and hold of each input,
-       clock-to-output of each output, the capacitance of the clock pins and
-       the clock insertion (minimum and maximum clock tree path) of `clk`
-       and `ring_clk`
+     - timing model of each corner: setup and hold of each input, the
+       longest and the shortest clock-to-output of each output, the
+       capacitance of the clock pins and the clock insertion (minimum and
+       maximum clock tree path) of `clk` and `ring_clk`
    * - `sched.v`, `sched_power.v`
      - netlist without fill and tap cells, without and with `VDD` and `VSS`
    * - `sched_ss.spef`, `sched_tt.spef`, `sched_ff.spef`
@@ -306,23 +306,29 @@ files and `manifest.sha256` into `views/`, where they are committed. The
 manifest gives the sha256 of the GDS, the netlists and the SPEF files of the
 same build. Sign-off holds each committed view equal to the one just built.
 
-The timing models were written from the `func` constraints without port
-drivers, because `write_timing_model` counts the clock port's driving cell
-into every arc. They hold no derate and no clock uncertainty, so you apply
-your own to the block's cell, as to any other. Two limits of the model
-remain, and `make check-handoff-timing` measures both against flat timing.
+The timing models are written from the `func` constraints. The session
+that writes a model times every port of the routed block itself, with zero
+port delay against the port's clock and no uncertainty, and the model's
+arcs are set to what it measures. Apply your own derates and uncertainty to
+the block's cell, as to any other.
 
-* The setup and hold arcs of the inputs are single values, which a cell
-  delay derate does not scale. The on-chip variation of the block's own paths
-  behind an input is therefore missing from them.
-* Each clock-to-output arc holds the longest path to its output. Where an
-  output has paths of very different length, its earliest change comes much
-  sooner than the model shows. This is the case for the ready and valid
-  outputs that a reset copy gates (`ing_ready`, `ing_gnt_valid`,
-  `xb_sel_valid`, `ring_out_valid`), whose own register is close to the pin.
+* Each output has two clock-to-output arcs, of its longest and of its
+  shortest path, without derates, so that your cell derate scales them as
+  it does any cell delay. They lie in the values `longest` and `shortest` of
+  the cell's mode `path`. Select no mode, so that setup takes the longest
+  path and hold the shortest. The two differ most on the ready and valid
+  outputs that a reset copy gates (`ing_ready[9]` at SS: 581 against
+  459 ps).
+* The setup and hold arcs of the inputs hold the block's own derates (5%,
+  and 10% on the RAMs) on its data and clock paths, since a cell delay
+  derate does not reach a constraint arc. Set no check derate on the block.
+* The arcs follow the transition at the clock pin and at each data input,
+  and the load on each output. They are measured with ideal edges and the
+  specification's 10 fF, and again with 40 ps edges and 40 fF, and are
+  linear in between and beyond.
 
-Time hold at the top flat, from `sched.v` with its SPEF, and use the models
-for setup and for planning.
+At SS, with 30 ps edges on every input and clock and 30 fF on every output,
+the models read within 1.4 ps of flat timing.
 
 Two checks read the views. `make check-handoff-lef` compares the abstract
 with the routed database: the size, the pin names, directions and shapes,

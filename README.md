@@ -166,12 +166,11 @@ Status
   28.2% on the first routed database), led by coupling that one capacitance per layer can't follow
   (*Extraction correlation fit*, *Sign-off of run r7b*).
 * Open: the hand-off views. `make handoff` has built them from run r8's
-  ECO database, which is not signed off, so no view is committed yet. On that
-  database the timing models read up to 115.3 ps more hold slack than flat
-  timing at SS (`ing_ready[9]`; 390 ps on the first routed database), and
-  20 to 28 ps on the input groups: a clock-to-output arc holds only the
-  longest path, and the input arcs leave out the block's own OCV (*Hand-off
-  views of the first routed database*).
+  ECO database, which is not signed off, so no view is committed yet. The
+  timing models now read within 0.01 ps of flat timing at all three corners
+  on that database, against 115.3 ps at SS before: each output has arcs of
+  its longest and its shortest path, and the input arcs hold the block's own
+  OCV (*Hand-off timing models measured in their own session*).
 * One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
   and is equivalent: with no grant to the port, the forced debit is a debit of
   zero on class 0, which leaves every counter and flag as it was and only
