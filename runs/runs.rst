@@ -362,3 +362,13 @@ runs that decided something are named in the last column.
      - 0 (router)
      - not reported
      - *Global route without a nested incremental session*
+   * - r8 ECO with hold buffers, two attempts on run r8's fill database, N = 2
+     - 5541789 (run r8's routed and filled database; ECO of this record's commit run from a working tree, 8 threads)
+     - ECO: flavour swaps as run r8, then 30 and 8 hold buffers and a detailed route of their nets; both routes stopped in their third pass with DRT-1231 on a pin no buffer touches, so no database was written (*Hold buffers in the ECO on run r8*)
+     - 5.1 after the swaps, unchanged by the buffers on the estimate
+     - 0 after the swaps
+     - -6.1 after the swaps; 5.0 and 2.2 with the buffers on the estimate, not routed
+     - not run (global route incremental only)
+     - 395, 321 (attempt 1); 349, 313 (attempt 2) after the router's first two passes
+     - not reported
+     - *Hold buffers in the ECO on run r8*

@@ -9,12 +9,14 @@
 #           routed; the stage checks that and streams the GDS again.
 #           Drivers of nets over the slew limit take their fastest flavour,
 #           setup is repaired by flavour swaps to faster ones, and hold by
-#           swaps to slower ones where setup allows.
+#           swaps to slower ones where setup allows. Register pins that
+#           are still short of hold then get a buffer where setup allows,
+#           and the new buffers' nets are routed again. The router then
+#           passes over the whole die, with the memory of a full route.
 # reroute   repairs with every move (sizing, buffers, pin swaps), legalizes
 #           the new and resized cells and routes the touched nets again.
-#           On this design the router's pass over the whole die needs more
-#           memory than the machine has (see the run record of the ECO on
-#           run r7b), so it is not the default.
+#           It touches far more nets than the hold buffers, and is not the
+#           default.
 
 source flow/settings.tcl
 source flow/settings_late.tcl
@@ -285,6 +287,170 @@ proc flavour_swap_hold_up {hold_margin setup_margin rounds} {
     return $swaps
 }
 
+# Cells of a snapshot without the fill and the cells given by id
+proc without_fill {cells ids} {
+    set kept [dict create]
+    dict for {id state} $cells {
+        if {$id ni $ids && ![string match FILLER* [lindex $state 0]]} {
+            dict set kept $id $state
+        }
+    }
+    return $kept
+}
+
+# Open the routing session of the changes: the fill comes out, and the
+# global router starts from the routed database
+proc open_route_session {spef} {
+    global grt
+    foreach {layer adjustment} $grt(layer_adjustments) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    remove_fillers
+    global_route -start_incremental
+
+    # Estimate every net from the global route, so that a net that a move
+    # changes is estimated again, and read the extraction back over the rest
+    estimate_parasitics -global_routing
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+
+    # Set up the detailed placer, which the resizer calls on each new buffer
+    # (a floating-point exception in dpl otherwise), with every cell locked
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# Input pins of the worst hold path to a pin at FF or SS, from the endpoint
+# back, without ports and the launching register's clock pin. Each search's
+# pins are read before the next search, which frees the paths of the one
+# before.
+proc hold_path_inputs {name} {
+    set worst_slack 1e9
+    set inputs {}
+    foreach corner {ff ss} {
+        set path [lindex [find_timing_paths -path_delay min -corner $corner -to [get_pins $name]] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set slack [get_property $path slack]
+        if {$slack >= $worst_slack} {
+            continue
+        }
+        set worst_slack $slack
+        set inputs {}
+        foreach point [lrange [get_property $path points] 1 end] {
+            set pin [get_property $point pin]
+            if {![sta::Pin_is_top_level_port $pin] && [get_property $pin direction] eq "input"} {
+                set inputs [linsert $inputs 0 [get_full_name $pin]]
+            }
+        }
+    }
+    return $inputs
+}
+
+# Hold by buffers: each register pin still below the hold margin at FF or SS
+# gets a buffer in front of the input on its worst hold path that has the
+# most setup slack, beside that input's cell. A buffer in front of the
+# register pin itself costs setup about 2.6 times what it gives hold (28 ps
+# at SS for 11 ps at FF), so a side input that only the short path takes is
+# the better place. A buffer is kept only if hold at the register pin
+# improves, setup through the buffer keeps the setup margin and the worst
+# setup gets no worse. A net that the buffer cuts loses its extracted
+# parasitics and takes the global route's estimate, whose wire delays to
+# single pins differ by a few ps, so the pins are collected again in each
+# round, until none is left or a round keeps no buffer. Returns the new
+# buffers' names.
+proc hold_buffers {hold_margin setup_margin buffer_cell per_pin rounds} {
+    set buffers {}
+    set count [dict create]
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins {}
+        foreach corner {ff ss} {
+            foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+                    -group_path_count 1000 -endpoint_path_count 1] {
+                set pin [get_property $path endpoint]
+                set name [get_full_name $pin]
+                if {[sta::Pin_is_top_level_port $pin]} {
+                    puts "eco: hold at port $name below the margin, left to the report"
+                } elseif {$name ni $pins} {
+                    lappend pins $name
+                }
+            }
+        }
+        set kept 0
+        foreach name $pins {
+            set hold [get_property [get_pins $name] slack_min]
+            if {$hold >= $hold_margin || ([dict exists $count $name] && [dict get $count $name] >= $per_pin)} {
+                continue
+            }
+
+            # Choose the input with the most setup slack
+            set target ""
+            set target_slack -1e9
+            foreach input [hold_path_inputs $name] {
+                set slack [get_property [get_pins $input] slack_max]
+                if {$slack ne "" && $slack ne "INF" && $slack > $target_slack} {
+                    set target $input
+                    set target_slack $slack
+                }
+            }
+            if {$target eq "" || $target_slack < $setup_margin} {
+                puts [format "eco: %s hold %.1f ps, no input with setup to spare" $name $hold]
+                continue
+            }
+
+            # Insert the buffer beside the input's cell
+            set setup_before [corner_worst_slack max ss]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $target]]]
+            set box [$inst getBBox]
+            set location [list [micron [$box xMin]] [micron [$box yMin]]]
+            incr ::eco_buffers_tried
+            insert_buffer -buffer_cell $buffer_cell -load_pins [list $target] -location $location \
+                -buffer_name eco_hold -net_name eco_hold_net
+            # The resizer appends a number to the name given
+            set driver [get_pins -of_objects [get_nets -of_objects [get_pins $target]] -filter "direction==output"]
+            set buffer [get_full_name [get_cells -of_objects $driver]]
+            if {![string match eco_hold* $buffer]} {
+                error "eco: no new buffer in front of $target (driver $buffer)"
+            }
+
+            # Keep it only if it serves
+            set hold_after [get_property [get_pins $name] slack_min]
+            set setup_through [get_property $driver slack_max]
+            set setup_worst [corner_worst_slack max ss]
+            if {$setup_through < $setup_margin || $hold_after <= $hold + 0.01
+                    || $setup_worst < min($setup_before, $setup_margin) - 0.01} {
+                remove_buffers $buffer
+                puts [format "eco: %s hold %.1f ps, a buffer at %s would leave setup %.1f and hold %.1f ps, not kept" \
+                    $name $hold $target $setup_through $hold_after]
+                continue
+            }
+            lappend buffers $buffer
+            dict incr count $name
+            incr kept
+            puts [format "eco: %s hold %.1f to %.1f ps by %s at %s, setup through it %.1f ps" \
+                $name $hold $hold_after $buffer $target $setup_through]
+        }
+        set worst [expr {min([corner_worst_slack min ff], [corner_worst_slack min ss])}]
+        puts [format "eco: hold buffer round %d, %d pins below %.1f ps, %d buffers kept, worst hold %.1f ps" \
+            $round [llength $pins] $hold_margin $kept $worst]
+        if {$kept == 0} {
+            break
+        }
+    }
+    return $buffers
+}
+
 if {$eco(mode) ni {in_place reroute}} {
     error "eco: unknown mode $eco(mode)"
 }
@@ -321,15 +487,48 @@ if {$eco(mode) eq "in_place"} {
     set slowed [flavour_swap_hold_up $eco(hold_margin) $eco(setup_margin) $eco(swap_rounds)]
     puts "eco: [dict size $slowed] cells swapped to a slower flavour for hold"
 
-    # Every cell must keep its size, place and orientation, and every net its pins
-    lassign [snapshot] cells_after nets_after
-    lassign [layout_changes $cells_before $nets_before $cells_after $nets_after] \
-        changed_layout changed_flavour changed_nets
-    puts "eco: $changed_flavour cells changed flavour, $changed_layout cells changed size or place, $changed_nets nets changed pins"
-    set placement_failed [catch {check_placement -verbose} placement_message]
+    # Hold by buffers where the swaps were not enough, routed at once
+    # BUFx2 in RVT is the slowest buffer that the cell lists keep (the hold
+    # cells HB* are barred), about 11 ps at FF and 28 ps at SS. The step is
+    # off (an empty cell name) until its route has ended clean once: on run
+    # r8 the router stopped twice with DRT-1231 in its third pass (*Hold
+    # buffers in the ECO on run r8*). A local override can set the cell.
+    if {![info exists eco(hold_buffer_cell)]} {
+        set eco(hold_buffer_cell) ""
+    }
+    # Buffers go only where hold is below 2 ps: each one puts a cell into a
+    # routed neighbourhood, and the router's passes over the whole die take
+    # about 20 minutes each on this design
+    set eco(hold_buffer_margin) 2
+    set eco(hold_buffers_per_pin) 2
+    set eco(hold_buffer_rounds) 3
+    set hold_left [expr {min([corner_worst_slack min ff], [corner_worst_slack min ss])}]
+    set buffers {}
+    set ::eco_buffers_tried 0
     set violations 0
     set moved {}
     set touched {}
+    if {$hold_left < $eco(hold_buffer_margin) && $eco(hold_buffer_cell) ne ""} {
+        open_route_session $spef
+        set buffers [hold_buffers $eco(hold_buffer_margin) $eco(setup_margin) $eco(hold_buffer_cell) \
+            $eco(hold_buffers_per_pin) $eco(hold_buffer_rounds)]
+        puts "eco: [llength $buffers] hold buffers kept"
+        source flow/scripts/eco_route.tcl
+    } else {
+        set placement_failed [catch {check_placement -verbose} placement_message]
+    }
+
+    # Every cell but the new buffers and the fill must keep its size, place
+    # and orientation, and only the buffers' nets and the nets they were cut
+    # from may change pins
+    set buffer_ids {}
+    foreach name $buffers {
+        lappend buffer_ids [[$block findInst $name] getId]
+    }
+    lassign [snapshot] cells_after nets_after
+    lassign [layout_changes [without_fill $cells_before {}] $nets_before [without_fill $cells_after $buffer_ids] $nets_after] \
+        changed_layout changed_flavour changed_nets
+    puts "eco: $changed_flavour cells changed flavour, $changed_layout other cells changed size or place, $changed_nets nets changed pins"
 } else {
     source flow/scripts/eco_reroute.tcl
 }
@@ -355,6 +554,9 @@ if {$eco(mode) eq "in_place"} {
     puts $report [format "  pins over slew, before     %10d" [llength $slew_before]]
     puts $report [format "  drivers swapped for slew   %10d" $swapped_for_slew]
     puts $report [format "  cells slowed for hold      %10d" [dict size $slowed]]
+    puts $report [format "  hold buffers               %10d" [llength $buffers]]
+    puts $report [format "  nets routed again          %10d" [llength $touched]]
+    puts $report [format "  router violations          %10d" $violations]
     puts $report [format "  cells changed flavour      %10d" $changed_flavour]
     puts $report [format "  cells changed size, place  %10d" $changed_layout]
     puts $report [format "  nets changed pins          %10d" $changed_nets]
@@ -368,10 +570,13 @@ report_corner_timing $report "After the ECO, extracted"
 
 puts $report "\nECO checks"
 if {$eco(mode) eq "in_place"} {
-    check_result $report "layout kept" [expr {$changed_layout == 0 && $changed_nets == 0}] \
-        "$changed_layout cells changed size or place, $changed_nets nets changed pins"
-} else {
-    check_result $report "no violations" [expr {$violations == 0}] "$violations violations"
+    check_result $report "layout kept" [expr {$changed_layout == 0 && $changed_nets <= 2 * $::eco_buffers_tried}] \
+        "$changed_layout cells besides [llength $buffers] hold buffers changed size or place, $changed_nets nets changed pins ($::eco_buffers_tried buffers tried)"
+}
+check_result $report "no violations" [expr {$violations == 0}] "$violations violations"
+if {[llength $touched] > 0} {
+    check_result $report "every net routed" [expr {$open_nets == 0}] "$open_nets open"
+    check_result $report "antennas" [expr {$antenna_nets == 0}] "$antenna_nets nets over the ratio"
 }
 check_result $report "no slew violation" [expr {[llength $slew_final] == 0}] "[llength $slew_final] pins over the slew limit"
 check_result $report "legal placement" [expr {!$placement_failed}] [expr {$placement_failed ? $placement_message : "check_placement clean"}]

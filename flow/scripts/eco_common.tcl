@@ -61,3 +61,24 @@ proc layout_changes {cells_before nets_before cells_after nets_after} {
     }
     return [list $changed_layout $changed_flavour $changed_nets]
 }
+
+# Signal nets with two pins or more and no wire
+proc open_signal_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] eq "NULL"
+            && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Nets over the antenna ratio, or -1 when the checker's count is not found
+proc antenna_violations {} {
+    tee -variable text -quiet {check_antennas}
+    if {![regexp {Found (\d+) net violations} $text -> count]} {
+        return -1
+    }
+    return $count
+}
