@@ -36,8 +36,11 @@ since global route now repairs slew at a 20% margin and once more after
 its timing repair. It misses hold at FF by 6.1 ps on 4 endpoints, all
 behind the crossbar beat input `xb_beat_sent[13]`, where one buffered stem
 serves the setup and the hold of 13 registers (see `signoff/pending`).
-The hand-off views are built but not committed, since the database is not
-signed off. The RTL was frozen at 82918f1 and changed twice since, each
+The ECO can now place hold buffers in front of the beat's own gate inputs,
+but its route of them has not ended clean (*Hold buffers in the ECO on run
+r8*), so that step is off. The hand-off views of that database are committed
+in `views/`, and sign-off's `rebuilt` check holds them equal to the views
+that `make handoff` builds. The RTL was frozen at 82918f1 and changed twice since, each
 time for a report of the layout (see "RTL freeze"): the crossbar beat now
 reaches only its own egress tracker, as the last select in front of each
 register.
@@ -72,6 +75,7 @@ the figure has not been measured on this commit yet.
 | Static IR drop per rail | 2% | 1.18% (VDD), 1.22% (VSS) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
 | Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
 | Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.9%, -7.0%, -7.1%; 95th percentiles 23.6%, 26.8%, 29.0% | `make check-rc-correlation`, run r8 (global route of 63478dc, ECO database of 15c7210) |
+| Hand-off timing models against flat timing | 5 ps | 0.00 ps at SS, TT and FF (115.3, 93.3 and 80.8 ps before) | `make check-handoff-timing`, run r8 ECO database, flow beb6e14 |
 | SLVT share of instances | at most 32% | 14.49% of 166,361 standard cells | `make check-vt-share`, run r8 ECO database, flow 15c7210 |
 | Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup and hold 5.0 ps pessimistic; after the tree: hold 23.7 ps pessimistic, setup 56.8 ps pessimistic (its 40 ps margin is too large now that global route repairs) | `make check-stage-margins`, run r8 ECO database, flow 15c7210 |
 | Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r8 ECO database, flow 15c7210 |
@@ -122,7 +126,20 @@ Status
   both modes on run r8. Global route's hold repair stopped at -13.5 ps
   (RSZ-0064), and the ECO's swaps to slower flavours took -7.1 to -6.1 ps
   only: one buffered stem carries the beat to 13 registers and serves their
-  setup too. The fix belongs to the beat's logic (the issue's first class).
+  setup too. A third attempt put 8 hold buffers in front of the beat's own
+  gate inputs (worst hold 2.2 ps at unchanged setup on the estimate), but
+  the router's passes over the whole die took about 20 minutes and 47 GB
+  each and twice stopped with DRT-1231 in the third pass, on a pin that no
+  buffer touches (*Hold buffers in the ECO on run r8*). Left: that route, or
+  the beat's logic beside its pins or from registered state.
+* Open: the crossbar ports in `shift`. The shift constraints time them from
+  the clock pin, as the plan times the crossbar interface, and the locked
+  limits count every port in `shift` from the mean clock arrival, so the
+  `sdc` check fails on them. Timed from the mean arrival, 76 of the 80
+  crossbar outputs would miss hold in `shift` by up to 18.4 ps, and 40 of
+  them have too little func setup for a buffer to mend it. The locked entry
+  is taken to misstate the requirement here and is not changed; the row
+  stays open until it is settled.
 * Closed at global route, open after it: the crossbar outputs and the beat
   window. The crossbar registers and the other registers behind each beat
   have a clock branch of their own from the pin since 5645628, which holds
@@ -159,18 +176,22 @@ Status
   (51,933 and 10,101 violations) in 1 h 55 min. The second pass's markers lie mostly in the south band
   of the egress trackers and crossbar pins, the matcher's centre column and
   the north band; 4.6% lie at the RAMs (*Detailed route of run r7b*).
-  A rerouting ECO's detailed route runs over the whole die as well and
-  needed more than the machine's memory and swap (*Sign-off of run r7b*).
+  An ECO's detailed route runs over the whole die as well: for 8 new
+  buffers on run r8 it peaked at 47.3 GB with swap in use, about 20 minutes
+  a pass (*Hold buffers in the ECO on run r8*).
 * Open: extraction correlation at the 95th percentile on M4-M5 (26.8%) and
   M6-M7 (29.0%) against 25% in run r8 (27.0% and 29.0% in run r7b, 30.1% and
   28.2% on the first routed database), led by coupling that one capacitance per layer can't follow
   (*Extraction correlation fit*, *Sign-off of run r7b*).
-* Open: the hand-off views. `make handoff` has built them from run r8's
-  ECO database, which is not signed off, so no view is committed yet. The
-  timing models now read within 0.01 ps of flat timing at all three corners
-  on that database, against 115.3 ps at SS before: each output has arcs of
-  its longest and its shortest path, and the input arcs hold the block's own
-  OCV (*Hand-off timing models measured in their own session*).
+* Closed on run r8's ECO database: the hand-off views. The timing models
+  now read within 0.01 ps of flat timing at SS, TT and FF, against 115.3 ps
+  at SS before: each output has arcs of its longest and its shortest path,
+  and the input arcs hold the block's own OCV (*Hand-off timing models
+  measured in their own session*). The check measures the ports at the
+  conditions that the models are measured at; away from them (30 ps edges,
+  30 fF loads) the models read within 1.3 ps at SS, and TT and FF were not
+  tried there. The views are committed in `views/` from a database that is
+  not signed off.
 * One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
   and is equivalent: with no grant to the port, the forced debit is a debit of
   zero on class 0, which leaves every counter and flag as it was and only
