@@ -139,3 +139,20 @@ and the tree's stamp was written again for it. Its scan chains equal those
 in run r8's `4_cts.odb`: for each of the 13,128 scan flip-flops, the cell
 that drives its scan input through any buffers is the same in both. Only
 the late stages' own thread count (`LATE_THREADS=8`) rebuilds nothing.
+
+Partial sign-off on the committed views
+---------------------------------------
+
+With `make eco` giving the signed-off database again, a partial sign-off
+run on it (`signoff run signoff/sched.toml --only rebuilt,sdc,slack`, its
+own `--out`) read::
+
+    FAIL  rebuilt      6 of 7 items passed, 5 s   (the stale pending row)
+    OPEN  slack        40 of 42 items passed, 790 s
+    OPEN  sdc          19 of 21 items passed, 2440 s
+    figures: period_ns=1.111 setup_slack_ns=0.005053 hold_slack_ns=-0.006091
+
+With the `sched:rebuilt` row removed, `--only rebuilt` passed 6 of 6. The
+open items are the two hold rows and the two shift port rows of
+`signoff/pending`. The other checks were not run again on this database,
+which is byte for byte the one that run r8's whole sign-off read.
