@@ -7,8 +7,9 @@ registers of egress tracker 13 behind the crossbar beat input
 `xb_beat_sent[13]`. The in-place ECO had taken every cell of that path but
 one shared buffer to its slowest flavour already. This record covers the
 ECO step that adds hold buffers and routes them, run on run r8's routed
-database (RTL 5541789) with 8 threads, and a trial of the shift
-constraints that the locked limits ask for.
+database (RTL 5541789) with 8 threads, the two attempts that routed them
+clean and the sign-off of the result, and a trial of the shift constraints
+that the locked limits ask for.
 
 The hold path
 -------------
@@ -85,19 +86,106 @@ the handler had no pin to unroute and stopped the stage, as it now must.
 No database was written. The handler now reads the pin from the router's
 line in the stage's log; that path has not run yet.
 
-Where it stands
----------------
+Attempt 3: the scan input's net routed afresh
+---------------------------------------------
 
-On the estimate, 8 buffers leave the worst hold at 2.2 ps and setup
-unchanged, so the step would close the hold item if its route ended clean.
-It has not: each of the router's passes over the whole die takes about
-20 minutes and the machine's whole memory, the violations fell only from
-349 to 313 in the first pass, and twice the third pass stopped on a pin
-that no buffer touches (`u_ingress_gen[15].u_ingress.head_valid[60]_reg/SI`).
-The step is therefore off by default (`eco(hold_buffer_cell)` empty), so
-that `make eco` gives the database that sign-off read. Not tried yet:
-unrouting that pin's net before the route, and routing the new nets in a
-session that holds every other wire fixed.
+Both earlier routes had stopped on the same scan input,
+`u_ingress_gen[15].u_ingress.head_valid[60]_reg/SI`, which no buffer
+touches. The ECO now takes a list of pins whose nets lose their wires before
+the route (`eco(release_pins)`), so that the router builds them again from
+their guides, and this pin is the list's one entry. The database holds the
+instance name with its brackets escaped, which the first try of this run
+missed: it skipped the pin and was stopped by hand. A pin that the
+database does not hold now stops the stage.
+
+With the same 8 buffers and 12 nets, the route ended clean::
+
+    pin access and track assignment    8 min
+    iteration 0    20 min 16 s    350 violations    peak 47.8 GB
+    iteration 1    19 min 33 s    313 violations
+    iteration 2     3 min 10 s    312 violations
+    iteration 3     2 min 26 s      3 violations
+    iterations 4 to 6               0 violations at the end
+    whole stage    65 min, peak resident 49.0 GB (with swap)
+
+About 310 of the markers of the first passes are the router's own view of
+the routed block, which it reads back from the database, since they appear
+with 30, 8 and 8 buffers alike; the router cleared them in its fourth pass.
+The flow's extraction then read setup 3.5 ps at SS and hold 2.1 ps at FF.
+
+Sign-off on that database passed every check up to `slack` but hold at FF
+in both modes, now -2.4 ps on 3 endpoints of ingress port 9, the worst
+`ing_desc[634]` to `u_ingress_gen[9].u_ingress.skid_desc0[58]_reg/D`. The
+flow timed the same path at 4.8 ps. The difference is the reference pin of
+the port's input delay. With both corners loaded, the constraints refer the
+ports to the register nearest the mean arrival at SS and FF together
+(`u_ingress_gen[3].u_ingress.head_slot[10]_reg`, 192.0 ps at FF).
+Sign-off loads one corner at a time and took the register nearest the FF
+mean (`u_matcher.out_blocked[11]_reg`, 184.8 ps). The run was stopped after
+`power`, so it wrote no figures.
+
+Attempt 4: port hold at FF from the FF mean
+-------------------------------------------
+
+The ECO now moves each port's min delay by the difference between the two
+registers at FF, after the extraction is read, and keeps the reference pin
+(OpenSTA can't replace a reference pin). On the database of attempt 3 this
+read the worst path at -2.9 ps, 0.5 ps below sign-off's figure, with
+2,197 port min delays moved (7.7 ps for `clk`, 0.8 ps for `ring_clk`).
+
+On run r8's routed database the ECO moved them by 9.0 ps. The flavour
+swaps for hold then slowed 49 cells (26 before), and three rounds placed
+13 buffers: the 8 of the earlier attempts and 5 on the data inputs of the
+skid registers of ingress ports 1, 8 and 9, each in front of the gate
+input on the path with the most setup slack (255 to 299 ps through it).
+The estimate left the worst hold at 2.1 ps. 21 nets were routed again,
+with the scan input's net, and the route ended clean once more::
+
+    iteration 0    20 min 12 s    379 violations    peak 47.8 GB
+    iteration 1    20 min 42 s    313 violations
+    iteration 2     3 min  7 s    312 violations
+    iteration 3     2 min 35 s      3 violations
+    iterations 4 to 6               0 violations at the end
+    whole stage    66 min, peak resident 49.0 GB (with swap)
+
+The stage's own figures after extraction::
+
+    After the ECO, extracted
+      corner    setup WNS      setup TNS     hold WNS       hold TNS
+      ss              3.3            0.0         21.2            0.0
+      ff            131.8            0.0         -0.1           -0.1
+
+The stage keeps the shift that it measured before the route. A session
+that read the ECO database afresh measured 7.6 ps, not 9.0 ps, since the
+route changed the clock wires' extraction a little, and read hold at FF
+1.3 ps (`u_ingress_gen[9].u_ingress.skid_desc1[49]_reg/D`) and setup
+3.3 ps at SS. The stage's own hold figure is therefore 1.4 ps pessimistic.
+Measuring the shift again after the extraction is not done yet.
+
+Sign-off of the ECO database
+----------------------------
+
+The whole sign-off run (`signoff run signoff/sched.toml --record`) on the
+database of attempt 4 passed every slack item, hold at FF included, in both
+modes::
+
+    PASS  slack        42 of 42 items passed
+    OPEN  sdc          19 of 21 items passed   (the two shift port rows)
+    OPEN  faults       3 of 6 items passed     (the three pending faults)
+    figures: setup_slack_ns=0.003304 hold_slack_ns=0.001803
+    SIGNOFF OPEN sched (not signed off): 28 passed; open: sdc, faults
+
+Every other check passed on this database, DRC, LVS, equivalence, the
+gate-level bench, power and IR drop among them. The project's own checks
+were run on it too: scan shift, SLVT share, four-state reset, the hand-off
+abstract and the hand-off timing models (largest difference 0.00 ps)
+passed, and the clock report and the extraction correlation failed on
+their pending rows (M4-M5 26.7%, M6-M7 29.0%). The stage margin check could
+not run, since the tree stage's report was emptied by the stopped rerun
+described below; its figures by hand stand in the pending list.
+
+The hold buffer step is now on by default (`eco(hold_buffer_cell)` is
+`BUFx2_ASAP7_75t_R`), and `make eco` builds this database.
 
 Crossbar ports in shift from the mean arrival
 ---------------------------------------------

@@ -372,3 +372,13 @@ runs that decided something are named in the last column.
      - 395, 321 (attempt 1); 349, 313 (attempt 2) after the router's first two passes
      - not reported
      - *Hold buffers in the ECO on run r8*
+   * - r8e ECO with hold buffers routed, on run r8's fill database, N = 2
+     - 5541789 (run r8's routed and filled database; ECO of this record's commit, 8 threads)
+     - ECO: flavour swaps, 49 cells slowed for hold, 13 hold buffers, 21 nets routed again (379, 313, 312, 3 violations after the first four passes, 0 at the end; 66 min, 49.0 GB with swap); whole sign-off run on the result, SIGNOFF OPEN on the shift port rows and three faults only (*Hold buffers in the ECO on run r8*)
+     - 3.3 by the flow's extraction and by sign-off
+     - 0
+     - -0.1 by the stage (port shift measured before the route), 1.3 read afresh; 1.8 by sign-off in both modes
+     - not run (global route incremental only)
+     - 0 (router); sign-off DRC passed
+     - 19,202 (sign-off)
+     - *Hold buffers in the ECO on run r8*

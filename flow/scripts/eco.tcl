@@ -46,6 +46,66 @@ if {![file exists $spef]} {
 foreach corner {ss ff} {
     read_spef -corner $corner $spef
 }
+
+# Time the ports' hold at FF from the FF's own mean-arrival register
+# With both corners loaded, the constraints refer the ports to the register
+# nearest the mean at SS and FF together, while sign-off loads one corner at
+# a time and takes the register nearest the FF mean. On run r8 the two lay
+# 7.2 ps apart at FF, so the ECO saw 4.8 ps of hold on ing_desc[634] where
+# sign-off read -2.4 ps (*Hold buffers in the ECO on run r8*). Each port's
+# min delay moves by that difference, and its reference pin stays.
+proc register_nearest_mean {clock corner} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set ranked {}
+    dict for {pin corners} $pins {
+        set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $rising $name $corner]} {
+            continue
+        }
+        set time [dict get $rising $name $corner]
+        lappend ranked [list [expr {abs($time - [dict get $means $corner])}] [sta::get_full_name $pin] $time]
+    }
+    if {[llength $ranked] == 0} {
+        error "eco: no register of $name has an upright clock at $corner"
+    }
+    return [lrange [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 1 2]
+}
+proc align_port_hold {corner} {
+    # Update the arrivals first, since a freshly read extraction has none
+    sta::worst_slack_cmd max
+    set shifts {}
+    foreach key [array names ::clock_arrival::chosen] {
+        lassign [split $key ,] clock label
+        set rising [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+        lassign [register_nearest_mean $clock $corner] nearest nearest_time
+        set shift [sta::time_sta_ui [expr {[dict get $rising $clock $corner] - $nearest_time}]]
+        dict set shifts $label $shift
+        puts [format "eco: %s ports refer to %s, %.1f ps after %s at %s" $clock $label $shift $nearest $corner]
+    }
+    set sdc_file [file join $::late(flow_dir) reports 7_eco_ports.sdc]
+    write_sdc -no_timestamp $sdc_file
+    set channel [open $sdc_file]
+    set moved 0
+    while {[gets $channel line] >= 0} {
+        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+            $line -> direction value clock label port]} {
+            continue
+        }
+        if {![dict exists $shifts $label]} {
+            error "eco: $port refers to $label, which no clock chose"
+        }
+        set shift [dict get $shifts $label]
+        set value [expr {$direction eq "input" ? $value - $shift : $value + $shift}]
+        set_${direction}_delay $value -clock $clock -min -reference_pin [get_pins $label] [get_ports $port]
+        incr moved
+    }
+    close $channel
+    if {$moved == 0 && [dict size $shifts] > 0} {
+        error "eco: no port min delay with a reference pin found in $sdc_file"
+    }
+    puts "eco: $moved port min delays moved for hold at $corner"
+}
+align_port_hold ff
 report_corner_timing $report "Before the ECO, extracted"
 
 
@@ -489,12 +549,19 @@ if {$eco(mode) eq "in_place"} {
 
     # Hold by buffers where the swaps were not enough, routed at once
     # BUFx2 in RVT is the slowest buffer that the cell lists keep (the hold
-    # cells HB* are barred), about 11 ps at FF and 28 ps at SS. The step is
-    # off (an empty cell name) until its route has ended clean once: on run
-    # r8 the router stopped twice with DRT-1231 in its third pass (*Hold
-    # buffers in the ECO on run r8*). A local override can set the cell.
+    # cells HB* are barred), about 11 ps at FF and 28 ps at SS. An empty
+    # cell name turns the step off.
     if {![info exists eco(hold_buffer_cell)]} {
-        set eco(hold_buffer_cell) ""
+        set eco(hold_buffer_cell) BUFx2_ASAP7_75t_R
+    }
+    # Pins whose nets lose their wires before the route, so that the router
+    # builds them again from their guides. On run r8 the router stopped
+    # twice in its third pass with DRT-1231 (no access point) on this scan
+    # input, which no buffer touches (*Hold buffers in the ECO on run r8*);
+    # a net without wires gets its access afresh. A pin that the database
+    # does not hold stops the stage.
+    if {![info exists eco(release_pins)]} {
+        set eco(release_pins) {u_ingress_gen[15].u_ingress.head_valid[60]_reg/SI}
     }
     # Buffers go only where hold is below 2 ps: each one puts a cell into a
     # routed neighbourhood, and the router's passes over the whole die take

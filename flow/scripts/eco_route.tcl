@@ -51,6 +51,29 @@ dict for {id net_pins} $nets_after {
 }
 puts "eco: [dict size $moved] cells new, moved or of another size, [llength $touched] nets touched"
 
+# Nets named by their pins to be routed afresh as well
+foreach pin_name $eco(release_pins) {
+    # The database may hold the name with its brackets escaped
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    }
+    set iterm NULL
+    if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: release pin $pin_name has no net in this database"
+    }
+    set net [$iterm getNet]
+    if {![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+        puts "eco: net [$net getName] of $pin_name routed afresh"
+    }
+}
+
 # Route the touched nets again
 foreach net $touched {
     if {[$net getWire] ne "NULL"} {
