@@ -212,7 +212,7 @@ outside delay of zero on every port.
      - edge at the `clk` pin
    * - Core ready
      - `core_ready`
-     - south
+     - north, at the east end beside the ring pins
      - `clk`
      - 40% of the period (444 ps)
      - mean clock arrival

@@ -948,6 +948,395 @@ utilization and 1.5 to 1: a core of 162.72 um by 246.24 um and a die of
 configuration.
 
 
+As built
+--------
+
+Run r8 (RTL 5541789) rebuilt the layout from a clean checkout of 6b02b55
+with an empty build folder. It ran the stages up to the clock tree as run
+r7c did, the global route of 63478dc and the ECO of 15c7210 (*Global route
+without a nested incremental session*). Its ECO database is the one that the
+last whole sign-off run judged and that the hand-off views come from, and it
+is not signed off. The figures below are of that database unless another
+run is named. The record of run r8 gives its figures up to the clock tree as
+equal to those of run r7c, so a few tree figures come from the records of
+runs r7c and r7b and name that run.
+
+.. figure:: ../runs/layout_r8_units.png
+   :width: 70%
+
+   Run r8's ECO database by unit, with the RAMs and the pin groups of each
+   edge (taps and fill left out).
+
+Outline and units
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Run r8
+   * - Die, height to width 1.5 to 1
+     - 167.04 um by 250.56 um (41,853.5 um2)
+   * - Core area, as sign-off measures it
+     - 40,063.7 um2
+   * - Utilization at the floorplan
+     - 51.08% in run r3 (not recorded for run r8)
+   * - Cells after synthesis
+     - 133,384
+   * - Standard cells in the ECO database
+     - 166,361, of which 14.49% are SLVT
+   * - Cell area, as sign-off measures it
+     - 19,201 um2
+
+Global placement seeds every unit in its area and then leaves it free (see
+`Regions`_). In the ECO database the egress trackers fill the south band
+above the crossbar pins, and the matcher holds the centre column between the
+inner RAM columns from the south band to about the middle of the die, as in
+run r7b (*Sign-off of run r7b*, Layout picture). The credit tracker takes
+the north half above the matcher, the register file and the ring node lie
+along the north edge under their pins, and each ingress unit lies along its
+own edge beside its RAMs.
+
+RAM sites
+~~~~~~~~~
+
+The 16 RAMs stand in two columns of four on each side. On the west side,
+RAM row r (r = 0 to 3 from the south) holds the RAM of port 2r in the outer
+column and that of port 2r+1 in the inner column, and the east side holds
+ports 8+2r and 9+2r in the same way. The west RAMs are placed R0 and the
+east RAMs MY, so that each RAM's pin edge faces its own ingress channel.
+Each RAM has a keep-out of 1.08 um beside it and 0.54 um above and below it,
+and each channel is sized for one ingress unit with a hold buffer on every
+RAM input at 55% local utilization (*Flow settings of sched*, Floorplan).
+Sign-off's macro checks passed on run r8.
+
+The floorplan stage computes the RAM sites, the channel width, the row pitch
+and the heights of the south and north bands, and prints them in its own
+report. No run record holds these figures for run r8, so they are not given
+here. The picture above shows the sites.
+
+Pin placement
+~~~~~~~~~~~~~
+
+The pins below are read from the hand-off abstract of run r8's ECO database
+(*Integration notes*, Hand-off views), which sign-off holds equal to the
+abstract that `make handoff` builds. Positions are the pin's coordinate
+along its edge, from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 36 8 16 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Place along the edge
+   * - West
+     - ingress and grant of ports 0 to 7
+     - 952
+     - M4 480, M6 472
+     - 20.6 um to 180.8 um
+   * - East
+     - ingress and grant of ports 8 to 15
+     - 952
+     - M4 480, M6 472
+     - 20.6 um to 180.8 um
+   * - South
+     - `clk`, `rst_n`, crossbar ports
+     - 98
+     - M5 49, M7 49
+     - crossbar 58.8 um to 108.2 um, `clk` at 83.52 um
+   * - North
+     - scan, credit return, register ring, `ring_ready`, `core_ready`
+     - 295
+     - M5 148, M7 147
+     - scan 4.6 um to 21.7 um, credit return 22.3 um to 150.6 um, ring
+       151.2 um to 161.9 um, `core_ready` at 162.4 um
+
+Each ingress port has its 119 pins in one half of its RAM row's band. The
+port of the outer column takes the southern half and the port of the inner
+column the northern half, so ports 0 and 8 run from 20.6 um to 40.5 um and
+ports 7 and 15 from 160.9 um to 180.8 um. Within a port the pins alternate
+between M4 and M6 (60 and 59) at a pitch of 0.168 um.
+
+On the south edge the crossbar ports of egress ports 0 to 7 lie west of
+`clk` and those of ports 8 to 15 east of it. `clk` is on M7 at the centre of
+the edge and `rst_n` on M5 beside it (85.0 um). The supply pins `VDD` and
+`VSS` are on M9, with 16 shapes each.
+
+Grid and IR drop
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 22 34
+
+   * - Layer
+     - Direction
+     - Width
+     - Pitch (offset)
+     - Use
+   * - M1, M2
+     - horizontal
+     - 0.018 um
+     - every row
+     - followpins on the standard-cell rows
+   * - M5
+     - vertical
+     - 0.12 um
+     - 2.16 um
+     - over the RAMs only, across their M4 supply bars
+   * - M7
+     - vertical
+     - 0.288 um
+     - 5.4 um (2.7 um)
+     - core straps, joined to the M2 rails
+   * - M8
+     - horizontal
+     - 1.152 um
+     - 10.8 um (2.7 um)
+     - core mesh
+   * - M9
+     - vertical
+     - 1.152 um
+     - 10.8 um (5.4 um)
+     - core mesh and the block power pins
+
+The widths and pitches are those of the flow settings (*Flow settings of
+sched*, Power grid), which run r8 ran unchanged. The RAM grid joins its M5
+straps to M8 through via stacks of at most 8 cut rows, which keep the M6 pad
+of each stack at 614 nm. The grid of 223bd86 had 414 such stacks (*RAM grid
+via stacks*), and their count in run r8 is not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Static IR drop, run r8 sign-off
+     - Measured
+     - Limit
+   * - `VDD`
+     - 1.18%
+     - 2%
+   * - `VSS`
+     - 1.22%
+     - 2%
+
+Each RAM is taken at 2.5 mW, so these figures are estimates. Sign-off's IR,
+grid and power checks passed on run r8, and so did DRC and LVS.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+The `clk` tree has its root buffer (`BUFx24_ASAP7_75t_SL`) at the `clk` pin
+on the south edge. The tree builder forms clusters of up to 20 registers
+within 20 um and builds the register tree from `BUFx4` to `BUFx16f` SLVT
+buffers. The 37 clock gates of this RTL (`ICGx4_ASAP7_75t_SL`, counted on
+run r3's stitched database in *Clock tree levels and stray registers*) sit
+on a side of their own, which the builder balances against the ungated
+registers. A register more than 30 um from its leaf driver gets a buffer of
+its own. Each RAM's pair of clock pins hangs on its own
+`BUFx6f_ASAP7_75t_SL` tap of the register tree. The crossbar registers and
+every other register that a beat reaches (800 in all) are clocked by a
+branch of their own from the `clk` pin, with a `BUFx16f_ASAP7_75t_SL` head
+and a chain of `BUFx2_ASAP7_75t_SL` delay buffers that sets the branch mean
+85 ps ahead of the register mean (see `Clock tree`_). Clock wires run on M5
+to M7.
+
+The delay per level of run r8's tree is not recorded. The last tree whose
+clock paths were traced level by level is that of run r6c (*Crossbar
+branch*), with the branch 65 ps ahead and the crossbar registers where
+placement had left them. Its delays, late at SS with the 5% derate, were
+these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Level
+     - Ungated register, ps
+     - Gated register, ps
+   * - `clk` input
+     - 21.0
+     - 21.0
+   * - Buffers at the pin
+     - 32.2 and 49.8 (two `BUFx24`)
+     - 30.8 (`BUFx24`)
+   * - Register tree root
+     - 25.7 (`BUFx24`)
+     - none
+   * - Wire buffer
+     - none
+     - 26.2 (`BUFx12f`)
+   * - Branch levels
+     - 116.3 (four `BUFx16f`)
+     - 49.8 (one `BUFx16f`)
+   * - Leaf buffer
+     - 59.2
+     - 58.4
+   * - Clock gate
+     - none
+     - 24.6 (`ICGx4`)
+   * - Below the gate
+     - none
+     - 75.4 (three levels)
+   * - At the clock pin
+     - 304.8
+     - 286.9
+
+Insertion and skew of `clk` at SS:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - After the tree
+     - After routing, extracted
+   * - Mean insertion
+     - 265.9 ps
+     - 279.5 ps
+   * - Spread of register arrivals
+     - 109.1 ps (run r7c)
+     - not recorded
+   * - Port registers from the mean (limit 55 ps)
+     - 28.3 ps (run r7c)
+     - 51.3 ps
+   * - Crossbar registers
+     - 192.2 ps to 204.8 ps
+     - 199.4 ps to 216.0 ps
+   * - Branch registers
+     - 185.1 ps to 205.0 ps, mean 195.9 ps (run r7b)
+     - not recorded
+   * - Branch registers ahead of the mean, at most
+     - 80.8 ps (run r7c)
+     - not recorded
+   * - RAM clock pins from their unit's registers
+     - not recorded
+     - 33.5 ps
+
+The branch registers are listed in the sign-off configuration as clocked
+apart for pin timing, so the port register window leaves them out.
+Sign-off's clock checks passed on run r8. No figure of the `ring_clk` tree
+is recorded for run r8.
+
+Scan chains
+~~~~~~~~~~~
+
+Run r8's clock tree database holds 13,128 scan flip-flops in 16 chains,
+the same count as run r7b (*Hold buffers in the ECO on run r8*, *Sign-off
+of run r7b*). Chains 0 to 14 are on `clk` and chain 15 on `ring_clk`. The
+flops of each clock are cut
+into strips across the die, one a chain, and each strip is walked in four
+serpentine bands, so that every chain starts and ends at the north edge
+beside its scan ports. Each chain takes its crossbar branch registers last,
+so no chain steps from the branch into the register tree. `scan_en` reaches
+the flops through `BUFx4_ASAP7_75t_R` buffers of at most 24 pins each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Chains
+     - Clock
+     - Shift through the chain
+   * - 0 to 14
+     - `clk`
+     - 868 or 869 cycles each in run r7b
+   * - 15
+     - `ring_clk`
+     - 96 cycles in run r7b
+
+The chain lengths of run r8 are not recorded. Its scan shift simulation
+shifted a pattern through each of the 16 chains of the ECO database in mode
+`shift`.
+
+Routing and the ECO
+~~~~~~~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and clocks on M5 to M7, with a quarter of
+every layer's tracks held back in global routing. Global route ended
+without overflow, and M3 was the fullest layer at 63.9% after the first
+route and 63.4% at the end. Detailed routing ended with no violation, every
+net routed and no antenna over its ratio, after 1 h 55 min at a peak of
+47.4 GB on 8 threads. Sign-off measures 1.39 million um of wire. The ECO
+of run r8e swapped 221 cells to a faster flavour for setup and 49 to a
+slower one for hold, placed 13 hold buffers and routed their 21 nets again
+with no violation, and changed no other cell's size or place
+(*Hold buffers in the ECO on run r8*).
+
+What changed from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 32 26
+
+   * - Item
+     - Plan
+     - As built
+     - Record
+   * - Size and outline
+     - 52,500 cells, a core of about 128 um by 191 um
+     - 133,384 cells after synthesis, die 167.04 um by 250.56 um, fixed at
+       the freeze
+     - *First synthesis count*
+   * - Utilization at the floorplan
+     - 50%
+     - 51.08% with the outline of the freeze, after the second RTL change
+     - *Crossbar beat paths*
+   * - Credit tracker
+     - north band, beside the credit-return pins
+     - the north half of the die above the matcher, with every unit seeded
+       in its area and then free
+     - *Unit placement by data flow*
+   * - Ingress pins
+     - outer port on M4, inner port on M6, each over the whole row at about
+       0.28 um
+     - each port in one half of its row's band, alternating M4 and M6 at
+       0.168 um
+     - none
+   * - North and south pins
+     - M5
+     - alternating M5 and M7, `clk` on M7
+     - none
+   * - `core_ready`
+     - south edge, near the centre
+     - north edge, at the east end beside the ring pins
+     - none
+   * - M7 straps
+     - sparse
+     - 0.288 um every 5.4 um, since a pitch of 10.8 um dropped 2.3% on rail
+       ends beside the RAMs in the placed estimate (*Flow settings of
+       sched*, Power grid)
+     - none
+   * - Mean insertion at SS
+     - at most 200 ps
+     - 265.9 ps after the tree, 279.5 ps after routing (open)
+     - *Clock tree levels and stray registers*
+   * - Crossbar registers
+     - earliest branches of the tree, 150 to 190 ps
+     - a branch of their own with the 704 other registers behind the beats,
+       85 ps ahead of the register mean, 192.2 to 204.8 ps
+     - *First clock tree*, *Crossbar beat paths*, *Crossbar branch*
+   * - Port register window
+     - every port register within 55 ps of the mean
+     - the 800 branch registers clocked apart, up to 80.8 ps ahead (run
+       r7c), the others within 51.3 ps after routing
+     - *Crossbar branch*
+   * - Scan chains
+     - about 810 flops per chain on `clk`, about 150 on `ring_clk`
+     - 868 or 869 shift cycles on `clk` and 96 on `ring_clk` (run r7b),
+       each chain ending on its branch registers
+     - *Crossbar branch*, *Sign-off of run r7b*
+
+No run record gives the reason for the changes marked "none". The pin
+changes come from the pin placement script, whose edges and bands the
+floorplan check in CI holds, and the M7 pitch comes from the flow settings.
+
+
 Sign-off
 --------
 
@@ -1014,42 +1403,244 @@ run --early` on the placed database, and the floorplan and scan target check.
 Stage margins
 ~~~~~~~~~~~~~
 
-Each repair step carries a setup and a hold margin, so that the slack the
-flow sees at that stage, less the margin, is close to what sign-off will
-find and never better. The margins are set from the last routed run that was
-signed off, by comparing the stage's worst slack with sign-off's worst slack
-in both modes and at both corners. The figures below come from the first
-routed pass (run a, RTL 8767c55) and its whole sign-off run.
+Each repair step carries a setup and a hold margin, so that the slack that
+the flow sees at that stage, less the margin, is close to what sign-off will
+find and never better. The margins stand in the flow settings by stage. They
+are set from the last routed run that went through a whole sign-off run, by
+comparing the stage's worst slack with sign-off's worst slack over both
+modes and both corners.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 14 14 50
+   :widths: 22 12 12 54
 
    * - Stage
      - Setup margin
      - Hold margin
      - Derivation
+   * - Detailed placement (`place`)
+     - 0 ps
+     - none
+     - Placement repairs timing for setup only, with ideal clocks, and is
+       not compared with sign-off. No derivation of its margin is recorded.
    * - Clock tree (`cts`)
      - 40 ps
      - 10 ps
-     - With margins of 0 and 10 ps the stage's slack was 37.1 ps (setup)
-       and 39.1 ps (hold) better than sign-off's. Most of the difference is
-       in clock wires that grew in routing (a leaf wire of the register
-       tree went from 28.7 to 69.4 ps at FF). A hold margin of 50 ps made
-       21,468 endpoints fail in run r3 (their split between scan and data
-       inputs was not counted), so hold keeps 10 ps here and is repaired
-       again at global route.
+     - On the first routed pass (RTL 8767c55), with margins of 0 and 10 ps,
+       the stage's slack was 37.1 ps (setup) and 39.1 ps (hold) better than
+       sign-off's. Global route did not repair timing then, and routing
+       took setup from -280.0 to -317.1 ps, mostly in clock wires that grew
+       (a leaf wire of the register tree went from 28.7 to 69.4 ps at FF).
+       The setup margin was set to cover that loss. A hold margin of 50 ps
+       made 21,468 endpoints fail in run r3, so hold keeps 10 ps here and is
+       repaired again at global route.
    * - Global route and the routed database (`grt`)
      - 0 ps
      - 10 ps
-     - The extracted slack of the routed database equalled sign-off's in
-       setup and was 10 ps below it in hold with these margins.
+     - On the first routed pass the extracted slack of the routed database
+       equalled sign-off's in setup and was 10 ps below it in hold with
+       these margins. On run r7b's filled database the flow's extracted
+       setup and sign-off's were both -28.1 ps at SS (*Sign-off of run
+       r7b*). Design repair at this stage also keeps 20% of the slew and
+       capacitance limits in hand, because run r7b's sign-off counted 60
+       pins over the slew limit on nets that global route had left clean.
+       Run r8's sign-off found none.
    * - ECO (`eco`)
-     - 0 ps
      - 5 ps
-     - Not yet measured on a signed-off ECO database.
+     - 5 ps
+     - The ECO repairs on its own extraction of the routed database, whose
+       setup equalled sign-off's on run r7b. The 5 ps cover the estimate of
+       the wires that an ECO adds until they are routed. Hold buffers go in
+       only below 2 ps, and the ports' hold at FF is timed from the FF's own
+       mean-arrival register, as sign-off times it with one corner loaded.
 
-The margins are checked again on every routed run by
-`scripts/stage_margins.py` (`make check-stage-margins`). With `--eco` it
-takes the post-route figure from the ECO stage's report instead of the
-finished database's.
+Sign-off's worst slack on run r8's ECO database was 5.1 ps of setup at SS
+and -6.1 ps of hold at FF, the hold in both `func` and `shift`. On run
+r8e's ECO database, with hold buffers, it is 3.3 ps and 1.8 ps. The table
+below is run r8's. On run r8e the check could not run, because the tree
+stage's report had been emptied by a stopped rerun, and by hand the ECO
+reads 5.0 ps (setup) and 6.9 ps (hold) pessimistic against sign-off. The flow's
+stages time `func` only, and the tree stage adds the shift paths to its
+hold. Setup in `shift` at each stage is not recorded apart from sign-off's
+worst figure. `make check-stage-margins` compares each stage's worst slack,
+less its margin, with sign-off's, and with `--eco` it takes the post-route
+figure from the ECO stage's report instead of the finished database's. On
+run r8 it gave these results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 12 22 16
+
+   * - Comparison
+     - Flow at the stage
+     - Margin
+     - Sign-off
+     - Flow less margin against sign-off
+     - Result
+   * - After the tree, setup
+     - -11.7 ps at SS
+     - 40 ps
+     - 5.1 ps
+     - 56.8 ps pessimistic
+     - fails
+   * - After the tree, hold
+     - -19.8 ps at FF with the shift paths
+     - 10 ps
+     - -6.1 ps
+     - 23.7 ps pessimistic
+     - passes
+   * - After the ECO, setup
+     - 5.1 ps at SS
+     - 5 ps
+     - 5.1 ps
+     - 5.0 ps pessimistic
+     - passes
+   * - After the ECO, hold
+     - -6.1 ps at FF
+     - 5 ps
+     - -6.1 ps
+     - 5.0 ps pessimistic
+     - passes
+
+Run r8's record gives the tree's hold as -18.0 ps at FF. The check takes
+the hold with the shift paths, which the record of run r7c gives as
+-19.8 ps for the same tree.
+
+The post-CTS setup comparison fails. The tree stage reads -11.7 ps, or
+-51.7 ps less its 40 ps margin, which is 56.8 ps more pessimistic than
+sign-off's 5.1 ps, and the limit is 0 to 30 ps. Without the margin the
+stage is 16.8 ps pessimistic, so a tree margin of at most 13 ps would land
+inside the window. The 40 ps margin was set when routing lost 37 ps after
+the tree with no repair at global route. Global route and the ECO now
+repair, so the margin is too large. A new margin takes effect only when the
+tree stage and every stage after it run again, which has not been done, and
+the row stays in the pending list.
+
+The routed database before the ECO read -37.0 ps of setup and -7.1 ps of
+hold at FF by the flow's own extraction. Sign-off did not judge that
+database in run r8, so the global route margins were not compared on it.
+
+Extraction correlation
+~~~~~~~~~~~~~~~~~~~~~~
+
+The check compares the flow's wire capacitance estimate at global route with
+OpenRCX extraction of the routed layout, per layer pair, on the nets with
+more than 20 um of routed wire. The estimate of a net is its global route
+length on each layer times the layer RC table's capacitance for that layer.
+The table was fitted by least squares over the 16,420 nets of the first
+routed database (RTL 8767c55) that have more than 20 um of wire, and every
+stage reads it through the timing set-up (*Extraction correlation fit*).
+On that database the fit moved the figures as follows, on the same nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Pair
+     - Nets
+     - Median, old table
+     - Median, fitted
+     - 95th percentile, old table
+     - 95th percentile, fitted
+   * - M2-M3
+     - 8,317
+     - -8.1%
+     - -3.6%
+     - 22.6%
+     - 22.6%
+   * - M4-M5
+     - 6,088
+     - -6.9%
+     - -5.8%
+     - 29.9%
+     - 30.1%
+   * - M6-M7
+     - 2,015
+     - -3.5%
+     - -5.1%
+     - 35.0%
+     - 28.2%
+
+Runs r7b and r8 ran with the fitted table, and their figures with the old
+table are not recorded. Run r8's check compares the global route of 63478dc
+with the ECO database of 15c7210.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Pair
+     - Run r7b nets
+     - Run r7b median
+     - Run r7b 95th percentile
+     - Run r8 nets
+     - Run r8 median
+     - Run r8 95th percentile
+   * - M2-M3
+     - 9,133
+     - -3.8%
+     - 23.8%
+     - not recorded
+     - -3.9%
+     - 23.6%
+   * - M4-M5
+     - 7,415
+     - -6.8%
+     - 27.0%
+     - 7,505
+     - -7.0%
+     - 26.8%
+   * - M6-M7
+     - 2,434
+     - -6.8%
+     - 29.0%
+     - 2,433
+     - -7.1%
+     - 29.0%
+
+Every median is within its limit. At the 95th percentile M2-M3 passes, and
+M4-M5 (26.8%) and M6-M7 (29.0%) miss the 25% limit in run r8, as they did on
+the first routed database and in run r7b. The check splits the error of each
+net beyond 25% into the global route length, the layers of the guides and
+the capacitance per um. On M4 to M7 the capacitance per um leads the tail in
+both directions, while the guides' length and layers match the wires to
+within 2% on the first routed database. Run r8's split is not recorded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Pair
+     - Side
+     - First routed database, old table
+     - Run r7b, fitted table
+   * - M4-M5
+     - high
+     - 408 of 409 nets, factor 1.33
+     - 342 of 349 nets, factor 1.32
+   * - M4-M5
+     - low
+     - 105 of 105 nets, factor 0.72
+     - 147 of 147 nets, factor 0.73
+   * - M6-M7
+     - high
+     - 161 of 162 nets, factor 1.31
+     - 88 of 88 nets, factor 1.28
+   * - M6-M7
+     - low
+     - 167 of 167 nets, factor 0.70
+     - 183 of 183 nets, factor 0.73
+
+Each cell gives the nets in which the capacitance per um leads, and the
+median of that factor (the table's capacitance per um of the routed wires
+over the extracted one). The extracted capacitance
+per um follows how full the neighbouring tracks are. Wires in the dense
+middle of the die extract higher than the table, and wires near the die
+edges, over the RAMs, on the port nets and on clock nets with a wider
+spacing rule extract lower. One capacitance per layer cannot follow this. A
+fit outside the check with a term in the routing cells' usage reached 95th
+percentiles of 16.5%, 21.4% and 23.1% on the first routed database, but
+`estimate_parasitics -global_routing` takes one value per layer. Such an
+estimate therefore needs a change in OpenROAD or parasitics that the flow
+writes from the guides, and neither has been made. The two rows stay in the
+pending list.

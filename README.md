@@ -11,7 +11,8 @@ through the project's own Yosys and OpenROAD Tcl flow.
 
 ![Run r8's ECO database by unit](runs/layout_r8_units.png)
 
-The picture shows run r8's ECO database, the one that sign-off judged last
+The picture shows run r8's ECO database before its hold buffers (run r8e,
+which sign-off judged last, adds 13 buffers and nothing else that shows)
 (RTL 5541789, flow 15c7210, `make unit-picture
 UNIT_DB=build/flow/7_eco.odb UNIT_PNG=runs/layout_r8_units.png`; taps and
 fill left out): the outline, the 16 descriptor RAMs in four columns, the
@@ -33,12 +34,13 @@ on that database passed DRC, LVS, equivalence, the RTL and gate-level
 benches, power, IR drop, the grid, placement and crossing checks, and the
 electrical checks: the 60 pins over the slew limit of run r7b are gone,
 since global route now repairs slew at a 20% margin and once more after
-its timing repair. It misses hold at FF by 6.1 ps on 4 endpoints, all
-behind the crossbar beat input `xb_beat_sent[13]`, where one buffered stem
-serves the setup and the hold of 13 registers (see `signoff/pending`).
-The ECO can now place hold buffers in front of the beat's own gate inputs,
-but its route of them has not ended clean (*Hold buffers in the ECO on run
-r8*), so that step is off. The hand-off views of that database are committed
+its timing repair. Its hold at FF (-6.1 ps behind the crossbar beat input
+`xb_beat_sent[13]`) is closed by the ECO's hold buffers, whose route now
+ends clean: on that ECO database (run r8e) the whole sign-off run passed
+every slack item in both modes (setup 3.3 ps at SS, hold 1.8 ps at FF) and
+read SIGNOFF OPEN on the pending rows only, the crossbar ports in `shift`
+and three faults of the project's own checks (*Hold buffers in the ECO on
+run r8*). The hand-off views of that database are committed
 in `views/`, and sign-off's `rebuilt` check holds them equal to the views
 that `make handoff` builds. The RTL was frozen at 82918f1 and changed twice since, each
 time for a report of the layout (see "RTL freeze"): the crossbar beat now
@@ -68,17 +70,17 @@ the figure has not been measured on this commit yet.
 | Setup at SS after global route and repair | 0 | -1.9 ps (TNS -1.9 ps); 0.1 ps in run r7b | `make grt`, run r8, RTL 5541789, flow 63478dc |
 | Hold at FF after global route and repair | 0 | -13.5 ps (TNS -51.8 ps) behind `xb_beat_sent[13]`; 3.8 ps in run r7b | `make grt`, run r8, RTL 5541789, flow 63478dc |
 | Global route overflow | 0 | 0 (M3 at 63.9%) | `make grt`, run r8, RTL 5541789, flow 63478dc |
-| Setup and hold after routing, with OCV | 0 at SS, TT and FF | every setup item passed in `func` and `shift` at SS, TT and FF; hold at FF -6.1 ps in both modes on 4 endpoints behind `xb_beat_sent[13]` (ECO setup 5.1 ps at SS, hold -6.1 ps at FF by the flow's own extraction; before the ECO -37.0 and -7.1 ps) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
+| Setup and hold after routing, with OCV | 0 at SS, TT and FF | every slack item passed in `func` and `shift` at SS, TT and FF: setup 3.3 ps at SS, hold 1.8 ps at FF (run r8's ECO without buffers: hold -6.1 ps behind `xb_beat_sent[13]`; before the ECO -37.0 and -7.1 ps) | whole `signoff run`, run r8e ECO database, RTL 5541789, flow of this commit |
 | Detailed route | no violation, every net routed | 0 violations, 0 open nets (1 h 55 min, 47.4 GB on 8 threads; 3 h 57 min on run r7b's machine) | `make drt`, run r8, RTL 5541789, flow 63478dc |
-| DRC and LVS | clean | DRC and LVS pass | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
+| DRC and LVS | clean | DRC and LVS pass | whole `signoff run`, run r8e ECO database, RTL 5541789, flow of this commit |
 | Slew at every pin | 320 ps (the library limit) | none over the limit (60 pins over, worst 390.9 ps, on run r7b before the slew repair at global route) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
 | Static IR drop per rail | 2% | 1.18% (VDD), 1.22% (VSS) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
 | Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
-| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.9%, -7.0%, -7.1%; 95th percentiles 23.6%, 26.8%, 29.0% | `make check-rc-correlation`, run r8 (global route of 63478dc, ECO database of 15c7210) |
-| Hand-off timing models against flat timing | 5 ps | 0.00 ps at SS, TT and FF (115.3, 93.3 and 80.8 ps before) | `make check-handoff-timing`, run r8 ECO database, flow beb6e14 |
+| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.9%, -7.0%, -7.1%; 95th percentiles 23.6%, 26.7%, 29.0% | `make check-rc-correlation`, run r8e (global route of 63478dc, ECO database of this commit) |
+| Hand-off timing models against flat timing | 5 ps | 0.00 ps at SS, TT and FF (115.3, 93.3 and 80.8 ps before) | `make check-handoff-timing`, run r8e ECO database, flow of this commit |
 | SLVT share of instances | at most 32% | 14.49% of 166,361 standard cells | `make check-vt-share`, run r8 ECO database, flow 15c7210 |
-| Stage margins, flow against sign-off | within 30 ps, never more optimistic | after routing: setup and hold 5.0 ps pessimistic; after the tree: hold 23.7 ps pessimistic, setup 56.8 ps pessimistic (its 40 ps margin is too large now that global route repairs) | `make check-stage-margins`, run r8 ECO database, flow 15c7210 |
-| Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r8 ECO database, flow 15c7210 |
+| Stage margins, flow against sign-off | within 30 ps, never more optimistic | after the ECO (by hand, run r8e): setup 5.0 ps and hold 6.9 ps pessimistic; after the tree (run r8): hold 23.7 ps pessimistic, setup 56.8 ps pessimistic (its 40 ps margin is too large now that global route repairs). The check itself fails on run r8e: the tree stage's report was emptied by a stopped rerun | `make check-stage-margins`, run r8 ECO database, flow 15c7210; by hand on run r8e |
+| Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r8e ECO database, flow of this commit |
 | No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
 | Outline | 1.5:1 at 50% starting utilization, die area at most 41,854 um2 (fixed at the freeze) | 167.04 x 250.56 um die (41,854 um2), 51.08% | `make floorplan`, run r3, RTL 5541789 |
 
@@ -122,16 +124,21 @@ Status
   opened around them made run r7c stop with GRT-0228; the stage now opens
   one only around legalization (*Global route without a nested incremental
   session*).
-* Open: hold at FF, -6.1 ps on 4 endpoints behind `xb_beat_sent[13]` in
-  both modes on run r8. Global route's hold repair stopped at -13.5 ps
-  (RSZ-0064), and the ECO's swaps to slower flavours took -7.1 to -6.1 ps
-  only: one buffered stem carries the beat to 13 registers and serves their
-  setup too. A third attempt put 8 hold buffers in front of the beat's own
-  gate inputs (worst hold 2.2 ps at unchanged setup on the estimate), but
-  the router's passes over the whole die took about 20 minutes and 47 GB
-  each and twice stopped with DRT-1231 in the third pass, on a pin that no
-  buffer touches (*Hold buffers in the ECO on run r8*). Left: that route, or
-  the beat's logic beside its pins or from registered state.
+* Closed on run r8e: hold at FF. Run r8's ECO left -6.1 ps on 4 endpoints
+  behind `xb_beat_sent[13]`, where one buffered stem serves the setup and
+  the hold of 13 registers; global route's hold repair and the ECO's
+  flavour swaps could not mend it. The ECO now puts hold buffers in front
+  of the gate input on the worst path with the most setup slack and routes
+  their nets. Two routes had stopped with DRT-1231 on a scan input that no
+  buffer touches; that pin's net now loses its wires before the route, and
+  the route ends clean (66 minutes, 49.0 GB with swap). The ECO also times
+  the ports' hold at FF from the FF's own mean-arrival register, as
+  sign-off does with one corner loaded: without that it read 4.8 ps on
+  `ing_desc[634]` where sign-off read -2.4 ps. 13 buffers then left hold
+  1.8 ps and setup 3.3 ps in sign-off (*Hold buffers in the ECO on run
+  r8*). The stage's own final hold figure (-0.1 ps) keeps the port shift
+  measured before the route and is 1.4 ps pessimistic against a fresh
+  session (1.3 ps).
 * Open: the crossbar ports in `shift`. The shift constraints time them from
   the clock pin, as the plan times the crossbar interface, and the locked
   limits count every port in `shift` from the mean clock arrival, so the
@@ -176,11 +183,11 @@ Status
   (51,933 and 10,101 violations) in 1 h 55 min. The second pass's markers lie mostly in the south band
   of the egress trackers and crossbar pins, the matcher's centre column and
   the north band; 4.6% lie at the RAMs (*Detailed route of run r7b*).
-  An ECO's detailed route runs over the whole die as well: for 8 new
-  buffers on run r8 it peaked at 47.3 GB with swap in use, about 20 minutes
-  a pass (*Hold buffers in the ECO on run r8*).
-* Open: extraction correlation at the 95th percentile on M4-M5 (26.8%) and
-  M6-M7 (29.0%) against 25% in run r8 (27.0% and 29.0% in run r7b, 30.1% and
+  An ECO's detailed route runs over the whole die as well: for 13 new
+  buffers on run r8 it peaked at 47.8 GB with swap in use, about 20 minutes
+  for each of its first two passes (*Hold buffers in the ECO on run r8*).
+* Open: extraction correlation at the 95th percentile on M4-M5 (26.7%) and
+  M6-M7 (29.0%) against 25% in run r8e (26.8% and 29.0% in run r8, 27.0% and 29.0% in run r7b, 30.1% and
   28.2% on the first routed database), led by coupling that one capacitance per layer can't follow
   (*Extraction correlation fit*, *Sign-off of run r7b*).
 * Closed on run r8's ECO database: the hand-off views. The timing models
@@ -190,8 +197,8 @@ Status
   measured in their own session*). The check measures the ports at the
   conditions that the models are measured at; away from them (30 ps edges,
   30 fF loads) the models read within 1.3 ps at SS, and TT and FF were not
-  tried there. The views are committed in `views/` from a database that is
-  not signed off.
+  tried there. The views are committed in `views/` from run r8e's ECO
+  database, which is not signed off (SIGNOFF OPEN).
 * One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
   and is equivalent: with no grant to the port, the forced debit is a debit of
   zero on class 0, which leaves every counter and flag as it was and only
