@@ -107,12 +107,21 @@ set cts(port_register_window) 55
 # Repair after the tree, margins in ps. Setup repair is bounded by its move
 # count. On the first routed pass the tree stage's slack, with margins of 0
 # and 10 ps, was 37.1 ps (setup) and 39.1 ps (hold) better than sign-off's,
-# mostly from clock wires that grew in routing. The setup margin covers that.
+# mostly from clock wires that grew in routing, and a setup margin of 40 ps
+# was set against that when global route did no repair. Global route and
+# the ECO now repair, and on run r8 the tree stage's setup (-11.7 ps at SS,
+# repaired towards 40 ps) stood 16.8 ps below sign-off's 5.1 ps before the
+# margin, so with it the stage read 56.8 ps more pessimistic than sign-off,
+# outside the specification's window of 0 to 30 ps. The setup margin is
+# therefore 0: the measured offset of 16.8 ps alone lies near the middle of
+# the window, and any margin above 13 ps leaves it (*Hold buffers in the ECO
+# on run r8*, Stage margins in the plan).
 # A hold margin of 50 ps made 21,468 endpoints fail in run r3; how many of
 # them were scan inputs was not counted (the kit's scan flop keeps its scan
 # input's hold arc with scan_en low, read from its Liberty). The hold margin
-# stays at 10 ps and global route repairs hold again on its own routes.
-set cts(setup_margin) 40
+# stays at 10 ps and global route repairs hold again on its own routes; on
+# run r8 it lay inside the window.
+set cts(setup_margin) 0
 set cts(setup_iterations) 500
 set cts(hold_margin) 10
 

@@ -105,12 +105,14 @@ endef
 # Only SIGNOFF PASS counts as a pass of the command. SIGNOFF OPEN, with
 # every miss on the pending list, still fails here, since the block is then
 # not signed off. The views are built first, since sign-off compares the
-# committed ones with them.
+# committed ones with them. The run records its figures in runs/signoff.csv
+# (SIGNOFF_RECORD=--record, the default; give it empty to leave the file).
+SIGNOFF_RECORD ?= --record
 signoff-full: $(FLOW)/$(SIGNOFF_STAGE).gds handoff
 	@mkdir -p $(CHECKS)/steps
 	@rm -f $(CHECKS)/steps/*
-	@echo "signoff-full: signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)"
-	@{ signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT); echo $$? > $(CHECKS)/steps/signoff.status; } 2>&1 | \
+	@echo "signoff-full: signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD)"
+	@{ signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD); echo $$? > $(CHECKS)/steps/signoff.status; } 2>&1 | \
 	  tee $(CHECKS)/steps/signoff.out
 	-@$(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) check-scripts-all 2>&1 | tee $(CHECKS)/steps/checks.out
 	@verdict=$$(grep "^SIGNOFF " $(CHECKS)/steps/signoff.out | tail -n 1); \

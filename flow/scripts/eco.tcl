@@ -70,6 +70,10 @@ proc register_nearest_mean {clock corner} {
     }
     return [lrange [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 1 2]
 }
+# The ports' own min delays, as the constraints give them, are read once,
+# so that a second alignment after the route starts from them again and not
+# from the first one's shifted values.
+set ::eco_port_min {}
 proc align_port_hold {corner} {
     # Update the arrivals first, since a freshly read extraction has none
     sta::worst_slack_cmd max
@@ -82,15 +86,24 @@ proc align_port_hold {corner} {
         dict set shifts $label $shift
         puts [format "eco: %s ports refer to %s, %.1f ps after %s at %s" $clock $label $shift $nearest $corner]
     }
-    set sdc_file [file join $::late(flow_dir) reports 7_eco_ports.sdc]
-    write_sdc -no_timestamp $sdc_file
-    set channel [open $sdc_file]
-    set moved 0
-    while {[gets $channel line] >= 0} {
-        if {![regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
-            $line -> direction value clock label port]} {
-            continue
+    if {[llength $::eco_port_min] == 0} {
+        set sdc_file [file join $::late(flow_dir) reports 7_eco_ports.sdc]
+        write_sdc -no_timestamp $sdc_file
+        set channel [open $sdc_file]
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^set_(input|output)_delay (\S+) -clock \[get_clocks \{(\S+)\}\] -min .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+                $line -> direction value clock label port]} {
+                lappend ::eco_port_min [list $direction $value $clock $label $port]
+            }
         }
+        close $channel
+        if {[llength $::eco_port_min] == 0 && [dict size $shifts] > 0} {
+            error "eco: no port min delay with a reference pin found in $sdc_file"
+        }
+    }
+    set moved 0
+    foreach entry $::eco_port_min {
+        lassign $entry direction value clock label port
         if {![dict exists $shifts $label]} {
             error "eco: $port refers to $label, which no clock chose"
         }
@@ -98,10 +111,6 @@ proc align_port_hold {corner} {
         set value [expr {$direction eq "input" ? $value - $shift : $value + $shift}]
         set_${direction}_delay $value -clock $clock -min -reference_pin [get_pins $label] [get_ports $port]
         incr moved
-    }
-    close $channel
-    if {$moved == 0 && [dict size $shifts] > 0} {
-        error "eco: no port min delay with a reference pin found in $sdc_file"
     }
     puts "eco: $moved port min delays moved for hold at $corner"
 }
@@ -612,6 +621,11 @@ write_spef $spef
 foreach corner {ss ff} {
     read_spef -corner $corner $spef
 }
+# The route moves the clock arrivals, so the ports' hold is aligned again
+# from the constraints' own values. Run r8e kept the shift measured before
+# the route (9.0 ps), and its final hold read -0.1 ps where a fresh session,
+# measuring 7.6 ps, read 1.3 ps (*Hold buffers in the ECO on run r8*).
+align_port_hold ff
 set slew_final [slew_violators [late_file 7_eco_slew.rpt]]
 
 puts $report "\nECO"
