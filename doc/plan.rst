@@ -1424,16 +1424,19 @@ modes and both corners.
      - Placement repairs timing for setup only, with ideal clocks, and is
        not compared with sign-off. No derivation of its margin is recorded.
    * - Clock tree (`cts`)
-     - 40 ps
+     - 0 ps (40 ps up to run r8e)
      - 10 ps
      - On the first routed pass (RTL 8767c55), with margins of 0 and 10 ps,
        the stage's slack was 37.1 ps (setup) and 39.1 ps (hold) better than
        sign-off's. Global route did not repair timing then, and routing
        took setup from -280.0 to -317.1 ps, mostly in clock wires that grew
        (a leaf wire of the register tree went from 28.7 to 69.4 ps at FF).
-       The setup margin was set to cover that loss. A hold margin of 50 ps
-       made 21,468 endpoints fail in run r3, so hold keeps 10 ps here and is
-       repaired again at global route.
+       The setup margin of 40 ps was set to cover that loss. Global route
+       and the ECO now repair, and on run r8 the stage's setup stood 16.8 ps
+       below sign-off's before the margin, so the margin is 0 from 037a4ac
+       on: the offset alone lies near the middle of the window of 0 to
+       30 ps. A hold margin of 50 ps made 21,468 endpoints fail in run r3,
+       so hold keeps 10 ps here and is repaired again at global route.
    * - Global route and the routed database (`grt`)
      - 0 ps
      - 10 ps
@@ -1514,7 +1517,8 @@ inside the window. The 40 ps margin was set when routing lost 37 ps after
 the tree with no repair at global route. Global route and the ECO now
 repair, so the margin is too large. A new margin takes effect only when the
 tree stage and every stage after it run again, which has not been done, and
-the row stays in the pending list.
+the row stays in the pending list. The margin is 0 from 037a4ac on, and
+run r9 (*Full run from a clean checkout*) is the first run with it.
 
 The routed database before the ECO read -37.0 ps of setup and -7.1 ps of
 hold at FF by the flow's own extraction. Sign-off did not judge that

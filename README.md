@@ -172,6 +172,16 @@ Status
   and the whole sign-off run; on its machine each stage took about half of
   run r7c's time (*Rebuild of run r7b on a new machine*, *Global route
   without a nested incremental session*).
+* Running: run r9, the first `make signoff` from a clean checkout (037a4ac)
+  with an empty build folder, with the tree stage's setup margin at 0 in
+  place of 40 ps and the ECO's port alignment repeated after its route.
+  Up to the scan stitch its databases equal run r8's byte for byte; its
+  tree repair read setup -11.1 ps at SS and hold -18.2 ps at FF, its
+  detailed route ended with 0 violations (2 h 19 min, 47.4 GB), and its
+  extracted routed database read setup -21.5 ps and hold -4.8 ps before
+  the ECO. The ECO, the views, sign-off and the own checks had not ended
+  when this was written (*Full run from a clean checkout*); the figures in
+  the table above stay run r8e's until then.
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It runs on 8 threads since
