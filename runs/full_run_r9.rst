@@ -134,20 +134,53 @@ machine's swap file is what lets it finish.
 Fill, extraction and GDS
 ------------------------
 
-The finish stage took 378 s at a peak of 5.8 GB. The ECO stage read its
-extraction at both corners: setup -21.5 ps at SS and hold -4.8 ps at FF
-before the ECO (run r8: 5.1 ps and -6.1 ps in sign-off).
+The finish stage took 378 s at a peak of 5.8 GB. The flow's extraction of the
+filled database read setup -21.5 ps at SS and hold -4.8 ps at FF (run r8:
+-37.0 ps and -7.1 ps by the same stage).
+
+The finish stage's own clock report on the routed database reads a mean
+insertion of 277.9 ps at SS, crossbar registers at 198.3 to 213.8 ps, port
+registers within 45.3 ps of the mean and RAM clock pins within 38.4 ps of
+their unit (all its checks passed); after the tree the same figures were
+265.9, 192.2 to 204.8, 29.5 and 19.6 ps.
+
+ECO
+---
+
+From the stage's log, on the extracted routed database:
+
+- 215 cells swapped to a faster flavour for setup in 10 rounds (797 paths
+  below 5 ps at SS in the first round, 4 in the last), and 11 swapped to a
+  slower one for hold; the worst hold was still -4.8 ps after the swaps.
+- 35 hold buffers kept in three rounds (33, 2, 0), worst hold after them
+  2.1 ps on the estimate; 64 nets touched, and the scan input named by
+  `eco(release_pins)` (run r8's) routed afresh as well.
+- The route's first two passes over the whole die took 23 min 25 s and
+  22 min 45 s (345 and 313 violations, 47.8 GB peak with swap). In the
+  third pass the router stopped with DRT-1231 on another scan input,
+  `u_ingress_gen[2].u_ingress.head_slot[30]_reg/SI`, which no buffer
+  touches. The stage's retry took that pin's net's wires off and started
+  the route again, which costs another full route of the die.
+
+Weakness, listed: `eco(release_pins)` names the pin that stopped run r8's
+ECO, and on run r9 another scan input of the same kind stopped it. Each
+such stop costs a route of the whole die (about 50 minutes here). The pins
+that the router leaves without an access point on a routed database are
+not known before the route; which property of these scan inputs causes it
+was not found.
 
 Not yet run
 -----------
 
-At the time of this record the ECO stage is running (started 20:01 UTC);
-the hand-off views, the whole sign-off run and the project's own checks
-come after it in the same `make signoff`. Their figures, and whether the
-stage margins after the tree now lie inside the window, are not known yet.
-Run r8e's ECO database stays the one that sign-off judged last, and
-`views/` and `runs/signoff.csv` stay run r8e's until this run's sign-off
-has been read.
+At the time of this record the ECO's second route is running (from about
+21:16 UTC), and the hand-off views, the whole sign-off run and the
+project's own checks come after it in the same `make signoff`. They cannot
+end within this session. Their figures, and whether the stage margins after
+the tree now lie inside the window, are not known yet. Run r8e's ECO
+database stays the one that sign-off judged last, and `views/` and
+`runs/signoff.csv` stay run r8e's until this run's sign-off has been read.
+If the build folder is kept, `make signoff` in the same checkout resumes
+from the first stage whose inputs changed or whose output is missing.
 
 A weakness read from the figures so far: the stage margin check takes the
 tree stage's hold with the shift paths, -19.8 ps at FF, which with the

@@ -179,8 +179,9 @@ Status
   tree repair read setup -11.1 ps at SS and hold -18.2 ps at FF, its
   detailed route ended with 0 violations (2 h 19 min, 47.4 GB), and its
   extracted routed database read setup -21.5 ps and hold -4.8 ps before
-  the ECO. The ECO, the views, sign-off and the own checks had not ended
-  when this was written (*Full run from a clean checkout*); the figures in
+  the ECO. The ECO's route stopped once on DRT-1231 at another scan input
+  than run r8's and routes the die again; the views, sign-off and the own
+  checks had not run when this was written (*Full run from a clean checkout*); the figures in
   the table above stay run r8e's until then.
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
