@@ -161,6 +161,10 @@ From the stage's log, on the extracted routed database:
   `u_ingress_gen[2].u_ingress.head_slot[30]_reg/SI`, which no buffer
   touches. The stage's retry took that pin's net's wires off and started
   the route again, which costs another full route of the die.
+- The second route's first pass took 24 min 8 s and left 658 violations
+  (the first route's left 345). Its later passes had not ended when this
+  session's time ran out (22:07 UTC), and the stage allows one retry only:
+  a second DRT-1231 would stop it with an error.
 
 Weakness, listed: `eco(release_pins)` names the pin that stopped run r8's
 ECO, and on run r9 another scan input of the same kind stopped it. Each
@@ -173,7 +177,7 @@ Not yet run
 -----------
 
 At the time of this record the ECO's second route is running (from about
-21:16 UTC), and the hand-off views, the whole sign-off run and the
+21:16 UTC; its first pass ended at 22:06), and the hand-off views, the whole sign-off run and the
 project's own checks come after it in the same `make signoff`. They cannot
 end within this session. Their figures, and whether the stage margins after
 the tree now lie inside the window, are not known yet. Run r8e's ECO
