@@ -119,11 +119,16 @@ set cts(port_register_window) 55
 # A hold margin of 50 ps made 21,468 endpoints fail in run r3; how many of
 # them were scan inputs was not counted (the kit's scan flop keeps its scan
 # input's hold arc with scan_en low, read from its Liberty). The hold margin
-# stays at 10 ps and global route repairs hold again on its own routes; on
-# run r8 it lay inside the window.
+# is 0 (10 ps up to run r9): the tree stage's worst hold is set by the
+# crossbar beat inputs, whose repair is bounded by the inputs' own paths and
+# not by the margin (-18.2 ps at FF on run r9, -19.8 ps with the shift
+# paths), and sign-off's hold after the ECO lies near 0 (1.8 ps on run r8e),
+# so with 10 ps the stage reads about 31 ps more pessimistic than sign-off,
+# outside the window of 0 to 30 ps, and without it about 21 ps. Global
+# route and the ECO repair hold again with their own margins.
 set cts(setup_margin) 0
 set cts(setup_iterations) 500
-set cts(hold_margin) 10
+set cts(hold_margin) 0
 
 # Global routing
 # The placement's congestion estimate with a quarter of every layer held

@@ -567,10 +567,14 @@ if {$eco(mode) eq "in_place"} {
     # builds them again from their guides. On run r8 the router stopped
     # twice in its third pass with DRT-1231 (no access point) on this scan
     # input, which no buffer touches (*Hold buffers in the ECO on run r8*);
-    # a net without wires gets its access afresh. A pin that the database
+    # a net without wires gets its access afresh. Run r9 stopped so on the
+    # second pin (*Full run from a clean checkout*). A pin that the database
     # does not hold stops the stage.
     if {![info exists eco(release_pins)]} {
-        set eco(release_pins) {u_ingress_gen[15].u_ingress.head_valid[60]_reg/SI}
+        set eco(release_pins) {
+            u_ingress_gen[15].u_ingress.head_valid[60]_reg/SI
+            u_ingress_gen[2].u_ingress.head_slot[30]_reg/SI
+        }
     }
     # Buffers go only where hold is below 2 ps: each one puts a cell into a
     # routed neighbourhood, and the router's passes over the whole die take

@@ -86,51 +86,66 @@ set_thread_count $drt(threads)
 # Route in detail
 # On a routed block the router can stop with DRT-1231 on a pin without an
 # access point, on a net that the ECO did not touch. The named pin's net
-# loses its wires too, and the route runs once more.
+# loses its wires too, and the route runs once more. Run r8 stopped so on
+# one scan input and run r9 on another after the first route's second pass,
+# so the route may run again up to eco(route_retries) times, each time with
+# one more pin's net released; each stop costs a route of the whole die.
+if {![info exists eco(route_retries)]} {
+    set eco(route_retries) 3
+}
 set drc_file [file join $late(flow_dir) reports 7_eco_drc.rpt]
 set route_arguments [list -output_drc $drc_file -droute_end_iter $drt(end_iteration) -verbose 1]
 file delete -force $drc_file
+set log_file [file join $late(flow_dir) logs 7_eco.log]
+set retries 0
+set released_pins {}
 if {[llength $touched] == 0} {
     puts "eco: no net to route"
-} elseif {[catch {detailed_route {*}$route_arguments} message]} {
-    if {![string match *DRT-1231* $message]} {
-        error $message
-    }
-    # The error names no pin, so the pin is read from the router's line in
-    # the stage's log
-    set released 0
-    set lines {}
-    set log_file [file join $late(flow_dir) logs 7_eco.log]
-    if {[file exists $log_file]} {
-        set channel [open $log_file]
-        set lines [lrange [lsearch -all -inline [split [read $channel] "\n"] {*ERROR DRT-1231*}] end end]
-        close $channel
-    }
-    foreach {match name} [regexp -all -inline {([^\s/]+)/[^\s/]+} [join $lines " "]] {
-        # The router prints the netlist's escapes, which the database may not hold
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            set inst [$block findInst [string map {\\ {}} $name]]
+} else {
+    while {[catch {detailed_route {*}$route_arguments} message]} {
+        if {![string match *DRT-1231* $message]} {
+            error $message
         }
-        if {$inst eq "NULL"} {
-            error "eco: DRT-1231 names $name, which is not in the database"
+        if {$retries >= $eco(route_retries)} {
+            error "eco: DRT-1231 after $retries routes again (pins released: [join $released_pins {, }]); add the pins to eco(release_pins)"
         }
-        set iterm [$inst findITerm [lindex [split $match /] end]]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "eco: DRT-1231 names $match, which has no net in the database"
+        incr retries
+        # The error names no pin, so the pin is read from the router's last
+        # such line in the stage's log
+        set lines {}
+        if {[file exists $log_file]} {
+            set channel [open $log_file]
+            set lines [lrange [lsearch -all -inline [split [read $channel] "\n"] {*ERROR DRT-1231*}] end end]
+            close $channel
         }
-        set net [$iterm getNet]
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            incr released
+        set released 0
+        foreach {match name} [regexp -all -inline {([^\s/]+)/[^\s/]+} [join $lines " "]] {
+            # The router prints the netlist's escapes, which the database may not hold
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ {}} $name]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: DRT-1231 names $name, which is not in the database"
+            }
+            set iterm [$inst findITerm [lindex [split $match /] end]]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                error "eco: DRT-1231 names $match, which has no net in the database"
+            }
+            set net [$iterm getNet]
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr released
+                lappend released_pins $match
+            }
         }
+        if {$released == 0} {
+            error "eco: DRT-1231, and no pin named in $log_file whose net still has wires"
+        }
+        puts "eco: DRT-1231 ($retries of at most $eco(route_retries)), $released more nets unrouted, routing again"
     }
-    if {$released == 0} {
-        error "eco: DRT-1231, and no pin named in $log_file to route again"
-    }
-    puts "eco: DRT-1231, $released more nets unrouted, routing again"
-    detailed_route {*}$route_arguments
 }
+puts "eco: [llength $released_pins] pins released after DRT-1231: [join $released_pins {, }]"
 
 # Count the violations in the router's last report
 # The router's messages cannot be caught with tee on this version (STA-0574).

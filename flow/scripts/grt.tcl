@@ -127,6 +127,20 @@ if {$grt(repair_timing)} {
         lassign $table rows overflow
         estimate_parasitics -global_routing
         report_corner_timing $report "Timing at global route, after the last slew repair"
+
+        # On run r9 this slew repair (36 buffers on 21 nets) took setup from
+        # 0.2 to -23.0 ps at SS with no repair after it, and detailed route
+        # read -21.5 ps. Setup, then hold, are repaired once more on the new
+        # routes, as in a round; the slew count below is taken after them.
+        if {$overflow == 0 && [corner_worst_slack max ss] < 0} {
+            repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
+            repair_timing -hold -hold_margin $grt(hold_margin)
+            set table [legalize_and_route -congestion_report_file $congestion_file]
+            report_overflow $report "After the setup repair that follows the slew repair, overflow by layer" $table
+            lassign $table rows overflow
+            estimate_parasitics -global_routing
+            report_corner_timing $report "Timing at global route, after the setup repair that follows the slew repair"
+        }
     }
 }
 set slew_last [slew_violators [late_file 5_1_grt_slew.rpt]]
