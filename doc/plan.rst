@@ -1425,7 +1425,7 @@ modes and both corners.
        not compared with sign-off. No derivation of its margin is recorded.
    * - Clock tree (`cts`)
      - 0 ps (40 ps up to run r8e)
-     - 10 ps
+     - 0 ps (10 ps up to run r9)
      - On the first routed pass (RTL 8767c55), with margins of 0 and 10 ps,
        the stage's slack was 37.1 ps (setup) and 39.1 ps (hold) better than
        sign-off's. Global route did not repair timing then, and routing
@@ -1435,8 +1435,14 @@ modes and both corners.
        and the ECO now repair, and on run r8 the stage's setup stood 16.8 ps
        below sign-off's before the margin, so the margin is 0 from 037a4ac
        on: the offset alone lies near the middle of the window of 0 to
-       30 ps. A hold margin of 50 ps made 21,468 endpoints fail in run r3,
-       so hold keeps 10 ps here and is repaired again at global route.
+       30 ps. A hold margin of 50 ps made 21,468 endpoints fail in run r3.
+       The stage's worst hold is the crossbar beat inputs', which its repair
+       can't lift whatever the margin (-18.2 ps at FF on run r9, -19.8 ps
+       with the shift paths), and sign-off's hold after the ECO lies near
+       0 (1.8 ps on run r8e). With 10 ps the stage would read about 31 ps
+       pessimistic, outside the window, so the hold margin is 0 from d875ba4
+       on (about 21 ps pessimistic); global route and the ECO repair hold
+       again with margins of their own.
    * - Global route and the routed database (`grt`)
      - 0 ps
      - 10 ps
@@ -1518,7 +1524,10 @@ the tree with no repair at global route. Global route and the ECO now
 repair, so the margin is too large. A new margin takes effect only when the
 tree stage and every stage after it run again, which has not been done, and
 the row stays in the pending list. The margin is 0 from 037a4ac on, and
-run r9 (*Full run from a clean checkout*) is the first run with it.
+run r9 (*Full run from a clean checkout*) is the first run with it. Run r9
+stopped in its ECO when the session ended and its machine was replaced, so
+the first run to compare the new tree margins with sign-off is run r10
+(d875ba4), which also sets the tree's hold margin to 0.
 
 The routed database before the ECO read -37.0 ps of setup and -7.1 ps of
 hold at FF by the flow's own extraction. Sign-off did not judge that

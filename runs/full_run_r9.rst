@@ -195,3 +195,16 @@ the tree is bounded by the crossbar beat inputs and not by its margin, as
 its figure (-18.2 ps against a 10 ps target) shows, so the margin adds
 pessimism without moving the repair; lowering it takes another run from the
 tree stage on.
+
+End of the run
+--------------
+
+The session ended with the ECO's second route still running, and the next
+session found a new machine: no build folder, no run log and no swap file.
+Run r9's ECO database, hand-off views, sign-off and own checks therefore
+have no figures, and the figures above are all that this run gave. Its
+changes and the weaknesses listed here were carried into run r10 (d875ba4):
+the tree stage's hold margin at 0, one more setup and hold repair after
+global route's last slew repair, and an ECO route that may start again up
+to three times after DRT-1231, with run r9's scan input released from the
+start (*Full run r10*).

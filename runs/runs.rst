@@ -384,7 +384,7 @@ runs that decided something are named in the last column.
      - *Hold buffers in the ECO on run r8*
    * - r9 full run from a clean checkout, N = 2
      - 5541789 (flow of 037a4ac, 8 threads, empty build folder)
-     - `make signoff`: synthesis to detailed route (0 violations; 2 h 19 min, 47.4 GB), fill and GDS; ECO (215 setup swaps, 11 slowed for hold, 35 hold buffers) routing again after DRT-1231 on a scan input at the time of the record; views, sign-off and own checks not run (*Full run from a clean checkout*)
+     - `make signoff`: synthesis to detailed route (0 violations; 2 h 19 min, 47.4 GB), fill and GDS; ECO (215 setup swaps, 11 slowed for hold, 35 hold buffers) routing again after DRT-1231 on a scan input when the session ended; the machine was replaced before the next session, so the ECO never ended and views, sign-off and own checks never ran (*Full run from a clean checkout*)
      - -11.1 after the tree, -23.0 at global route, -21.5 extracted before the ECO
      - -0.1 (tree), -0.1 (global route)
      - -18.2 after the tree, 9.9 at global route, -4.8 extracted before the ECO
