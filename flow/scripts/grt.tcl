@@ -86,6 +86,26 @@ proc legalize_and_route {args} {
     return [route_and_measure -end_incremental {*}$args -verbose]
 }
 
+# Legalize and route the repaired cells' nets again, report the overflow
+# and, unless told not to, the timing after the step; gives the overflow
+proc reroute_after {step {timing 1}} {
+    global report congestion_file
+    set table [legalize_and_route -congestion_report_file $congestion_file]
+    report_overflow $report "After $step, overflow by layer" $table
+    estimate_parasitics -global_routing
+    if {$timing} {
+        report_corner_timing $report "Timing at global route, after $step"
+    }
+    return [lindex $table 1]
+}
+
+# Setup, then hold
+proc repair_setup_hold {} {
+    global grt
+    repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
+    repair_timing -hold -hold_margin $grt(hold_margin)
+}
+
 estimate_parasitics -global_routing
 report_corner_timing $report "Timing at global route, before repair"
 set slew_first {}
@@ -95,23 +115,15 @@ if {$grt(repair_timing)} {
     # run r7b's sign-off counted 60 pins over the slew limit at SS on nets
     # that were clean here.
     repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
-    set table [legalize_and_route -congestion_report_file $congestion_file]
-    report_overflow $report "After repair of slew, capacitance and fanout, overflow by layer" $table
-    lassign $table rows overflow
-    estimate_parasitics -global_routing
+    set overflow [reroute_after "repair of slew, capacitance and fanout" 0]
 
     # Each round repairs setup, then hold, then legalizes and routes the
     # moved cells' nets again. A further round repairs on the new routes while
     # setup still misses: run r6c's repair reached -48.5 ps and read -64.6 ps
     # once its nets were routed again.
     for {set round 1} {$round <= $grt(repair_rounds)} {incr round} {
-        repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
-        repair_timing -hold -hold_margin $grt(hold_margin)
-        set table [legalize_and_route -congestion_report_file $congestion_file]
-        report_overflow $report "After repair round $round, overflow by layer" $table
-        lassign $table rows overflow
-        estimate_parasitics -global_routing
-        report_corner_timing $report "Timing at global route, after repair round $round"
+        repair_setup_hold
+        set overflow [reroute_after "repair round $round"]
         if {$overflow != 0 || [corner_worst_slack max ss] >= 0} {
             break
         }
@@ -122,24 +134,15 @@ if {$grt(repair_timing)} {
     set slew_first [slew_violators [late_file 5_1_grt_slew.rpt]]
     if {[llength $slew_first] > 0} {
         repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
-        set table [legalize_and_route -congestion_report_file $congestion_file]
-        report_overflow $report "After the last slew repair, overflow by layer" $table
-        lassign $table rows overflow
-        estimate_parasitics -global_routing
-        report_corner_timing $report "Timing at global route, after the last slew repair"
+        set overflow [reroute_after "the last slew repair"]
 
         # On run r9 this slew repair (36 buffers on 21 nets) took setup from
         # 0.2 to -23.0 ps at SS with no repair after it, and detailed route
         # read -21.5 ps. Setup, then hold, are repaired once more on the new
         # routes, as in a round; the slew count below is taken after them.
         if {$overflow == 0 && [corner_worst_slack max ss] < 0} {
-            repair_timing -setup -setup_margin $grt(setup_margin) -skip_last_gasp -max_iterations $grt(setup_iterations)
-            repair_timing -hold -hold_margin $grt(hold_margin)
-            set table [legalize_and_route -congestion_report_file $congestion_file]
-            report_overflow $report "After the setup repair that follows the slew repair, overflow by layer" $table
-            lassign $table rows overflow
-            estimate_parasitics -global_routing
-            report_corner_timing $report "Timing at global route, after the setup repair that follows the slew repair"
+            repair_setup_hold
+            set overflow [reroute_after "the setup repair that follows the slew repair"]
         }
     }
 }
