@@ -1436,13 +1436,21 @@ modes and both corners.
        below sign-off's before the margin, so the margin is 0 from 037a4ac
        on: the offset alone lies near the middle of the window of 0 to
        30 ps. A hold margin of 50 ps made 21,468 endpoints fail in run r3.
-       The stage's worst hold is the crossbar beat inputs', which its repair
-       can't lift whatever the margin (-18.2 ps at FF on run r9, -19.8 ps
-       with the shift paths), and sign-off's hold after the ECO lies near
-       0 (1.8 ps on run r8e). With 10 ps the stage would read about 31 ps
-       pessimistic, outside the window, so the hold margin is 0 from d875ba4
-       on (about 21 ps pessimistic); global route and the ECO repair hold
-       again with margins of their own.
+       With 10 ps the stage's worst hold was the crossbar beat inputs'
+       (-18.2 ps at FF on run r9, -19.8 ps with the shift paths), and
+       sign-off's hold after the ECO lies near 0 (1.8 ps on run r8e), so
+       the stage read about 31.6 ps pessimistic, outside the window. The
+       hold margin was set to 0 from d875ba4 on, on the reasoning that the
+       repair was bounded by those inputs and not by the margin. Run r10
+       measured otherwise: with 0 ps the repair kept 72 hold buffers and
+       left -36.5 ps at FF (-36.9 ps with the shift paths, TNS -1,966.7 ps,
+       worst at an egress tracker's `in_release` register behind a beat
+       input), about 38.7 ps pessimistic against run r8e's sign-off. Neither
+       margin lands in the window. The margin stays at 0, and the settings'
+       comment that gives the reasoning of d875ba4 stays as written, while
+       run r10's database is carried on: any byte changed in the late
+       settings makes every stage after placement run again (*Full run
+       r10*).
    * - Global route and the routed database (`grt`)
      - 0 ps
      - 10 ps

@@ -1,0 +1,101 @@
+Full run r10
+============
+
+Run r10 is the second run of the whole flow by `make signoff` from a clean
+checkout with an empty build folder, on a new machine: run r9's machine and
+build folder were gone at the start of this session (*Full run from a clean
+checkout*, End of the run). It carries three changes against run r9:
+
+- The tree stage's hold margin is 0 (it was 10 ps; d875ba4).
+- Global route repairs setup, then hold, once more after its last slew
+  repair (d875ba4; the code made into one procedure per step in 5ecf344).
+  On run r9 that slew repair took setup from 0.2 to -23.0 ps at SS with no
+  repair after it.
+- The ECO's detailed route may start again up to three times after
+  DRT-1231, each time with the named pin's net unrouted, and run r9's scan
+  input is released from the start (d875ba4).
+
+How it ran
+----------
+
+`git clone` of main at d875ba4 into a new folder, its `build` a link to an
+empty folder under /var/cache, and `make signoff` with the committed thread
+counts (8 for every stage), started at 22:48 UTC. The clone was brought to
+5ecf344 at 23:25, during global placement; that commit changes only the
+global route script's form. The machine has 15 cores, 47 GiB of memory and
+a 24 GiB swap file made by hand; nothing else heavy ran beside the flow.
+`scripts/stage_memory.sh` sampled each flow process's peak resident memory
+every 20 s.
+
+This machine is slower than run r9's: each stage took 1.3 to 2.0 times as
+long for the same work.
+
+Stage times and memory
+----------------------
+
+Stage time is each stage's own `.time` file; memory is the sampler's
+largest VmHWM, in GB, as `scripts/stage_memory.sh --summary` prints it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (run r9)
+     - Peak memory
+   * - synthesis
+     - 254 s (157 s)
+     - 1.6 (yosys-abc), 0.7 (yosys)
+   * - floorplan
+     - 57 s (36 s)
+     - 1.9
+   * - scan swap
+     - 37 s (25 s)
+     - 0.7
+   * - power grid
+     - 144 s (86 s)
+     - 2.3
+   * - global placement
+     - 2,329 s (1,146 s)
+     - 3.1
+   * - detailed placement and repair
+     - 1,492 s (1,015 s)
+     - 4.7
+   * - scan stitch
+     - 283 s (208 s)
+     - 2.0
+   * - clock tree and its repair
+     - 3,377 s (1,998 s)
+     - 3.2
+
+Placement and tree
+------------------
+
+Placed setup at SS 0.0 ps, hold at FF -14.5 ps (432 endpoints), as runs r3,
+r8 and r9. For comparison with later runs, `sha256sum` of the databases::
+
+    be03261783bed6d798499e6fb72528ee8f1c68a757643cdfff59c09501d870c6  3_place.odb
+    3716cc1671d47d4b416d908e5e2093d06e5b707ab46fc26618f556906784ea5a  3_stitch.odb
+    cdf451a6a37bc8f440896ff929ebe5bf7394362b5ee4bc2977cf887ffc0f463f  4_cts.odb
+
+The tree is run r9's: mean insertion 265.9 ps at SS, crossbar registers
+192.2 to 204.8 ps, port registers within 29.6 ps of the mean, RAM clock pins
+within 19.6 ps of their unit, the branch's 800 registers at 185.1 to
+205.0 ps at SS. From the stage's report::
+
+    Timing after repair
+      corner    setup WNS      setup TNS     hold WNS       hold TNS
+      ss            -11.1          -57.4        -18.6          -71.1
+      ff            143.7            0.0        -36.5        -1966.7
+      hold WNS at FF with the shift paths -36.9 ps
+
+Setup is run r9's worst figure (-11.1 ps), with less total (-57.4 against
+-135.2 ps), since fewer hold buffers follow the setup repair. Hold is
+worse: with a margin of 0 the repair kept 72 hold buffers and stopped with
+RSZ-0066 at -36.9 ps on `u_egress_gen[14].u_egress.in_release[14]_reg/D`,
+an egress tracker's register behind a crossbar beat input, where run r9's
+repair with 10 ps left -18.2 ps. The change was made on the reasoning that
+the tree's hold repair is bounded by the beat inputs and not by its
+margin; this run shows that the margin moves the figure, and in the wrong
+direction for the stage margin check: against run r8e's sign-off hold of
+1.8 ps the tree now reads about 38.7 ps pessimistic, where run r9's would
+have read 31.6 ps, both outside the window of 0 to 30 ps.

@@ -172,17 +172,21 @@ Status
   and the whole sign-off run; on its machine each stage took about half of
   run r7c's time (*Rebuild of run r7b on a new machine*, *Global route
   without a nested incremental session*).
-* Running: run r9, the first `make signoff` from a clean checkout (037a4ac)
-  with an empty build folder, with the tree stage's setup margin at 0 in
-  place of 40 ps and the ECO's port alignment repeated after its route.
-  Up to the scan stitch its databases equal run r8's byte for byte; its
-  tree repair read setup -11.1 ps at SS and hold -18.2 ps at FF, its
-  detailed route ended with 0 violations (2 h 19 min, 47.4 GB), and its
-  extracted routed database read setup -21.5 ps and hold -4.8 ps before
-  the ECO. The ECO's route stopped once on DRT-1231 at another scan input
-  than run r8's and routes the die again; the views, sign-off and the own
-  checks had not run when this was written (*Full run from a clean checkout*); the figures in
-  the table above stay run r8e's until then.
+* Run r9, the first `make signoff` from a clean checkout (037a4ac), never
+  ended: its session stopped with the ECO's second route running, and the
+  next session found a new machine with no build folder (*Full run from a
+  clean checkout*). Up to the scan stitch its databases equal run r8's byte
+  for byte; its tree repair read setup -11.1 ps at SS and hold -18.2 ps at
+  FF, its detailed route ended with 0 violations (2 h 19 min, 47.4 GB), and
+  its extracted routed database read setup -21.5 ps and hold -4.8 ps before
+  the ECO. The figures in the table above stay run r8e's.
+* Running: run r10 (flow 5ecf344), from an empty build folder on a machine
+  that takes 1.3 to 2 times run r9's time per stage. It carries a tree hold
+  margin of 0, a setup and hold repair after global route's last slew
+  repair, and an ECO route that may start again up to three times after
+  DRT-1231. Its tree read setup -11.1 ps and hold -36.5 ps at FF (-36.9 ps
+  with the shift paths, against -19.8 ps with the 10 ps margin of run r9),
+  so the zero hold margin made the tree's hold worse (*Full run r10*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It runs on 8 threads since
