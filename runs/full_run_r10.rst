@@ -99,3 +99,48 @@ margin; this run shows that the margin moves the figure, and in the wrong
 direction for the stage margin check: against run r8e's sign-off hold of
 1.8 ps the tree now reads about 38.7 ps pessimistic, where run r9's would
 have read 31.6 ps, both outside the window of 0 to 30 ps.
+
+Global route
+------------
+
+No overflow before repair. Before repair the stage read setup -113.9 ps at
+SS and hold -49.4 ps at FF (-28.6 ps at SS), against run r9's -90.2 and
+-45.1 ps. Its first setup repair found 2,903 endpoints below the margin
+(-131.4 ps on `u_egress_gen[14].u_egress.active_input[12]_reg/D` by the
+repair's own count) and was still working 2 h 25 min after it started,
+at 03:35 UTC; a stack sample at 03:10 showed it in the timer's required
+time update inside the setup repair, not stalled. Run r9's whole global
+route stage took 51 minutes. The stage's later figures, and what the setup
+repair after the last slew repair gives, were not known when this record
+was written.
+
+Pin access memory, a probe beside the run
+-----------------------------------------
+
+Detailed routing needs more than 40 GB on this design (*Full run from a
+clean checkout*), and where that memory goes had not been measured. While
+global route ran, a probe ran the router's pin access alone on this run's
+tree database, on 4 threads, outside the flow::
+
+    read_db 4_cts.odb
+    source flow/tech/routing_layers.tcl   (after the flow's settings)
+    set_thread_count 4
+    pin_access -verbose 1
+
+It read 168,783 instances and 163,779 nets, found 1,076 unique instances,
+and built a region query whose largest layers are V1 (3,722,663 shapes,
+the cuts of the M1 to M2 rail vias) and M1 (2,799,897). Pin access took
+21 min 30 s and ended at 883 MB, with a peak of 984 MB by the router's own
+line and 1,007,312 kB by `/usr/bin/time -v`::
+
+    [INFO DRT-0267] cpu time = 01:25:57, elapsed time = 00:21:30, memory = 883.41 (MB), peak = 983.70 (MB)
+
+No pin was left without an access point (no "No access point" line in the
+log). Two things follow. The design's shapes and its pin access cost about
+1 GB, so the router's 40 GB and more are spent after pin access, in track
+assignment or the detailed routing passes; the next route's own memory
+lines (DRT-0267 after each step) will show which. And the scan inputs that
+stopped the ECO's route with DRT-1231 on runs r8 and r9 have access points
+on the tree's database, so they lose them later, on the routed database
+with the ECO's changes, which fits the pins' nets being routed again from
+scratch as the stage's retry does.

@@ -201,6 +201,10 @@ Status
   An ECO's detailed route runs over the whole die as well: for 13 new
   buffers on run r8 it peaked at 47.8 GB with swap in use, about 20 minutes
   for each of its first two passes (*Hold buffers in the ECO on run r8*).
+  A probe of the router's pin access alone on run r10's tree database
+  peaked at 1.0 GB (21 min 30 s on 4 threads), so the memory goes to the
+  routing passes or track assignment, not to the design's shapes or its
+  pin access (*Full run r10*).
 * Open: extraction correlation at the 95th percentile on M4-M5 (26.7%) and
   M6-M7 (29.0%) against 25% in run r8e (26.8% and 29.0% in run r8, 27.0% and 29.0% in run r7b, 30.1% and
   28.2% on the first routed database), led by coupling that one capacitance per layer can't follow
