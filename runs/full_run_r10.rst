@@ -107,9 +107,10 @@ No overflow before repair. Before repair the stage read setup -113.9 ps at
 SS and hold -49.4 ps at FF (-28.6 ps at SS), against run r9's -90.2 and
 -45.1 ps. Its first setup repair found 2,903 endpoints below the margin
 (-131.4 ps on `u_egress_gen[14].u_egress.active_input[12]_reg/D` by the
-repair's own count) and was still working 2 h 25 min after it started,
-at 03:35 UTC; a stack sample at 03:10 showed it in the timer's required
-time update inside the setup repair, not stalled. Run r9's whole global
+repair's own count) and was still working at 03:34 UTC, about 2 h 25 min
+after its first line in the log (01:08 UTC); a stack sample at 03:10 showed
+it in the timer's required time update inside the setup repair, not
+stalled. Run r9's whole global
 route stage took 51 minutes. The stage's later figures, and what the setup
 repair after the last slew repair gives, were not known when this record
 was written.
