@@ -145,3 +145,18 @@ stopped the ECO's route with DRT-1231 on runs r8 and r9 have access points
 on the tree's database, so they lose them later, on the routed database
 with the ECO's changes, which fits the pins' nets being routed again from
 scratch as the stage's retry does.
+
+Not yet run
+-----------
+
+At the time of this record global route is in its first repair round, and
+detailed route, fill, the ECO, the hand-off views, the whole sign-off run
+and the project's own checks follow it in the same `make signoff`. At this
+machine's pace detailed route alone would take about four and a half hours
+(run r9's 2 h 19 min, times the 2.0 of global placement), so they cannot
+end within this session. The committed late stage inputs are those that
+this run's stages were stamped with (the late settings are unchanged since
+5ecf344, the global route script too, and the ECO's scripts since
+d875ba4), so if the build folder is kept, `make signoff` in a checkout of
+main resumes from the first stage not done. `views/` and `runs/signoff.csv`
+stay run r8e's.
