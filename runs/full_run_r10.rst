@@ -100,6 +100,28 @@ direction for the stage margin check: against run r8e's sign-off hold of
 1.8 ps the tree now reads about 38.7 ps pessimistic, where run r9's would
 have read 31.6 ps, both outside the window of 0 to 30 ps.
 
+A probe on the tree database (placement parasitics, as the stage times
+them) read the worst hold path. The eight worst hold endpoints at FF all lie
+in egress tracker 14 (`in_release[14,4,0,3,2,8,5]` and `active_input[7]`,
+-36.5 to -24.5 ps); the worst comes from `xb_beat_sent[14]`::
+
+    xb_beat_sent[14] (in)                                     1.2
+    hold29860, hold29855, hold29861 (BUFx2, R)               37.5
+    _246480_ (BUFx12f, SL)                                    46.7
+    hold29856 (BUFx8, R), fanout 29, 51.2 fF                  70.0
+    _246582_ (NAND2x1) -> hold33420 (BUFx2) -> _246584_ (NAND2x2)  105.4 at D
+    clock at the register: branch, 138.3 ps at FF; hold 141.9 ps required
+
+The same register's worst setup path at SS (from
+`u_regs.release_distance[2]_reg`, not the beat) keeps 23.8 ps, and one
+BUFx2 costs about 28 ps at SS, so no hold buffer fits in front of the D
+pin; what is left is the beat's own stem, whose 29 loads carry the setup
+of the tracker's other registers. Why run r9's repair, with its 10 ps
+margin, reached -18.2 ps was not read: run r9's database is gone. The probe
+script is not part of the flow; it loads the database as the late stages
+do, estimates placement parasitics and runs `report_checks` to and from the
+pin named here.
+
 Global route
 ------------
 
