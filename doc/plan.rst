@@ -1425,7 +1425,7 @@ modes and both corners.
        not compared with sign-off. No derivation of its margin is recorded.
    * - Clock tree (`cts`)
      - 0 ps (40 ps up to run r8e)
-     - 0 ps (10 ps up to run r9)
+     - 10 ps (0 ps in run r10 only)
      - On the first routed pass (RTL 8767c55), with margins of 0 and 10 ps,
        the stage's slack was 37.1 ps (setup) and 39.1 ps (hold) better than
        sign-off's. Global route did not repair timing then, and routing
@@ -1445,12 +1445,11 @@ modes and both corners.
        measured otherwise: with 0 ps the repair kept 72 hold buffers and
        left -36.5 ps at FF (-36.9 ps with the shift paths, TNS -1,966.7 ps,
        worst at an egress tracker's `in_release` register behind a beat
-       input), about 38.7 ps pessimistic against run r8e's sign-off. Neither
-       margin lands in the window. The margin stays at 0, and the settings'
-       comment that gives the reasoning of d875ba4 stays as written, while
-       run r10's database is carried on: any byte changed in the late
-       settings makes every stage after placement run again (*Full run
-       r10*).
+       input), about 38.7 ps pessimistic against run r8e's sign-off, and
+       global route, whose hold repair routes each buffer as it goes, spent
+       more than three hours in its first round. The margin is 10 ps again
+       from the commit after run r10's record; neither value lands in the
+       window (*Full run r10*).
    * - Global route and the routed database (`grt`)
      - 0 ps
      - 10 ps

@@ -119,16 +119,17 @@ set cts(port_register_window) 55
 # A hold margin of 50 ps made 21,468 endpoints fail in run r3; how many of
 # them were scan inputs was not counted (the kit's scan flop keeps its scan
 # input's hold arc with scan_en low, read from its Liberty). The hold margin
-# is 0 (10 ps up to run r9): the tree stage's worst hold is set by the
-# crossbar beat inputs, whose repair is bounded by the inputs' own paths and
-# not by the margin (-18.2 ps at FF on run r9, -19.8 ps with the shift
-# paths), and sign-off's hold after the ECO lies near 0 (1.8 ps on run r8e),
-# so with 10 ps the stage reads about 31 ps more pessimistic than sign-off,
-# outside the window of 0 to 30 ps, and without it about 21 ps. Global
-# route and the ECO repair hold again with their own margins.
+# is 10 ps. Run r10 tried 0 (d875ba4): the repair kept 72 hold buffers and
+# left -36.5 ps at FF (TNS -1,966.7 ps) where run r9's, with 10 ps, left
+# -18.2 ps (TNS -380.1 ps), and global route, whose hold repair routes each
+# buffer as it goes, then spent over three hours in its first round against
+# run r9's 51 minutes for the whole stage, on a machine about half as fast
+# (*Full run r10*). With 10 ps the
+# stage reads about 31.6 ps more pessimistic than sign-off's hold, just
+# outside the window of 0 to 30 ps (Stage margins in the plan).
 set cts(setup_margin) 0
 set cts(setup_iterations) 500
-set cts(hold_margin) 0
+set cts(hold_margin) 10
 
 # Global routing
 # The placement's congestion estimate with a quarter of every layer held
