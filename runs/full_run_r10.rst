@@ -127,15 +127,35 @@ Global route
 
 No overflow before repair. Before repair the stage read setup -113.9 ps at
 SS and hold -49.4 ps at FF (-28.6 ps at SS), against run r9's -90.2 and
--45.1 ps. Its first setup repair found 2,903 endpoints below the margin
-(-131.4 ps on `u_egress_gen[14].u_egress.active_input[12]_reg/D` by the
-repair's own count) and was still working at 03:34 UTC, about 2 h 25 min
-after its first line in the log (01:08 UTC); a stack sample at 03:10 showed
-it in the timer's required time update inside the setup repair, not
-stalled. Run r9's whole global
-route stage took 51 minutes. The stage's later figures, and what the setup
-repair after the last slew repair gives, were not known when this record
-was written.
+-45.1 ps. The stage's log is written through a pipe and its lines arrived
+late; those that came out when the run was stopped give its first round:
+
+- the slew repair: 43 slew violations, 58 buffers in 34 nets, 11 resized;
+- the setup repair found 2,903 endpoints below the margin (-131.4 ps) and
+  ended at -23.7 ps (TNS -133.9 ps, 42 endpoints) with 157 buffers, 2,095
+  cells resized (1,849 of them by flavour), 124 pin swaps and 3 clones;
+- the hold repair found 4,271 endpoints below its 10 ps margin, worst
+  -55.2 ps on `u_ingress_gen[8].u_ingress.issue_need[5]_reg/SI`, and was
+  still working when the run was stopped at 04:00 UTC, almost three hours
+  after the stage's first repair began (01:08 UTC). Three stack samples at
+  04:00 found it in `RepairHold::repairEndHold`, one of them inside
+  `makeHoldDelay`, which updates the parasitics through the global router's
+  `updateDirtyRoutes`: each hold buffer is routed as it goes in.
+
+Run r9's whole global route stage took 51 minutes, and the tree that it
+started from had left hold TNS at -380.1 ps where this run's tree left
+-1,966.7 ps, so most of the hold work moved from the tree, which repairs
+on placement parasitics, to global route, which routes every buffer. With
+the first round's hold repair this far from its end, and detailed routing
+about four and a half hours at this machine's pace behind it, the run was
+stopped and the tree's hold margin set back to 10 ps (3858075).
+
+Run r10b
+--------
+
+`make signoff` in the same folder at 3858075, started at 04:00 UTC. Since
+the late settings changed, every stage from the scan stitch on runs again;
+the stages before it are kept. It cannot end within this session.
 
 Pin access memory, a probe beside the run
 -----------------------------------------
@@ -171,14 +191,14 @@ scratch as the stage's retry does.
 Not yet run
 -----------
 
-At the time of this record global route is in its first repair round, and
-detailed route, fill, the ECO, the hand-off views, the whole sign-off run
-and the project's own checks follow it in the same `make signoff`. At this
-machine's pace detailed route alone would take about four and a half hours
-(run r9's 2 h 19 min, times the 2.0 of global placement), so they cannot
-end within this session. The committed late stage inputs are those that
-this run's stages were stamped with (the late settings are unchanged since
-5ecf344, the global route script too, and the ECO's scripts since
-d875ba4), so if the build folder is kept, `make signoff` in a checkout of
-main resumes from the first stage not done. `views/` and `runs/signoff.csv`
-stay run r8e's.
+Run r10's global route was stopped in its first round, and run r10b
+starts again from the scan stitch, so detailed route, fill, the ECO, the
+hand-off views, the whole sign-off run and the project's own checks have
+not run on either. At this machine's pace the stages from the scan stitch
+to global route take about two and a half hours with run r9's tree margins, and
+detailed route alone about four and a half hours (run r9's 2 h 19 min,
+times the 2.0 of global placement), so run r10b cannot end within this
+session. If its build folder is kept, `make signoff` in a checkout of main
+resumes from the first stage not done, as long as the late settings and
+scripts are unchanged since 3858075. `views/` and `runs/signoff.csv` stay
+run r8e's.

@@ -394,11 +394,11 @@ runs that decided something are named in the last column.
      - *Full run from a clean checkout*
    * - r10 full run from a clean checkout on a new machine, N = 2
      - 5541789 (flow of d875ba4 to the placement, 5ecf344 after, 8 threads, empty build folder)
-     - `make signoff`, running at the time of the record: stages to the tree as run r9 (tree repair with a hold margin of 0) (*Full run r10*)
-     - -11.1 after the tree, -113.9 at global route before repair
+     - `make signoff`, stopped in global route's first hold repair after almost three hours (tree repair with a hold margin of 0); run r10b restarts from the scan stitch with 10 ps (3858075) (*Full run r10*)
+     - -11.1 after the tree, -113.9 at global route before repair, -23.7 after the first setup repair
      - -0.1 (tree)
      - -36.5 after the tree (-36.9 with the shift paths), -49.4 at global route before repair
-     - not yet read
-     - not yet run
+     - 0 before repair
+     - not run
      - not reported
      - *Full run r10*

@@ -180,13 +180,15 @@ Status
   FF, its detailed route ended with 0 violations (2 h 19 min, 47.4 GB), and
   its extracted routed database read setup -21.5 ps and hold -4.8 ps before
   the ECO. The figures in the table above stay run r8e's.
-* Running: run r10 (flow 5ecf344), from an empty build folder on a machine
-  that takes 1.3 to 2 times run r9's time per stage. It carries a tree hold
-  margin of 0, a setup and hold repair after global route's last slew
-  repair, and an ECO route that may start again up to three times after
-  DRT-1231. Its tree read setup -11.1 ps and hold -36.5 ps at FF (-36.9 ps
-  with the shift paths, against -19.8 ps with the 10 ps margin of run r9),
-  so the zero hold margin made the tree's hold worse (*Full run r10*).
+* Run r10 (flow 5ecf344), from an empty build folder on a machine that
+  takes 1.3 to 2 times run r9's time per stage, tried a tree hold margin of
+  0. Its tree read setup -11.1 ps and hold -36.5 ps at FF (-36.9 ps with
+  the shift paths, against -19.8 ps with run r9's 10 ps), and global
+  route's hold repair, which routes each buffer as it goes in, was still in
+  its first round after almost three hours, so the run was stopped and the
+  margin set back to 10 ps (3858075). Run r10b restarts from the scan
+  stitch and cannot end within the session that started it (*Full run
+  r10*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It runs on 8 threads since
