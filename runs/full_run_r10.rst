@@ -155,7 +155,9 @@ Run r10b
 
 `make signoff` in the same folder at 3858075, started at 04:00 UTC. Since
 the late settings changed, every stage from the scan stitch on runs again;
-the stages before it are kept. It cannot end within this session.
+the stages before it are kept. The scan stitch gave run r10's database
+byte for byte (same `sha256sum`, 318 s), and the tree stage started at
+04:05 UTC. It cannot end within this session.
 
 Pin access memory, a probe beside the run
 -----------------------------------------
