@@ -41,7 +41,7 @@ module sched #(
   wire core_reset;
   wire [32:0] core_port_reset;
   wire ring_reset;
-  wire ring_port_reset;
+  wire [1:0] ring_port_reset;
   wire handshake_reset;
 
   // One port copy per crossbar valid output, one for core_ready, and one per
@@ -55,7 +55,9 @@ module sched #(
     .port_reset(core_port_reset)
   );
 
-  sched_reset_sync u_ring_reset (
+  sched_reset_sync #(
+    .PORT_COPIES(2)
+  ) u_ring_reset (
     .clk(ring_clk),
     .reset_n(ring_rst_n),
     .reset(ring_reset),
@@ -72,7 +74,7 @@ module sched #(
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign core_ready = ~core_port_reset[16];
-  assign ring_ready = ~ring_port_reset;
+  assign ring_ready = ~ring_port_reset[0];
 
   // Tie off scan until the chains are stitched
   assign scan_out = 16'd0;
@@ -284,6 +286,7 @@ module sched #(
   ) u_ring (
     .ring_clk(ring_clk),
     .reset(ring_reset),
+    .port_reset(ring_port_reset[1]),
     .ring_in_valid(ring_in_valid),
     .ring_in_data(ring_in_data),
     .core_ack(core_ack),

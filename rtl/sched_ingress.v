@@ -52,6 +52,12 @@ module sched_ingress (
 
   reg        grant_valid;
 
+  // The entries' data registers load on a transfer that the skid buffer has
+  // room for, whether or not the reset takes it, so that the copy of the
+  // reset that gates ing_ready, which falls between two edges, reaches only
+  // the valid flags, which the reset clears. An entry loaded while the
+  // reset refuses the transfer is never marked valid.
+  wire room = ing_valid & ~skid_valid1;
   wire push = ing_valid & ing_ready;
   wire pop = ram_write_enable;
 
@@ -71,11 +77,11 @@ module sched_ingress (
     if (skid_valid1 & pop) begin
       skid_queue0 <= skid_queue1;
       skid_desc0 <= skid_desc1;
-    end else if (push & (~skid_valid0 | pop)) begin
+    end else if (room & (~skid_valid0 | pop)) begin
       skid_queue0 <= ing_queue;
       skid_desc0 <= ing_desc;
     end
-    if (push & skid_valid0 & ~pop) begin
+    if (room & skid_valid0 & ~pop) begin
       skid_queue1 <= ing_queue;
       skid_desc1 <= ing_desc;
     end

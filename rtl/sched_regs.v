@@ -70,7 +70,10 @@ module sched_regs #(
   // A core reset holds the access back instead of clearing the handshake, so
   // an access that meets a core reset is carried out once, after it. The ring
   // reset holds it back too, because the ring request can stay high for up to
-  // one ring_clk cycle after that reset is asserted.
+  // one ring_clk cycle after that reset is asserted. Both resets come from
+  // the last flip-flop of their synchronizers, which has no asynchronous
+  // clear, so an access is decided once, at an edge, and its write, clear,
+  // acknowledge and read data all follow that decision.
   wire access = request_seen & ~core_ack & ~reset & ~handshake_reset;
   wire write_strobe = access & ring_write;
 

@@ -5,6 +5,7 @@ module sched_ring #(
 ) (
   input  wire        ring_clk,
   input  wire        reset,
+  input  wire        port_reset,
   input  wire        ring_in_valid,
   input  wire [7:0]  ring_in_data,
   input  wire        core_ack,
@@ -180,6 +181,7 @@ module sched_ring #(
     end
   end
 
-  assign ring_out_valid = out_valid & ~reset;
+  // Gate by a copy of the reset that falls at once, beside the ring pins
+  assign ring_out_valid = out_valid & ~port_reset;
 
 endmodule
