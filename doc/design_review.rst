@@ -79,7 +79,8 @@ Review of the architecture
        taken while the skid buffer was being cleared, and it was lost.
      - medium
      - `ing_ready`, `ing_gnt_valid`, `xb_sel_valid` and `ring_out_valid` are
-       gated by the asynchronously asserted reset of their domain.
+       gated by a copy of their domain's reset that is cleared
+       asynchronously.
      - `core_reset` and `ring_reset` runs, with the assertion that no
        transfer completes on an edge at which its domain is in reset
    * - DR-07
@@ -145,8 +146,8 @@ Second review of the plan
      - `waiting` run
    * - PR-02
      - Software clears a class enable or raises a threshold after the
-       request. At N+2 no class qualifies, and the committed match holds its
-       two ports for good.
+       request. In cycle N+3 no class qualifies, and the committed match
+       holds its two ports for good.
      - high, because a legal register write hangs two ports until a reset
      - The match is cancelled and both ports are freed
        (*Sousel-SCHED interface*, Class choice and cancel).

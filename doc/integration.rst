@@ -54,7 +54,7 @@ fall at once, before the next edge.
    * - `ring_rst_n`
      - `ring_ready`, `ring_out_valid`
 
-After you release a reset, the block leaves it two edges of that domain's
+After you release a reset, the block leaves it three edges of that domain's
 clock later, and `core_ready` or `ring_ready` rises at that edge. Your senders
 must wait for it. A transfer in the first cycle with the ready output high is
 taken. `xb_beat_sent` and `cr_valid` are ignored while `core_ready` is low,
@@ -72,8 +72,10 @@ program the block again before traffic can flow as intended.
 * `CLASS_ENABLE` resets to all classes and `WAIT_LIMIT` to 256 cycles.
 
 A ring reset alone keeps every register and lets traffic continue. An access
-in flight when it is asserted is lost and gets no response, so your ring
-master must be able to give up on that access and send it again.
+in flight when it is asserted gets no response, although a write may already
+have been carried out (*Sousel-SCHED interface*, A reset and a register
+access). Your ring master must therefore be able to give up on that access
+and send it again.
 
 A core reset alone does not clear the core half of the ring handshake. An
 access that arrives during the reset waits and is carried out once, on the
@@ -83,16 +85,10 @@ reset values, after the reset ends.
 Neighbours after a core reset
 -----------------------------
 
-After `rst_n` the block holds no descriptor and no credit. The ports around it
-must restart as follows, or slots and credits no longer agree with the block.
-
-* Each ingress port takes back two slots for every VOQ, drops the grants
-  whose packets it has not sent, and presents again, in their original order,
-  the descriptors that were not granted before the reset.
-* Each egress port returns the credits that are free in its buffers when
-  `core_ready` rises, and the rest as its buffers drain. It never returns a
-  credit for a TLP that is still in its buffer.
-* No sender starts before `core_ready` is high.
+After `rst_n` the block holds no descriptor and no credit. The ingress and
+egress ports around it must restart by the rules in *Sousel-SCHED interface*,
+Neighbours after a core reset. Otherwise slots and credits no longer agree
+with the block, and TLPs are lost.
 
 
 Ingress ports

@@ -8,7 +8,7 @@ the plan (*Sousel-SCHED block plan*).
 
 All cycle numbers count rising edges of `clk`. "In cycle t" means the value
 that a register shows between edge t and edge t+1, and a transfer "in cycle t"
-completes at edge t+1. `N` is the parameter `ITERATIONS` (default 3, allowed
+completes at edge t+1. `N` is the parameter `ITERATIONS` (default 2, allowed
 2 to 4), which the capability register returns.
 
 
@@ -362,7 +362,9 @@ acknowledge handshake, with a two-flop synchronizer on each side.
    acknowledge rises at the same edge.
 #. The acknowledge reaches the ring domain through two flip-flops. When the
    ring node sees it high, it takes the read data, lowers its request and
-   starts the response.
+   starts the response. The first response byte is driven from the third
+   `ring_clk` edge after the acknowledge rises, or after the bytes that the
+   node is forwarding then.
 #. The core lowers the acknowledge when it sees the request low. The node
    takes no new request until it sees the acknowledge low.
 
@@ -598,12 +600,12 @@ packet is at least N+6 beats long.
 Credits
 ~~~~~~~
 
-Class `c` of egress port `o` is eligible in cycle t when, in cycle t-1, its
-header counter was at least `HDR_THRESHOLD[c]` and its data counter at least
-`DATA_THRESHOLD[c]`. Software sets each threshold to the largest need of any
-TLP of the class, so a grant never drives a counter below zero. A debit larger
-than the counter leaves it at zero and sets the port's bit of
-`ERR_CREDIT_UNDERFLOW`.
+Class `c` of egress port `o` is eligible in cycle t when its header counter
+was at least `HDR_THRESHOLD[c]` and its data counter at least
+`DATA_THRESHOLD[c]`, both counters and thresholds as they stood in cycle t-1.
+Software sets each threshold to the largest need of any TLP of the class, so
+a grant never drives a counter below zero. A debit larger than the counter
+leaves it at zero and sets the port's bit of `ERR_CREDIT_UNDERFLOW`.
 
 A return and a debit that reach one counter in the same cycle (the return
 taken in the cycle before) both take effect: the counter becomes its value
@@ -630,8 +632,10 @@ ingress port at or after its reservation pointer, and moves that pointer to
 one past that port. While a pair `(i, o)` is reserved, no other ingress port
 requests `o`, and `i` requests no other egress port. The reservation ends at
 the edge at which the match `(i, o)` commits, or at the end of a cycle in
-which `i` does not want `o`. Every wanted pair is therefore served within a
-bounded time while its queue stays eligible.
+which `i` does not want `o`. A pair reserved at the edge at which it commits
+stays reserved until its next commit, or until `i` no longer wants `o`. Every
+wanted pair is therefore served within a bounded time while its queue stays
+eligible.
 
 Collisions
 ~~~~~~~~~~
@@ -649,7 +653,9 @@ These are the outcomes where two requests meet on one resource.
 * A write to a full VOQ: see `Slot rule`_.
 * A register write and an event on one error bit or counter: see
   `Registers`_.
-* A ring access during a core reset: see `Resets`_.
+* A register access and a reset of either domain, whether the access
+  arrives during the reset or the reset is asserted as the access is carried
+  out: see `Resets`_.
 * A release and a commit on one port in one cycle cannot happen, because a
   port that is released at an edge was not free before it.
 
@@ -657,16 +663,19 @@ These are the outcomes where two requests meet on one resource.
 Resets
 ------
 
-Each domain has its own active-low reset, which is asserted asynchronously
-and released on the domain's clock through a two-flop reset synchronizer and
-one more register rank, which releases the domain's logic and its ready and
-valid outputs at the same edge, three edges after the reset input rises.
-Hold each reset for at least 16 cycles of both clocks, with both clocks
-running. The end of a reset is the first cycle in which `core_ready` (for
-`rst_n`) or `ring_ready` (for `ring_rst_n`) is high. No port of a domain
-takes a transfer on an edge at which its domain is in reset, and every port
-takes transfers from the first cycle in which its domain's ready output is
-high.
+Each domain has its own active-low reset input, which is synchronized to the
+domain's clock. The ready and valid outputs of the domain fall as soon as the
+input falls. The domain's logic takes the reset at the first edge of its
+clock after the input falls, or at the second if the synchronizer resolves
+late. The logic and its ready and valid outputs leave reset at the same edge,
+three edges after the input rises. Hold each reset for at least 16 cycles of
+both clocks, with both clocks running. Outside a reset either clock may stop.
+Its domain keeps its state, and a register access waits until both run.
+
+The end of a reset is the first cycle in which `core_ready` (for `rst_n`) or
+`ring_ready` (for `ring_rst_n`) is high. No port of a domain takes a transfer
+on an edge at which its domain is in reset, and every port takes transfers
+from the first cycle in which its domain's ready output is high.
 
 `rst_n` alone
 ~~~~~~~~~~~~~
@@ -685,8 +694,21 @@ is carried out once, on the reset values, after the reset ends.
 `ring_ready` and `ring_out_valid` fall as soon as `ring_rst_n` falls. The
 reset clears the ring node and both halves of the register handshake (the
 core half through a copy of the reset synchronized to `clk`). An access in
-flight is lost and gets no response. Traffic continues, and the registers keep
-their values.
+flight gets no response. Traffic continues, and the registers keep their
+values.
+
+A reset and a register access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+If a reset is asserted during the cycle that would carry out an access, or
+at the edge that begins that cycle, the access is carried out in full at the
+end of that cycle or not at all. A register therefore never holds part of a
+write, and a response never carries part of a value.
+
+* With `rst_n`, an access that was carried out is answered, and one that was
+  not waits and is carried out once after the reset.
+* With `ring_rst_n`, a write that was carried out stays and gets no response,
+  and an access that was not carried out is lost.
 
 Neighbours after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -97,10 +97,10 @@ reservation, which removes the competing requests of that pair's two ports
 from the request matrix until the pair commits or is no longer wanted.
 
 The match cancel in the ingress unit ends a committed match for which no class
-qualifies at N+2 (*Sousel-SCHED interface*, Class choice and cancel). Only a
-register write between the request and the class choice can cause it. The
-cancel frees both ports in the matcher from the next cycle, and no RAM read,
-debit, grant or select follows.
+qualifies in cycle N+3 (*Sousel-SCHED interface*, Class choice and cancel).
+Only a register write between the request and the class choice can cause it.
+The cancel frees both ports in the matcher from cycle N+5 on, and no RAM
+read, debit, grant or select follows.
 
 Two outputs mark the end of each domain's reset. `core_ready` is the inverse
 of the synchronized core reset and `ring_ready` that of the synchronized ring
@@ -190,8 +190,8 @@ ends in its own tracker.
 
 Back-to-back packets need a release distance of at least the latency less
 one. A distance of N+5 serves the latency of N+6, and a packet of N+6 beats
-or more is then released no later than its first beat. Both figures are now
-the least that works, with no margin.
+is then released at its first beat. Both figures are the least that works,
+with no margin.
 
 The debit at N+5 reaches the counter at the end of that cycle and the
 eligibility flags in cycle N+7. The earliest cycle in which the same output can
@@ -245,14 +245,27 @@ The uncertainty is 33 ps for setup and 8 ps for hold in both modes. Power and
 static IR drop are taken at TT (0.7 V).
 
 Each domain has an active-low reset, `rst_n` for `clk` and `ring_rst_n` for
-`ring_clk`. The reset synchronizer asserts its output asynchronously and
-releases it through two flip-flops. A third rank, taken from the second
-flip-flop, drives the domain's logic and one copy for each output gate, so
-the logic and its ready and valid outputs leave reset at the same edge, three
-edges after the reset input rises. Synthesis keeps the copies apart, since
-they share one input. Every other flip-flop takes the reset as a synchronous
-one, because no ASAP7 scan flip-flop has an asynchronous reset. The outputs
-that must fall at once are gated with a copy of their domain's reset.
+`ring_clk`. Its reset synchronizer releases the reset through two flip-flops.
+A third rank, taken from the second flip-flop, holds the output copies of
+the reset, which gate the ready and valid outputs beside their pins, and one
+copy for the domain's logic, so that all of them leave reset at the same
+edge, three edges after the reset input rises. The two flip-flops and the
+output copies are cleared asynchronously, so the ready and valid outputs fall
+as soon as the reset input falls. The logic's copy has no asynchronous
+clear and samples the second flip-flop at every edge. The logic therefore
+takes the reset at the first edge after the input falls, or at the
+second if that flip-flop resolves late. This keeps a reset that falls between
+two edges from reaching some bits of a register, or a clock gate enable,
+before an edge and the rest after it, so a register access is decided at one
+edge (*Sousel-SCHED interface*, A reset and a register access).
+
+For the same reason, an output copy reaches no flip-flop that its reset does
+not clear. Besides its output, it reaches only the valid flags of a skid
+buffer (through `ing_ready`), which the reset clears, and the data registers
+of the skid buffer load whenever a descriptor is offered and the buffer has
+room. Synthesis keeps the copies apart, since they share one input. Every
+other flip-flop takes the reset as a synchronous one, because no ASAP7 scan
+flip-flop has an asynchronous reset.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +458,7 @@ arrival. The other budgets count from that mean, and each port has a driver of
    * - Credit return, north
      - 550 ps
      - inputs (1111 - 550 - 33 - 55 - 40) / 1.05 = 412 ps
-   * - `core_ready`, south
+   * - `core_ready`, north
      - 40% of the period
      - (1111 - 444 - 33 - 55) / 1.05 = 551 ps
    * - Register ring, north
@@ -631,12 +644,13 @@ Pins
      - 952
      - M4, M6
    * - South
-     - `clk`, `rst_n`, `core_ready` near the centre, crossbar ports
-     - 99
+     - `clk` and `rst_n` near the centre, crossbar ports
+     - 98
      - M5
    * - North
-     - credit return, register ring with `ring_ready`, scan ports
-     - 294
+     - credit return, register ring with `ring_ready`, `core_ready` at the
+       east end beside the ring pins, scan ports
+     - 295
      - M5
 
 Each RAM row's 33.6 um of edge carries the 2 x 119 pins of its two ports. The
@@ -721,13 +735,14 @@ comes from the workload run on the final netlist and is measured later.
 Scan and clock gating
 ---------------------
 
-Every flip-flop except the two in each reset synchronizer is a scan flip-flop
-(`SDFH`). They form 16 chains, `scan_in[k]` to `scan_out[k]`, stitched by
-placement after global placement. Chains 0 to 14 are on `clk` and hold about
-810 flip-flops each. Chain 15 is on `ring_clk` and holds the ring node's
-flip-flops, about 150, so no chain crosses a domain. No chain starts or ends on
-the first stage of a synchronizer. In the RTL, `scan_out` is tied low and
-`scan_in` is unused.
+Every flip-flop except those with an asynchronous clear, which are the two
+synchronizing flip-flops and the output copies of each reset synchronizer, is
+a scan flip-flop (`SDFH`). They form 16 chains, `scan_in[k]` to
+`scan_out[k]`, stitched by placement after global placement. Chains 0 to 14
+are on `clk` and hold about 810 flip-flops each. Chain 15 is on `ring_clk` and
+holds the ring node's flip-flops, about 150, so no chain crosses a domain. No
+chain starts or ends on the first stage of a synchronizer. In the RTL,
+`scan_out` is tied low and `scan_in` is unused.
 
 Each clock gate is an ICG cell behind `sched_clock_gate`, and its test enable
 is `scan_en`. Clock gates are planned for each occupancy bank of an ingress
@@ -920,12 +935,12 @@ error group's clock gate, and each reset copy is released from the
 synchronizer's last stage. From the freeze on, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
-One change has been made since the freeze. The free mask of each egress
-tracker is registered before the matcher sees it, and the holder check of a
-pending match uses registered matches only, because global routing of the
-frozen RTL missed setup and hold on the beat paths (see `Pipeline and
-rematch latency`_). Its review is in *Design review*, Review of the
-registered release. The outline was kept. Synthesis of the changed RTL
+Three changes have been made since the freeze. In the first, the free mask
+of each egress tracker is registered before the matcher sees it, and the
+holder check of a pending match uses registered matches only, because global
+routing of the frozen RTL missed setup and hold on the beat paths (see
+`Pipeline and rematch latency`_). Its review is in *Design review*, Review of
+the registered release. The outline was kept. Synthesis of the changed RTL
 gave 130,166 cells and 14,536 um2 of standard cells without the RAMs, 111 um2
 more than the frozen RTL, which at the same scan-swap ratio is an estimated
 49.9% of the fixed core area.
@@ -940,6 +955,12 @@ change. At 50% utilization this netlist would ask for a die of 168.48 um by
 252.72 um (42,578 um2), over the die area goal of 41,854 um2. The floorplan
 therefore keeps the outline fixed at the freeze, and the utilization at the
 floorplan rises to 51.08% (run r3, `make floorplan`, RTL 5541789).
+
+The third change lets each reset reach its domain's logic only at a clock
+edge, because a reset that falls shortly before the edge that carries out a
+register access could otherwise reach some bits of the register, or of the
+read data, after that edge and the rest before it (see `Clocks, resets and
+modes`_). It moves no transfer or access by a cycle.
 
 The outline is fixed from the frozen RTL's synthesized cell area of
 14,425 um2, 15,369 um2 after the scan swap, plus 4,494 um2 of RAMs, at 50%
@@ -1301,10 +1322,6 @@ What changed from the plan
    * - North and south pins
      - M5
      - alternating M5 and M7, `clk` on M7
-     - none
-   * - `core_ready`
-     - south edge, near the centre
-     - north edge, at the east end beside the ring pins
      - none
    * - M7 straps
      - sparse
