@@ -198,7 +198,8 @@ signoff-ci:
 
 # The test command of continuous integration
 ci:
-	$(MAKE) check-cell-lists check-cell-lists-selftest check-tracks-selftest check-slew-parse-selftest
+	$(MAKE) check-cell-lists check-cell-lists-selftest check-tracks-selftest check-slew-parse-selftest \
+	  check-reset-reach check-reset-reach-selftest
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-beat-depth check-beat-depth-selftest

@@ -24,7 +24,7 @@ HANDOFF_VIEWS ?= build/handoff
 HANDOFF_DB ?= $(FLOW)/$(SIGNOFF_STAGE).odb
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
-OWN_CHECKS := check-four-state check-scan-shift check-vt-share check-clock-report \
+OWN_CHECKS := check-four-state check-reset-reach check-scan-shift check-vt-share check-clock-report \
 	check-rc-correlation check-stage-margins check-beat-depth check-cell-lists check-handoff-lef check-handoff-timing
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -176,6 +176,20 @@ check-four-state-selftest:
 	cp rtl/*.v $(CHECKS)/four_state_lost_reset/rtl/
 	tests/cases/four_state_lost_reset.sh $(CHECKS)/four_state_lost_reset/rtl
 	$(call expect_failure,tests/cases/four_state_lost_reset.sh,four_state_reset,check-four-state-selftest,$(BAD_RUN))
+
+# Asynchronous reset assertions that reach logic in the RTL
+check-reset-reach: CHECK_RUN = python3 scripts/reset_reach.py rtl $(CHECKS)/reset_reach
+check-reset-reach:
+	$(call run_check,check-reset-reach,reset_reach,$(CHECK_RUN))
+
+check-reset-reach-selftest: BAD_RUN = python3 scripts/reset_reach.py $(CHECKS)/reset_reach_async_reset/rtl \
+	$(CHECKS)/reset_reach_async_reset
+check-reset-reach-selftest:
+	@rm -rf $(CHECKS)/reset_reach_async_reset
+	@mkdir -p $(CHECKS)/reset_reach_async_reset/rtl
+	cp rtl/*.v $(CHECKS)/reset_reach_async_reset/rtl/
+	patch -s -p1 -d $(CHECKS)/reset_reach_async_reset < tests/faults/reset_reach_async_reset.patch
+	$(call expect_failure,tests/faults/reset_reach_async_reset.patch,reset_reach,check-reset-reach-selftest,$(BAD_RUN))
 
 # Scan shift through every chain
 check-scan-shift: CHECK_RUN = scripts/scan_shift.sh $(SCAN_DB) $(SCAN_CHAINS) $(CHECKS)/scan

@@ -134,6 +134,12 @@ patch = "tests/faults/four_state_lost_reset.patch"
 command = "make check-four-state"
 says = "FAIL four_state_reset.xb_sel_valid"
 
+# The logic's reset flop cleared asynchronously again
+[[fault]]
+patch = "tests/faults/reset_reach_async_reset.patch"
+command = "make check-reset-reach"
+says = "FAIL reset_reach.u_core_reset.u_regs.core_ack"
+
 [[fault]]
 name = "scan_moved_si"
 build = "env SCAN_MOVED_SI_DB=build/flow/7_eco.odb openroad -no_init -no_splash -exit tests/faults/scan_moved_si.tcl"
