@@ -32,31 +32,50 @@ module sched_model (
   localparam logic [7:0] NodeAddress = 8'h01;
 
   // Reset synchronizers
-  logic [2:0] core_reset_sync = 3'b111;
-  logic [2:0] ring_reset_sync = 3'b111;
-  logic [2:0] handshake_reset_sync = 3'b111;
+  // The ready and valid outputs take the reset as soon as it falls, and the
+  // logic at the next edge, from a third rank without an asynchronous clear.
+  // An access decided in the cycle in which the reset falls is carried out.
+  logic [1:0] core_reset_sync = 2'b11;
+  logic [1:0] ring_reset_sync = 2'b11;
+  logic [1:0] handshake_reset_sync = 2'b11;
+  logic       core_port_reset = 1'b1;
+  logic       ring_port_reset = 1'b1;
+  logic       core_reset = 1'b1;
+  logic       ring_reset = 1'b1;
+  logic       handshake_reset = 1'b1;
 
   always @(posedge clk or negedge rst_n)
-    if (!rst_n)
-      core_reset_sync <= 3'b111;
-    else
-      core_reset_sync <= {core_reset_sync[1:0], 1'b0};
+    if (!rst_n) begin
+      core_reset_sync <= 2'b11;
+      core_port_reset <= 1'b1;
+    end else begin
+      core_reset_sync <= {core_reset_sync[0], 1'b0};
+      core_port_reset <= core_reset_sync[1];
+    end
 
   always @(posedge ring_clk or negedge ring_rst_n)
-    if (!ring_rst_n)
-      ring_reset_sync <= 3'b111;
-    else
-      ring_reset_sync <= {ring_reset_sync[1:0], 1'b0};
+    if (!ring_rst_n) begin
+      ring_reset_sync <= 2'b11;
+      ring_port_reset <= 1'b1;
+    end else begin
+      ring_reset_sync <= {ring_reset_sync[0], 1'b0};
+      ring_port_reset <= ring_reset_sync[1];
+    end
 
   always @(posedge clk or negedge ring_rst_n)
     if (!ring_rst_n)
-      handshake_reset_sync <= 3'b111;
+      handshake_reset_sync <= 2'b11;
     else
-      handshake_reset_sync <= {handshake_reset_sync[1:0], 1'b0};
+      handshake_reset_sync <= {handshake_reset_sync[0], 1'b0};
 
-  wire core_reset = core_reset_sync[2];
-  wire ring_reset = ring_reset_sync[2];
-  wire handshake_reset = handshake_reset_sync[2];
+  // Sample the second ranks
+  always @(posedge clk) begin
+    core_reset <= core_reset_sync[1];
+    handshake_reset <= handshake_reset_sync[1];
+  end
+
+  always @(posedge ring_clk)
+    ring_reset <= ring_reset_sync[1];
 
   // Ingress state
   logic [63:0] voq_entry [16][64][2];
@@ -157,12 +176,12 @@ module sched_model (
   logic [15:0]  select_valid_q;
   logic [63:0]  select_q;
 
-  assign core_ready = !core_reset;
-  assign ing_ready = ready_q & {16{!core_reset}};
-  assign ing_gnt_valid = grant_valid_q & {16{!core_reset}};
+  assign core_ready = !core_port_reset;
+  assign ing_ready = ready_q & {16{!core_port_reset}};
+  assign ing_gnt_valid = grant_valid_q & {16{!core_port_reset}};
   assign ing_gnt_queue = grant_queue_q;
   assign ing_gnt_handle = grant_handle_q;
-  assign xb_sel_valid = select_valid_q & {16{!core_reset}};
+  assign xb_sel_valid = select_valid_q & {16{!core_port_reset}};
   assign xb_sel = select_q;
 
   // Register handshake, core half
@@ -539,7 +558,7 @@ module sched_model (
         skid_desc[i][0] = skid_desc[i][1];
         skid_count[i]--;
       end
-      if (ing_valid[i] && ready_q[i]) begin
+      if (ing_valid[i] && ready_q[i] && !core_port_reset) begin
         skid_queue[i][skid_count[i]] = ing_queue[6*i +: 6];
         skid_desc[i][skid_count[i]] = ing_desc[64*i +: 64];
         skid_count[i]++;
@@ -869,8 +888,8 @@ module sched_model (
   logic        out_valid_q = 1'b0;
   logic [7:0]  out_data_q = 8'h0;
 
-  assign ring_ready = !ring_reset;
-  assign ring_out_valid = out_valid_q && !ring_reset;
+  assign ring_ready = !ring_port_reset;
+  assign ring_out_valid = out_valid_q && !ring_port_reset;
   assign ring_out_data = out_data_q;
 
   always @(posedge ring_clk)

@@ -1283,12 +1283,65 @@ module sched_tb;
       step();
   endtask
 
+  // Reset the core during a ring access, a delay after the request rises or
+  // after the cycle that carries the access out begins
+  task automatic core_reset_during_access(input logic write, input logic in_access_cycle, input real delay);
+    logic [31:0] value;
+    logic [31:0] after;
+    logic        error;
+    logic        lost;
+    string       mark;
+
+    // Set the old values
+    if (write)
+      ring_write(8'h02, 32'd0);
+    else
+      ring_write(8'h03, 32'h3C);
+
+    // Run the access and the reset
+    mark = in_access_cycle ? "into the cycle that carries out" : "after";
+    fork
+      ring_access(write, write ? 8'h02 : 8'h03, write ? 32'd9 : 32'd0, value, error, lost);
+      begin
+        if (in_access_cycle)
+          @(posedge model.request_sync[1]);
+        else
+          @(posedge model.ring_request);
+        #(delay);
+        rst_n = 1'b0;
+        #(200.0);
+        rst_n = 1'b1;
+      end
+    join
+    if (lost || error)
+      fail($sformatf("the ring access with a core reset %0.2f ns %s it did not complete", delay, mark));
+
+    // Wait for the reset to end and for any second response
+    while (core_ready !== 1'b1)
+      step();
+    repeat (30)
+      @(posedge ring_clk);
+    if (rx_frames.size() != 0)
+      fail($sformatf("the ring access with a core reset %0.2f ns %s it was answered twice", delay, mark));
+
+    // Check the old or the new value, whole
+    if (write) begin
+      ring_read(8'h02, after);
+      $display("core reset %0.2f ns %s a write request: RELEASE_DISTANCE reads %0d", delay, mark, after);
+      if (after != 32'd9 && after != 32'd0)
+        fail("the write during the core reset left a wrong value");
+    end else begin
+      $display("core reset %0.2f ns %s a read request: WAIT_LIMIT read %h", delay, mark, value);
+      if (value != 32'h3C && value != 32'h100)
+        fail("the read during the core reset returned a wrong value");
+      expect_register(8'h03, 32'h100);
+    end
+  endtask
+
   // Core resets in mid-traffic, then at every phase of a ring access
   task automatic run_core_reset();
     real phases [8];
     logic [31:0] value;
-    logic error;
-    logic lost;
     $display("core_reset: random traffic with three core resets");
     ring_write(8'h02, 32'd3);
     gen_mode = 2;
@@ -1335,44 +1388,13 @@ module sched_tb;
     phases[5] = 24.0;
     phases[6] = 33.0;
     phases[7] = 60.0;
-    for (int p = 0; p < 8; p++) begin
-      logic write;
-      write = p % 2 == 1;
-      if (write)
-        ring_write(8'h02, 32'd0);
-      else
-        ring_write(8'h03, 32'h3C);
-      fork
-        ring_access(write, write ? 8'h02 : 8'h03, write ? 32'd9 : 32'd0, value, error, lost);
-        begin
-          @(posedge model.ring_request);
-          #(phases[p]);
-          rst_n = 1'b0;
-          #(200.0);
-          rst_n = 1'b1;
-        end
-      join
-      if (lost || error)
-        fail($sformatf("the ring access at phase %0d did not complete", p));
-      while (core_ready !== 1'b1)
-        step();
-      repeat (30)
-        @(posedge ring_clk);
-      if (rx_frames.size() != 0)
-        fail($sformatf("the ring access at phase %0d was answered twice", p));
-      if (write) begin
-        logic [31:0] after;
-        ring_read(8'h02, after);
-        $display("core reset %0.1f ns after a write request: RELEASE_DISTANCE reads %0d", phases[p], after);
-        if (after != 32'd9 && after != 32'd0)
-          fail("the write during the core reset left a wrong value");
-      end else begin
-        $display("core reset %0.1f ns after a read request: WAIT_LIMIT read %h", phases[p], value);
-        if (value != 32'h3C && value != 32'h100)
-          fail("the read during the core reset returned a wrong value");
-        expect_register(8'h03, 32'h100);
-      end
-    end
+    for (int p = 0; p < 8; p++)
+      core_reset_during_access(p % 2 == 1, 1'b0, phases[p]);
+
+    // Reset early and late in the cycle that carries the access out
+    $display("core_reset: core resets in the cycle that carries out an access");
+    for (int p = 0; p < 4; p++)
+      core_reset_during_access(p % 2 == 1, 1'b1, (p < 2 ? 0.1 : 0.9) * clk_period);
     ring_request_in_flight();
   endtask
 
@@ -1405,6 +1427,45 @@ module sched_tb;
     if (rx_frames.size() != 0)
       fail("the request sent while another was in flight was answered");
     expect_register(8'h02, 32'd0);
+  endtask
+
+  // Reset the ring node in the cycle that carries out an access, a delay
+  // after that cycle begins
+  task automatic ring_reset_during_access(input logic write, input real delay);
+    logic [31:0] value;
+    logic [31:0] after;
+    logic        error;
+    logic        lost;
+
+    // Run the access and the reset
+    fork
+      begin
+        ring_access(write, write ? 8'h04 : 8'h03, 32'h008, value, error, lost);
+        if (!lost)
+          fail("a ring access cut by the ring reset was answered");
+      end
+      begin
+        @(posedge model.request_sync[1]);
+        #(delay);
+        ring_rst_n = 1'b0;
+        #(200.0);
+        ring_rst_n = 1'b1;
+      end
+    join
+    while (ring_ready !== 1'b1)
+      step();
+
+    // Check the old or the new value, whole
+    if (write) begin
+      ring_read(8'h04, after);
+      $display("ring reset %0.2f ns into the cycle that carries out a write: HDR_THRESHOLD[0] reads %h", delay, after);
+      if (after != 32'h00F && after != 32'h008)
+        fail("the write during the ring reset left a wrong value");
+      ring_write(8'h04, 32'h00F);
+    end else begin
+      $display("ring reset %0.2f ns into the cycle that carries out a read: no response", delay);
+      expect_register(8'h03, 32'h50);
+    end
   endtask
 
   // Ring reset alone in mid-traffic
@@ -1475,6 +1536,11 @@ module sched_tb;
       step();
     expect_register(8'h03, 32'h50);
     expect_register(8'h02, 32'd6);
+
+    $display("ring_reset: ring resets in the cycle that carries out an access");
+    for (int p = 0; p < 4; p++)
+      ring_reset_during_access(p % 2 == 0, (p < 2 ? 0.1 : 0.9) * clk_period);
+    expect_register(8'h04, 32'h00F);
     ring_read(8'h20, value);
     wait_cycles(200);
   endtask
