@@ -982,6 +982,11 @@ run is named. The record of run r8 gives its figures up to the clock tree as
 equal to those of run r7c, so a few tree figures come from the records of
 runs r7c and r7b and name that run.
 
+This section is therefore true of RTL 5541789 and of the tree, global route
+and ECO scripts of run r8, not of the current RTL. The third change since
+the freeze (see `RTL freeze`_) and the later changes to those scripts have
+no finished layout yet.
+
 .. figure:: ../runs/layout_r8_units.png
    :width: 70%
 

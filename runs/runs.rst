@@ -402,3 +402,13 @@ runs that decided something are named in the last column.
      - not run
      - not reported
      - *Full run r10*
+   * - r11 full run from a clean checkout on a new machine, N = 2
+     - a543993 (flow of a543993, 8 threads, empty build folder)
+     - `make signoff`, in detailed placement when this row was written (*Full run r11*)
+     - -222.7 after global placement
+     - -20.0 after global placement
+     - not timed
+     - not routed
+     - not routed
+     - not reported
+     - *Full run r11*

@@ -25,27 +25,38 @@ r7b's ECO database, `runs/layout_units.png` run r3's detailed placement and
 `runs/layout_routed.png` M5 to M7 of the first routed database (RTL
 8767c55).
 
-The block is **not signed off**. Run r8 rebuilt the frozen RTL's own layout
-(RTL 5541789) from the committed files on a new machine, routed it without
-a violation, filled and streamed it, and gave it the flow's timing ECO,
-which changes only cells' flavours and keeps every wire (*Global route
-without a nested incremental session* in `runs/`). The whole sign-off run
-on that database passed DRC, LVS, equivalence, the RTL and gate-level
-benches, power, IR drop, the grid, placement and crossing checks, and the
-electrical checks: the 60 pins over the slew limit of run r7b are gone,
-since global route now repairs slew at a 20% margin and once more after
-its timing repair. Its hold at FF (-6.1 ps behind the crossbar beat input
-`xb_beat_sent[13]`) is closed by the ECO's hold buffers, whose route now
-ends clean: on that ECO database (run r8e) the whole sign-off run passed
-every slack item in both modes (setup 3.3 ps at SS, hold 1.8 ps at FF) and
-read SIGNOFF OPEN on the pending rows only, the crossbar ports in `shift`
+The block is **not signed off**, and the current RTL has no finished
+layout. The RTL last changed at a543993: each domain's logic now takes its
+reset from a flip-flop without asynchronous clear, so that a reset asserted
+between two edges cannot split a register access across bits (the plan's
+"RTL freeze"). Every layout figure in the table below is of run r8 or of its
+ECO database, run r8e, on RTL 5541789. Their tree, global route and ECO came
+from scripts that have changed since: the tree stage's setup margin went
+from 40 ps to 0 (037a4ac), global route repairs setup and hold once more
+after its last slew repair (d875ba4), and the ECO's route releases pins and
+starts again after DRT-1231 (d875ba4). `make signoff` on this commit
+therefore builds another database, and no run has finished it. Runs r9 and
+r10, on RTL 5541789, stopped in the ECO and in global route when their
+sessions ended, and run r11 of the current RTL is described in *Full run
+r11* in `runs/`.
+
+Run r8 rebuilt RTL 5541789 from the committed files on a new machine,
+routed it without a violation, filled and streamed it, and gave it the
+flow's timing ECO (*Global route without a nested incremental session*).
+On that ECO database with its 13 hold buffers (run r8e) the whole sign-off
+run passed DRC, LVS, equivalence, the RTL and gate-level benches, power, IR
+drop, the grid, placement and crossing checks, the electrical checks and
+every slack item in both modes (setup 3.3 ps at SS, hold 1.8 ps at FF), and
+read SIGNOFF OPEN on the pending rows only: the crossbar ports in `shift`
 and three faults of the project's own checks (*Hold buffers in the ECO on
-run r8*). The hand-off views of that database are committed
-in `views/`, and sign-off's `rebuilt` check holds them equal to the views
-that `make handoff` builds. The RTL was frozen at 82918f1 and changed twice since, each
-time for a report of the layout (see "RTL freeze"): the crossbar beat now
-reaches only its own egress tracker, as the last select in front of each
-register.
+run r8*). The hand-off views in `views/` are run r8e's. Sign-off's
+`rebuilt` check held them equal to the views that `make handoff` built at
+879a43e, but they are not views of the current RTL, and a build of this
+commit gives other views. The RTL was frozen at 82918f1 and changed three
+times since, each time for a reason named in its commit (see "RTL
+freeze"): the crossbar beat reaches only its own egress tracker, as the
+last select in front of each register, and the reset synchronizers'
+change above.
 
 Targets and results
 -------------------
@@ -55,14 +66,15 @@ the figure has not been measured on this commit yet.
 
 | Target (specification) | Limit | Measured | Run and commit |
 |---|---|---|---|
-| Crossbar utilization, workload run | at least 100% | 100.00% | `signoff run --only bench`, 5541789 |
-| Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 8 = 0 | `signoff run --only bench`, 5541789 |
-| Release to new select, uncontended | N + 6 cycles (8) | 8 (9 at N = 3, 10 at N = 4) | `signoff run --only bench`, 5541789; `rematch` run built at N = 3 and 4 on eae0d7c |
+| Crossbar utilization, workload run | at least 100% | 100.00% | `signoff run --only bench`, 4edf21d |
+| Rematch slack, iterations + 6 - rematch cycles | at least 0 | 2 + 6 - 8 = 0 | `signoff run --only bench`, 4edf21d |
+| Release to new select, uncontended | N + 6 cycles (8) | 8 (9 at N = 3, 10 at N = 4) | `signoff run --only bench`, 4edf21d; `rematch` run built at N = 3 and 4 on eae0d7c |
 | Matching iterations `ITERATIONS` | 2 to 4, nearest 50,000 cells | 2 | first synthesis, *First synthesis count* |
-| Standard cells | 128,000 planned (the first synthesis count at `ITERATIONS` = 2; the estimate of 50,000 was corrected) | 133,384 after synthesis (130,166 at eae0d7c, 128,094 for the frozen RTL) | `make synth`, RTL and flow e1b62f5 |
-| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, 5541789 |
-| Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 5541789 |
-| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 5541789 |
+| Standard cells | 128,000 planned (the first synthesis count at `ITERATIONS` = 2; the estimate of 50,000 was corrected) | 133,107 after synthesis (133,384 at e1b62f5, 130,166 at eae0d7c, 128,094 for the frozen RTL) | `make synth`, run r11, RTL a543993 |
+| Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, 4edf21d |
+| Asynchronous reset reaching logic that it does not clear | none (*Sousel-SCHED interface*, Resets) | none: 1,280 registers, clock gates and RAMs checked, 32 reached and cleared (123 failures on the RTL before a543993) | `make check-reset-reach`, 1e5048e |
+| Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 4edf21d |
+| Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 4edf21d |
 | Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | 0.0 ps (hold -14.5 ps at FF) | `make place`, run r3, RTL 5541789, flow b68fbff |
 | Clock insertion, mean at SS | at most 200 ps | 265.9 ps (243.7 ps in run r3, flow bfeaa28) | `make cts`, run r7b, RTL 5541789, flow bef2c9f |
 | Port registers from the mean clock arrival | 55 ps | 29.5 ps; the branch's 800 registers, listed as clocked apart for pin timing, up to 80.8 ps ahead | `make cts`, run r7b, RTL 5541789, flow bef2c9f |
@@ -70,17 +82,17 @@ the figure has not been measured on this commit yet.
 | Setup at SS after global route and repair | 0 | -1.9 ps (TNS -1.9 ps); 0.1 ps in run r7b | `make grt`, run r8, RTL 5541789, flow 63478dc |
 | Hold at FF after global route and repair | 0 | -13.5 ps (TNS -51.8 ps) behind `xb_beat_sent[13]`; 3.8 ps in run r7b | `make grt`, run r8, RTL 5541789, flow 63478dc |
 | Global route overflow | 0 | 0 (M3 at 63.9%) | `make grt`, run r8, RTL 5541789, flow 63478dc |
-| Setup and hold after routing, with OCV | 0 at SS, TT and FF | every slack item passed in `func` and `shift` at SS, TT and FF: setup 3.3 ps at SS, hold 1.8 ps at FF (run r8's ECO without buffers: hold -6.1 ps behind `xb_beat_sent[13]`; before the ECO -37.0 and -7.1 ps) | whole `signoff run`, run r8e ECO database, RTL 5541789, flow of this commit |
+| Setup and hold after routing, with OCV | 0 at SS, TT and FF | every slack item passed in `func` and `shift` at SS, TT and FF: setup 3.3 ps at SS, hold 1.8 ps at FF (run r8's ECO without buffers: hold -6.1 ps behind `xb_beat_sent[13]`; before the ECO -37.0 and -7.1 ps) | whole `signoff run`, run r8e ECO database, RTL 5541789, global route of 63478dc, ECO of 0b16dd0 |
 | Detailed route | no violation, every net routed | 0 violations, 0 open nets (1 h 55 min, 47.4 GB on 8 threads; 3 h 57 min on run r7b's machine) | `make drt`, run r8, RTL 5541789, flow 63478dc |
-| DRC and LVS | clean | DRC and LVS pass | whole `signoff run`, run r8e ECO database, RTL 5541789, flow of this commit |
+| DRC and LVS | clean | DRC and LVS pass | whole `signoff run`, run r8e ECO database, RTL 5541789, global route of 63478dc, ECO of 0b16dd0 |
 | Slew at every pin | 320 ps (the library limit) | none over the limit (60 pins over, worst 390.9 ps, on run r7b before the slew repair at global route) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
 | Static IR drop per rail | 2% | 1.18% (VDD), 1.22% (VSS) | whole `signoff run`, run r8 ECO database, RTL 5541789, flow 15c7210 |
 | Power on the workload at TT | none set | 143.5 mW, 119.6 mW of it in the RAMs (estimate) | `signoff run --only power` from 130a22e, RTL 8767c55 |
-| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.9%, -7.0%, -7.1%; 95th percentiles 23.6%, 26.7%, 29.0% | `make check-rc-correlation`, run r8e (global route of 63478dc, ECO database of this commit) |
-| Hand-off timing models against flat timing | 5 ps | 0.00 ps at SS, TT and FF (115.3, 93.3 and 80.8 ps before) | `make check-handoff-timing`, run r8e ECO database, flow of this commit |
+| Extraction correlation, per layer pair (M2-M3, M4-M5, M6-M7) | median 10%, 95th percentile 25% | medians -3.9%, -7.0%, -7.1%; 95th percentiles 23.6%, 26.7%, 29.0% | `make check-rc-correlation`, run r8e (global route of 63478dc, ECO of 0b16dd0) |
+| Hand-off timing models against flat timing | 5 ps | 0.00 ps at SS, TT and FF (115.3, 93.3 and 80.8 ps before) | `make check-handoff-timing`, run r8e ECO database, RTL 5541789, checks of 879a43e |
 | SLVT share of instances | at most 32% | 14.49% of 166,361 standard cells | `make check-vt-share`, run r8 ECO database, flow 15c7210 |
 | Stage margins, flow against sign-off | within 30 ps, never more optimistic | after the ECO (by hand, run r8e): setup 5.0 ps and hold 6.9 ps pessimistic; after the tree (run r8): hold 23.7 ps pessimistic, setup 56.8 ps pessimistic (its 40 ps margin is too large now that global route repairs). The check itself fails on run r8e: the tree stage's report was emptied by a stopped rerun | `make check-stage-margins`, run r8 ECO database, flow 15c7210; by hand on run r8e |
-| Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r8e ECO database, flow of this commit |
+| Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r8e ECO database, RTL 5541789, checks of 879a43e |
 | No control output unknown after reset | none | none in 700 cycles | `scripts/four_state_reset.sh`, 82918f1 |
 | Outline | 1.5:1 at 50% starting utilization, die area at most 41,854 um2 (fixed at the freeze) | 167.04 x 250.56 um die (41,854 um2), 51.08% | `make floorplan`, run r3, RTL 5541789 |
 
@@ -229,8 +241,9 @@ Status
   placement of about 150,000 cells.
 * The cell count is 2.6 times the first estimate of 50,000. The
   specification's limits now plan 128,000 cells, the first synthesis count
-  at `ITERATIONS` = 2. Synthesis of the frozen RTL gave 128,094 and of the
-  current RTL 133,384 (*First synthesis count*, and the plan's size section).
+  at `ITERATIONS` = 2. Synthesis of the frozen RTL gave 128,094, of
+  e1b62f5 133,384 and of the current RTL 133,107 (run r11; *First synthesis
+  count*, and the plan's size section).
 
 Using the repository
 --------------------
