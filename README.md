@@ -236,9 +236,12 @@ Status
   and is equivalent: with no grant to the port, the forced debit is a debit of
   zero on class 0, which leaves every counter and flag as it was and only
   keeps the port's clock gate open. The mutant check passes with it.
-* `make ci` took about 32 minutes on a clean clone with an empty HOME
-  (commit 030a98f), against an aim of 20, most of it in timing-driven global
-  placement of about 150,000 cells.
+* `make ci` (`.ci/run`) took 70 minutes on a clean clone of 4edf21d with an
+  empty HOME, on a machine of 15 cores at 2.0 GHz with run r11 beside it,
+  and about 32 minutes on a faster machine alone (030a98f), against an aim
+  of 20. Most of it is timing-driven global placement of about 150,000
+  cells; the bench, coverage and mutants took 11 minutes and the reset
+  reach check and its self-test 2.
 * The cell count is 2.6 times the first estimate of 50,000. The
   specification's limits now plan 128,000 cells, the first synthesis count
   at `ITERATIONS` = 2. Synthesis of the frozen RTL gave 128,094, of
