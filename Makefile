@@ -202,7 +202,7 @@ ci:
 	  check-reset-reach check-reset-reach-selftest
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
-	$(MAKE) check-beat-depth check-beat-depth-selftest
+	$(MAKE) check-beat-depth check-beat-depth-selftest check-reset-reach-netlist
 	$(MAKE) CHECK_STAGE=$(FLOW)/3_gpl.odb signoff-early check-floorplan check-floorplan-selftest check-eco-layout-selftest
 
 include flow/late_stages.mk

@@ -20,11 +20,12 @@ CLOCK_DB ?= $(FLOW)/4_cts.odb
 RC_DB ?= $(FLOW)/5_1_grt.odb
 RC_ROUTED_DB ?= $(FLOW)/$(SIGNOFF_STAGE).odb
 BEAT_DEPTH_NETLIST ?= $(FLOW)/synth/sched.v
+RESET_REACH_NETLIST ?= $(FLOW)/synth/sched.v
 HANDOFF_VIEWS ?= build/handoff
 HANDOFF_DB ?= $(FLOW)/$(SIGNOFF_STAGE).odb
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
-OWN_CHECKS := check-four-state check-reset-reach check-scan-shift check-vt-share check-clock-report \
+OWN_CHECKS := check-four-state check-reset-reach check-reset-reach-netlist check-scan-shift check-vt-share check-clock-report \
 	check-rc-correlation check-stage-margins check-beat-depth check-cell-lists check-handoff-lef check-handoff-timing
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -190,6 +191,33 @@ check-reset-reach-selftest:
 	cp rtl/*.v $(CHECKS)/reset_reach_async_reset/rtl/
 	patch -s -p1 -d $(CHECKS)/reset_reach_async_reset < tests/faults/reset_reach_async_reset.patch
 	$(call expect_failure,tests/faults/reset_reach_async_reset.patch,reset_reach,check-reset-reach-selftest,$(BAD_RUN))
+
+# Asynchronous reset assertions that reach logic in the synthesized netlist
+check-reset-reach-netlist: CHECK_RUN = python3 scripts/reset_reach.py --netlist $(RESET_REACH_NETLIST) \
+	$(CHECKS)/reset_reach_netlist
+check-reset-reach-netlist:
+	$(call run_check,check-reset-reach-netlist,reset_reach_netlist,$(CHECK_RUN))
+
+# The RTL check's fault, synthesized by the flow's own script in a copy
+# The synthesis script reads the RTL and writes the netlist beside the flow
+# folder that holds it, so the copy gets its own flow, RTL and build folders.
+# The case names the netlist check's prefix in its Expect line.
+check-reset-reach-netlist-selftest: COPY = $(CHECKS)/reset_reach_netlist_async_reset
+check-reset-reach-netlist-selftest: BAD_RUN = python3 scripts/reset_reach.py \
+	--netlist $(COPY)/build/flow/synth/sched.v $(COPY)/check
+check-reset-reach-netlist-selftest:
+	@rm -rf $(COPY)
+	@mkdir -p $(COPY)/rtl $(COPY)/flow/scripts $(COPY)/flow/cells
+	cp rtl/*.v $(COPY)/rtl/
+	cp flow/settings.tcl $(COPY)/flow/
+	cp flow/scripts/synth.tcl $(COPY)/flow/scripts/
+	cp flow/cells/dont_use_synthesis.txt $(COPY)/flow/cells/
+	patch -s -p1 -d $(COPY) < tests/faults/reset_reach_async_reset.patch
+	sed 's/^# Expect: reset_reach\./# Expect: reset_reach_netlist./' tests/faults/reset_reach_async_reset.patch > $(COPY)/case.patch
+	@echo "check-reset-reach-netlist-selftest: synthesizing $(COPY)/rtl, log $(COPY)/synth.log"
+	@timeout $(CHECKS_TIMEOUT) env THREADS=$(CHECKS_THREADS) yosys -c $(COPY)/flow/scripts/synth.tcl > $(COPY)/synth.log 2>&1 || \
+	  { echo "FAIL reset_reach_netlist.selftest synthesis of the fault failed, log $(COPY)/synth.log"; exit 1; }
+	$(call expect_failure,$(COPY)/case.patch,reset_reach_netlist,check-reset-reach-netlist-selftest,$(BAD_RUN))
 
 # Scan shift through every chain
 check-scan-shift: CHECK_RUN = scripts/scan_shift.sh $(SCAN_DB) $(SCAN_CHAINS) $(CHECKS)/scan

@@ -3,6 +3,7 @@
 
 import json
 import os
+import re
 import subprocess
 import sys
 import time
@@ -25,6 +26,9 @@ import traceback
 # is cleared by its own group. A reached clock gate passes only when every
 # register on its gated clock is cleared by that group. A reached RAM never
 # passes, since no reset clears it.
+#
+# The same rule reads the synthesized netlist, whose library cells Yosys
+# builds from their Liberty functions, so each flop is a one-bit register.
 
 TIME_LIMIT_S = 900
 REGISTER_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
@@ -36,7 +40,7 @@ RAM_PORTS = ("wen_in", "waddr_in", "wdata_in", "ren_in", "raddr_in")
 
 
 def give_up(message):
-    print(f"FAIL reset_reach.run {message}", flush=True)
+    print(f"FAIL {prefix}.run {message}", flush=True)
     sys.exit(1)
 
 
@@ -46,7 +50,7 @@ def crash(kind, error, trace):
 
 
 def say(message):
-    print(f"reset_reach: {message}", flush=True)
+    print(f"{prefix}: {message}", flush=True)
 
 
 def file_of(source):
@@ -56,27 +60,40 @@ def file_of(source):
 # Read the arguments
 sys.excepthook = crash
 root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-if len(sys.argv) != 3:
-    give_up("usage: reset_reach.py RTL_FOLDER OUT_FOLDER")
-rtl_folder = os.path.abspath(sys.argv[1])
-out_folder = os.path.abspath(sys.argv[2])
+prefix = "reset_reach"
+arguments = sys.argv[1:]
+is_netlist = arguments[:1] == ["--netlist"]
+if is_netlist:
+    arguments = arguments[1:]
+    prefix = "reset_reach_netlist"
+if len(arguments) != 2:
+    give_up("usage: reset_reach.py [--netlist NETLIST | RTL_FOLDER] OUT_FOLDER")
+design_input = os.path.abspath(arguments[0])
+out_folder = os.path.abspath(arguments[1])
 json_file = os.path.join(out_folder, "sched_reset_reach.json")
 log_file = os.path.join(out_folder, "yosys.log")
-if not os.path.isfile(os.path.join(rtl_folder, "sched.v")):
-    give_up(f"missing input {rtl_folder}/sched.v")
+if is_netlist:
+    script = "scripts/reset_reach_netlist.tcl"
+    environment = dict(os.environ, RESET_REACH_NETLIST=design_input, RESET_REACH_JSON=json_file)
+    if not os.path.isfile(design_input):
+        give_up(f"missing input {design_input}")
+else:
+    script = "scripts/reset_reach.tcl"
+    environment = dict(os.environ, RESET_REACH_RTL=design_input, RESET_REACH_JSON=json_file)
+    if not os.path.isfile(os.path.join(design_input, "sched.v")):
+        give_up(f"missing input {design_input}/sched.v")
 if not os.environ.get("FLOW_HOME"):
     give_up("FLOW_HOME is not set")
 os.makedirs(out_folder, exist_ok=True)
 
-# Elaborate the RTL
+# Read the design into Yosys
 start = time.time()
 if os.path.exists(json_file):
     os.remove(json_file)
-say(f"elaborating {rtl_folder} with Yosys, log {log_file}")
-environment = dict(os.environ, RESET_REACH_RTL=rtl_folder, RESET_REACH_JSON=json_file)
+say(f"reading {design_input} with Yosys, log {log_file}")
 try:
     with open(log_file, "w") as log:
-        status = subprocess.run(["yosys", "-c", os.path.join(root, "scripts/reset_reach.tcl")],
+        status = subprocess.run(["yosys", "-c", os.path.join(root, script)],
                                 cwd=root, env=environment, stdout=log, stderr=subprocess.STDOUT,
                                 timeout=TIME_LIMIT_S).returncode
 except FileNotFoundError:
@@ -87,7 +104,7 @@ if status != 0:
     with open(log_file) as log:
         print("".join(log.readlines()[-10:]), end="")
     give_up(f"Yosys exited with {status}, log {log_file}")
-say(f"elaborated in {time.time() - start:.0f} s")
+say(f"read in {time.time() - start:.0f} s")
 
 # Read the netlist
 try:
@@ -200,8 +217,13 @@ say(f"{len(cells)} cells: {len(registers)} registers, {len(logic_inputs)} gates,
 names = {}
 scopes = {}
 for name, cell in registers.items():
-    source_file = file_of(cell["attributes"].get("src", ""))
-    names[name] = register_name(cell["connections"]["Q"], source_file)
+    if is_netlist:
+        # Take the library cell's instance, which synthesis names after the register
+        instance = ".".join(cell["attributes"].get("hdlname", name).split(" ")[:-1])
+        names[name] = instance[:-len("_reg")] if instance.endswith("_reg") else instance
+    else:
+        source_file = file_of(cell["attributes"].get("src", ""))
+        names[name] = register_name(cell["connections"]["Q"], source_file)
     scopes[name] = names[name].rpartition(".")[0]
 for name in list(clock_gates) + list(rams):
     names[name] = name
@@ -225,7 +247,7 @@ seeds = {}
 for name, cell in registers.items():
     if cell["type"] in ASYNC_TYPES:
         for bit in cell["connections"]["Q"]:
-            seeds[bit] = {group_of(scopes[name]): (0, bit_name(bit))}
+            seeds[bit] = {group_of(scopes[name]): (0, names[name] if is_netlist else bit_name(bit))}
 say(f"{len(seeds)} asynchronous sources in {len(groups)} groups: {', '.join(groups)}")
 
 # Trace the cones back to flops, ports and black boxes
@@ -453,11 +475,33 @@ for name, ports in elements:
 for group, (group_reached, group_failed) in reach_by_group.items():
     say(f"{group} reaches {group_reached} elements, {group_failed} of them not cleared by it")
 
+# Join the failing bits of each register
+# A netlist has one flop per bit, and a line per bit would bury the report.
+words = {}
+for group, element, source, count in failures:
+    match = re.fullmatch(r"(.*)\[(\d+)\]", element)
+    base, index = (match.group(1), int(match.group(2))) if match else (element, None)
+    word = words.setdefault((group, base), {"indices": [], "count": count, "source": source})
+    if index is not None:
+        word["indices"].append(index)
+    if count < word["count"]:
+        word["count"] = count
+        word["source"] = source
+
 # Report
-for group, element, source, count in sorted(failures):
-    print(f"FAIL reset_reach.{group}.{element} reached by {source} through {count} cells, not cleared by that reset")
+for (group, base), word in sorted(words.items()):
+    indices = sorted(word["indices"])
+    element = base
+    if len(indices) == 1:
+        element = f"{base}[{indices[0]}]"
+    elif indices and indices[-1] - indices[0] + 1 == len(indices):
+        element = f"{base}[{indices[-1]}:{indices[0]}]"
+    elif indices:
+        element = f"{base}[{len(indices)} bits]"
+    print(f"FAIL {prefix}.{group}.{element} reached by {word['source']} through {word['count']} cells, "
+          f"not cleared by that reset")
 say(f"finished in {time.time() - start:.0f} s")
 if failures:
-    print(f"reset_reach: {len(failures)} failures, {len(elements)} elements checked, {reached_count} reached")
+    print(f"{prefix}: {len(failures)} failures, {len(elements)} elements checked, {reached_count} reached")
     sys.exit(1)
-print(f"PASS reset_reach.all {len(elements)} elements checked, {reached_count} reached and cleared")
+print(f"PASS {prefix}.all {len(elements)} elements checked, {reached_count} reached and cleared")

@@ -73,6 +73,7 @@ the figure has not been measured on this commit yet.
 | Standard cells | 128,000 planned (the first synthesis count at `ITERATIONS` = 2; the estimate of 50,000 was corrected) | 133,107 after synthesis (133,384 at e1b62f5, 130,166 at eae0d7c, 128,094 for the frozen RTL) | `make synth`, run r11, RTL a543993 |
 | Testbench runs on the RTL | all pass | 12 of 12 | `signoff run --only bench`, 4edf21d |
 | Asynchronous reset reaching logic that it does not clear | none (*Sousel-SCHED interface*, Resets) | none: 1,280 registers, clock gates and RAMs checked, 32 reached and cleared (123 failures on the RTL before a543993) | `make check-reset-reach`, 1e5048e |
+| The same on the synthesized netlist | none | none: 13,225 flip-flops, clock gates and RAMs checked, 32 reached and cleared (3,629 bits on 83 lines fail on the netlist of the RTL before a543993) | `make check-reset-reach-netlist`, run r11's synthesis, RTL a543993 |
 | Line and branch coverage | 90% | 100% of lines, 99.5% of branches | `signoff run --only coverage`, 4edf21d |
 | Mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 | `signoff run --only mutants`, 4edf21d |
 | Placed setup slack at SS, `func`, ideal clocks | no worse than -55 ps | 0.0 ps (hold -14.5 ps at FF) | `make place`, run r3, RTL 5541789, flow b68fbff |
