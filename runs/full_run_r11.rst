@@ -44,6 +44,12 @@ Each stage's time as `make` printed it:
      - 260 s (144 s)
    * - global placement
      - 2,575 s (2,329 s)
+   * - detailed placement and repair
+     - 1,596 s (1,492 s)
+   * - scan stitch
+     - 387 s (283 s)
+   * - clock tree and repair
+     - 3,295 s (3,377 s)
 
 Synthesis gave 133,107 cells (133,384 for RTL 5541789). The scan swap kept
 42 flip-flops with an asynchronous clear (44 before): the logic's reset
@@ -51,10 +57,66 @@ flop of each synchronizer is now a scan flop, and the ring synchronizer has
 a second port copy for `ring_out_valid`. Global placement ended at
 -222.7 ps of setup (TNS -19,965.1 ps) at its density target of 0.60.
 
+Placement and the tree
+----------------------
+
+Detailed placement left setup at -0.3 ps at SS on one endpoint (a RAM read
+address behind the register file's class enables) and hold at -14.6 ps at
+FF before the tree, with 152,720 cells (17,777.9 um2) at 56% utilization.
+The stitch made 16 chains (15 of 868 or 869 flops on `clk`, 97 on
+`ring_clk`).
+
+The tree stage's repair, with run r10b's margins (setup 0, hold 10 ps),
+ended well inside what runs r9 and r10 left::
+
+    Timing after repair
+      corner    setup WNS      setup TNS     hold WNS       hold TNS
+      ss             -6.3          -31.6         23.4            0.0
+      ff            145.3            0.0          1.1            0.0
+      hold WNS at FF with the shift paths 0.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree and its repair
+     - Run r9 (RTL 5541789)
+     - Run r10 (hold margin 0)
+     - Run r11 (RTL a543993)
+   * - setup WNS at SS
+     - -11.1 ps
+     - -11.1 ps
+     - -6.3 ps (TNS -31.6 ps)
+   * - hold WNS at FF
+     - -18.2 ps (TNS -380.1 ps)
+     - -36.5 ps (TNS -1,966.7 ps)
+     - 1.1 ps (0.7 ps with the shift paths)
+   * - mean insertion of `clk` at SS
+     - 265.9 ps
+     - 265.9 ps
+     - 266.6 ps
+   * - crossbar registers at SS
+     - 192.2 to 204.8 ps
+     - 192.2 to 204.8 ps
+     - 182.1 to 201.4 ps
+
+Why the egress trackers' beat paths, which held hold at -18.2 ps behind
+`xb_beat_sent[14]` in run r9, now meet hold was not read: the RTL change
+moves the core reset's source to a scan flop and the crossbar registers
+about 10 ps earlier, and the placement differs from run r9's from global
+placement on.
+
+Global route
+------------
+
+Before repair, global route read setup -75.7 ps at SS and hold -21.2 ps
+at FF. The first setup repair ended at +0.004 ps (120 buffers, 864 cells
+resized), and the hold repair then started on 1,239 endpoints (-27.2 ps),
+against 4,271 in run r10.
+
 State at the end of the session
 -------------------------------
 
-At the time of this record the run is in detailed placement. At this
+At the time of this record the run is in global route's hold repair. At this
 machine's pace the whole run takes about 11 hours, more than a session, so
 it cannot reach sign-off in the session that started it. If the build folder
 is kept, `make signoff` in a checkout whose flow files equal a543993's
