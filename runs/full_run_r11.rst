@@ -50,6 +50,8 @@ Each stage's time as `make` printed it:
      - 387 s (283 s)
    * - clock tree and repair
      - 3,295 s (3,377 s)
+   * - global route and repair
+     - 5,713 s (stopped after about 3 h)
 
 Synthesis gave 133,107 cells (133,384 for RTL 5541789). The scan swap kept
 42 flip-flops with an asynchronous clear (44 before): the logic's reset
@@ -108,16 +110,47 @@ placement on.
 Global route
 ------------
 
-Before repair, global route read setup -75.7 ps at SS and hold -21.2 ps
-at FF. The first setup repair ended at +0.004 ps (120 buffers, 864 cells
-resized), and the hold repair then started on 1,239 endpoints (-27.2 ps),
-against 4,271 in run r10.
+Global route ended with no overflow (M3 at 61.0%, M2 at 49.6%), setup met
+and hold at -8.7 ps at FF, which the ECO is left to mend::
+
+    Timing at global route, after the last slew repair
+      corner    setup WNS      setup TNS     hold WNS       hold TNS
+      ss              0.0            0.0         23.0            0.0
+      ff            129.2            0.0         -8.7          -56.5
+
+Before repair it read setup -75.7 ps and hold -21.2 ps. The first setup
+repair reached +0.004 ps (120 buffers, 864 cells resized), the hold repair
+then took 1,239 endpoints from -27.2 to -8.7 ps and left setup at -1.8 ps,
+and the second round closed setup. The last slew repair changed nothing
+(9 pins over the stage's margin before and after it). The stage took
+95 minutes at a peak of 5.1 GB.
+
+Detailed route memory
+---------------------
+
+Detailed route started at 20:30 UTC with 67.8 GiB of memory and swap free.
+Its own memory lines split the need between its steps: pin access ended at
+2.4 GB (12 min 35 s), track assignment at 5.2 GB (1 min 18 s), and the first
+routing pass then grew with its progress::
+
+    pass 0     elapsed     memory
+    10%        0:03:23     13.9 GB
+    20%        0:07:33     24.9 GB
+    30%        0:12:01     29.9 GB
+    50%        0:23:28     32.4 GB
+    70%        0:37:23     34.8 GB
+    80%        0:43:34     40.5 GB
+
+So the router's 40 GB and more are taken by the routing pass itself, not by
+the design's shapes, pin access or track assignment, and they grow as the
+pass covers the die. What the pass holds was not read.
 
 State at the end of the session
 -------------------------------
 
-At the time of this record the run is in global route's hold repair. At this
+At the time of this record the run is in the first pass of detailed route. At this
 machine's pace the whole run takes about 11 hours, more than a session, so
-it cannot reach sign-off in the session that started it. If the build folder
+it cannot reach sign-off in the session that started it, and the session's
+end stops the route. If the build folder
 is kept, `make signoff` in a checkout whose flow files equal a543993's
 resumes from the first stage not done.

@@ -404,11 +404,11 @@ runs that decided something are named in the last column.
      - *Full run r10*
    * - r11 full run from a clean checkout on a new machine, N = 2
      - a543993 (flow of a543993, 8 threads, empty build folder)
-     - `make signoff`, in global route's first hold repair when this row was written (*Full run r11*)
-     - -0.3 after placement, -6.3 after the tree, -75.7 at global route before repair, +0.004 after the first setup repair
-     - -0.03 (tree)
-     - 1.1 after the tree (0.7 with the shift paths), -21.2 at global route before repair, -27.2 after the first setup repair
-     - not reported yet
+     - `make signoff`, in detailed route's first pass when the session ended (*Full run r11*)
+     - -0.3 after placement, -6.3 after the tree, 0.0 at global route (-75.7 before repair)
+     - -0.03 (tree), 0.0 (global route)
+     - 1.1 after the tree (0.7 with the shift paths), -8.7 at global route (TNS -56.5 ps)
+     - 0
      - not routed
      - 17,778 (placed standard cells)
      - *Full run r11*

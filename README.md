@@ -202,6 +202,14 @@ Status
   margin set back to 10 ps (3858075). Run r10b restarts from the scan
   stitch and cannot end within the session that started it (*Full run
   r10*).
+* Run r11 is the first layout of the current RTL (a543993), by `make
+  signoff` from an empty build folder on a machine of run r10's kind. Its
+  tree stage met hold (1.1 ps at FF, 0.7 ps with the shift paths) and left
+  setup at -6.3 ps at SS, where runs r9 and r10 left hold at -18.2 and
+  -36.5 ps. Global route ended with no overflow, setup met and hold at
+  -8.7 ps at FF, in 95 minutes. Detailed route was in its first pass when
+  the session ended; at this machine's pace the whole run takes about 11
+  hours, longer than a session (*Full run r11*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It runs on 8 threads since
@@ -217,9 +225,11 @@ Status
   buffers on run r8 it peaked at 47.8 GB with swap in use, about 20 minutes
   for each of its first two passes (*Hold buffers in the ECO on run r8*).
   A probe of the router's pin access alone on run r10's tree database
-  peaked at 1.0 GB (21 min 30 s on 4 threads), so the memory goes to the
-  routing passes or track assignment, not to the design's shapes or its
-  pin access (*Full run r10*).
+  peaked at 1.0 GB (21 min 30 s on 4 threads). In run r11 the router's own
+  lines read 2.4 GB after pin access and 5.2 GB after track assignment,
+  and then 13.9, 29.9 and 40.5 GB at 10, 30 and 80% of the first routing
+  pass, so the memory is taken by the routing pass as it covers the die
+  (*Full run r11*, Detailed route memory).
 * Open: extraction correlation at the 95th percentile on M4-M5 (26.7%) and
   M6-M7 (29.0%) against 25% in run r8e (26.8% and 29.0% in run r8, 27.0% and 29.0% in run r7b, 30.1% and
   28.2% on the first routed database), led by coupling that one capacitance per layer can't follow
