@@ -1,6 +1,6 @@
 # Build of sched
 
-THREADS ?= 8
+THREADS ?= 14
 export THREADS
 export TMPDIR ?= /tmp
 export FLOW_HOME ?= /opt/orfs/flow

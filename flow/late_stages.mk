@@ -7,7 +7,7 @@
 LATE_FLOW ?= $(FLOW)
 # The late stages run on their own pinned thread count, so that a change of
 # THREADS for the stages before does not rerun them, and the reverse.
-LATE_THREADS ?= 8
+LATE_THREADS ?= 14
 LATE_STAMPS := $(LATE_FLOW)/stamps
 LATE_LOGS := $(LATE_FLOW)/logs
 HANDOFF := $(if $(filter $(FLOW),$(LATE_FLOW)),build/handoff,$(LATE_FLOW)/handoff)

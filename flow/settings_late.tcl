@@ -161,19 +161,18 @@ set grt(antenna_iterations) 3
 
 # Detailed routing
 # The router's result follows its thread count, so the count is fixed here.
-# On 5 threads the first routing pass took 2 h 44 min at 42.4 GB. On 8
-# threads it reached 42 GB at the start of its second pass and was stopped
-# by the kernel on a machine of 47 GB with no swap, so 8 threads need swap.
-set drt(threads) 8
-set drt(end_iteration) 64
+# One run of the flow has the machine to itself, and 14 threads leave one of
+# its 15 cores free. On 5 threads the first routing pass took 2 h 44 min at
+# 42.4 GB, and on 8 threads (run r8) 26 min 40 s at 43.1 GB, so the memory
+# follows the pass, not the thread count.
+set drt(threads) 14
 
 # Memory that detailed routing must find free before it starts, in GiB of
-# MemAvailable plus SwapFree. The first routing pass peaked at 43,378,320 kB
-# resident on 5 threads (41.4 GiB, see the run record First routing pass,
-# Detailed route), and the kernel stopped the 8-thread attempt at 42.1 GB,
-# before its peak. The need on 8 threads is set 5 GiB above the 5-thread
-# peak until a run on 8 threads has measured it.
-set drt(memory_gib) 46
+# MemAvailable plus SwapFree. On 8 threads the route peaked at 45.2 GiB
+# resident (run r8) and the ECO's route at 49.0 GB with swap in use. The
+# need on 14 threads is set 4 GiB above the 8-thread peak until a run on 14
+# threads has measured it, so a machine of 47 GiB needs swap.
+set drt(memory_gib) 50
 
 # Fill and streaming
 # The filler placer fills next to each flavour with fillers of that flavour

@@ -212,8 +212,9 @@ Status
   hours, longer than a session (*Full run r11*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
-* Open: detailed routing needs more than 40 GB. It runs on 8 threads since
-  a439122 and refuses to start below 46 GiB of free memory and swap, so a
+* Open: detailed routing needs more than 40 GB. It ran on 8 threads from
+  a439122 to run r11 and runs on 14 since the commit after cff1630; it
+  refuses to start below 50 GiB of free memory and swap, so a
   machine of 47 GiB needs a swap file (*First routing pass*, Memory guard).
   Run r7b's route reached 43.1 GB in its first pass (52,257 violations,
   60 minutes, 61% of them on M2) and 46.9 GB in its second (10,361 left
@@ -297,12 +298,13 @@ with a cell of another size, a moved cell and a net with a pin taken off).
 
 Each stage's database is remade only when the content of its inputs changes
 (the stamps in `build/flow/stamps` hold their sha256, the settings, the tool
-version and the thread count). The stages to placement run on `THREADS` (8)
-and the later ones on `LATE_THREADS` (8), with detailed routing pinned to 8
-threads in the flow settings, so that a run repeats exactly. Detailed routing
+version and the thread count). The stages to placement run on `THREADS` (14)
+and the later ones on `LATE_THREADS` (14), with detailed routing pinned to 14
+threads in the flow settings, so that a run repeats exactly; one run has the
+machine's 15 cores to itself. Detailed routing
 of this design needs more than 40 GB of memory and refuses to start with
-less than 46 GiB of free memory and swap together, so a machine of 47 GiB
-needs a swap file of about 16 GiB (see "Status").
+less than 50 GiB of free memory and swap together, so a machine of 47 GiB
+needs a swap file of about 16 GiB or more (see "Status").
 
 Build results go to `build/`, which is not part of the repository.
 
