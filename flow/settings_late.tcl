@@ -166,6 +166,7 @@ set grt(antenna_iterations) 3
 # 42.4 GB, and on 8 threads (run r8) 26 min 40 s at 43.1 GB, so the memory
 # follows the pass, not the thread count.
 set drt(threads) 14
+set drt(end_iteration) 64
 
 # Memory that detailed routing must find free before it starts, in GiB of
 # MemAvailable plus SwapFree. On 8 threads the route peaked at 45.2 GiB
