@@ -1,0 +1,140 @@
+Full run r12
+============
+
+Run r12 lays out RTL a543993 again, as run r11 did, with one change to the
+flow: every stage runs on 14 threads instead of 8 (ea59720), so that one
+run uses the machine's 15 cores. It is a `make signoff` from a clean
+checkout of ea59720 with an empty build folder. The machine was new again,
+with no build folder and no swap file; the 24 GiB swap file was made by
+hand before the run.
+
+How it ran
+----------
+
+`git clone` of main at ea59720 into a new folder, its `build` a link to an
+empty folder under /var/cache, and `make signoff` with the committed thread
+counts, started at 22:38 UTC. Nothing else ran beside it. The machine is of
+run r11's kind (15 cores of 2.0 GHz, 47 GiB). `scripts/stage_memory.sh`
+sampled each flow process's peak memory every 20 s, and a sampler outside
+the repository read each flow process's processor time every 30 s, from
+which the mean number of busy cores below is taken.
+
+Stage times
+-----------
+
+Each stage's time as `make` printed it, against run r11 on 8 threads
+(whose stages up to global placement shared the machine with other runs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run r12, 14 threads
+     - Run r11, 8 threads
+     - Mean busy cores in run r12
+   * - synthesis
+     - 385 s
+     - 369 s
+     - 1.5 (Yosys and ABC)
+   * - floorplan
+     - 81 s
+     - 91 s
+     - 1.8 (two samples)
+   * - scan swap
+     - 54 s
+     - 58 s
+     - not sampled (under 60 s)
+   * - power grid
+     - 159 s
+     - 260 s
+     - 1.0
+   * - global placement
+     - 2,577 s
+     - 2,575 s
+     - 1.8
+   * - detailed placement and repair
+     - 1,640 s
+     - 1,596 s
+     - 2.1
+   * - scan stitch
+     - 327 s
+     - 387 s
+     - 2.2
+   * - clock tree and repair
+     - 3,014 s
+     - 3,295 s
+     - 4.1
+
+Every figure that the stages report up to the clock tree equals run r11's:
+global placement at -222.7 ps (TNS -19,965.1 ps), detailed placement at
+-0.3 ps of setup and -14.6 ps of hold with 152,720 cells at 56%, and the
+tree stage's repair at -6.3 ps of setup at SS (TNS -31.6 ps) and 1.1 ps of
+hold at FF (0.7 ps with the shift paths), with a mean insertion of 266.6 ps.
+So the thread count does not change these stages' results, and it barely
+changes their time: they spend most of it in one thread.
+
+Where the time goes, from the stage logs as they grew:
+
+- Global placement: the timing-driven step at an overflow of 0.295 repairs
+  the design and then buffers it again pin by pin (129,757 pins), on one
+  core, from 23:00 to 23:31, about 30 of the stage's 43 minutes.
+- The tree stage: building the trees and the stage's own taps, branch and
+  stray-register steps took 15 minutes (00:08 to 00:23), the setup repair
+  22 minutes (to 00:46, 2,515 endpoints from -137.1 ps to -23.4 ps before
+  its last steps), and the hold repair and legalization the remaining
+  9 minutes.
+
+Global route
+------------
+
+Global route took 5,522 s (run r11: 5,713 s) at a peak of 5.1 GB, and every
+figure it reports equals run r11's: no overflow (M3 at 61.0%, M2 at
+49.6%), setup -75.7 ps before repair and 0.0 ps at the end, hold -21.2 ps
+before repair and -8.7 ps at FF at the end (TNS -56.5 ps), and 9 pins over
+the stage's slew margin. Its time, from the log as it grew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - From
+     - Minutes
+   * - loading, first route, design repair and its route
+     - 00:56
+     - 7
+   * - first setup repair (1,999 endpoints from -78.0 ps)
+     - 01:03
+     - 53
+   * - first hold repair (-27.2 to -8.7 ps, 2 hold buffers)
+     - 01:56
+     - 22
+   * - route of the moved cells, second round, last slew repair and checks
+     - 02:18
+     - 10
+
+The setup repair ran on about 5.5 cores (the sampler's mean over the
+step), so the timing engine uses the threads there; placement and the tree
+stage ran on 1 to 4.
+
+The first detailed route
+------------------------
+
+Detailed route stopped after 83 s: ea59720, which set its thread count,
+had dropped the line `set drt(end_iteration) 64` from the flow settings
+with the comment it replaced, and the stage stopped on the unknown setting.
+c52134c puts the line back.
+
+Every late stage's content stamp holds the sha256 of the whole settings
+file, so make would have laid out the scan stitch, the tree and global
+route again, about 2.5 hours, for a line that none of them reads. The
+settings that each of these stages reads, as
+`flow/scripts/settings_late_digest.tcl` prints them, are the same with and
+without the line, and only the detailed route and ECO scripts read the
+`drt` settings. So, in the run's checkout at c52134c, the stamps of the
+scan stitch, the tree and global route were written again by make's own
+stamp rule (`make build/flow/stamps/STAGE.sha256`) and each stage's
+database touched after its stamp. The three stamps differ from the ones the
+run wrote only in the line of the settings file's sha256. `make signoff`
+then went on at detailed route at 02:38. The databases of the stages
+before are those of ea59720's scripts, which equal c52134c's in everything
+those stages read.

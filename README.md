@@ -37,8 +37,8 @@ after its last slew repair (d875ba4), and the ECO's route releases pins and
 starts again after DRT-1231 (d875ba4). `make signoff` on this commit
 therefore builds another database, and no run has finished it. Runs r9 and
 r10, on RTL 5541789, stopped in the ECO and in global route when their
-sessions ended, and run r11 of the current RTL is described in *Full run
-r11* in `runs/`.
+sessions ended, and runs r11 and r12 of the current RTL are described in
+*Full run r11* and *Full run r12* in `runs/`.
 
 Run r8 rebuilt RTL 5541789 from the committed files on a new machine,
 routed it without a violation, filled and streamed it, and gave it the
@@ -210,10 +210,17 @@ Status
   -8.7 ps at FF, in 95 minutes. Detailed route was in its first pass when
   the session ended; at this machine's pace the whole run takes about 11
   hours, longer than a session (*Full run r11*).
+* Run r12 (ea59720, then c52134c) lays out RTL a543993 again with every
+  stage on 14 threads. Up to global route every figure equals run r11's
+  and each stage's time is within 10% of it (global placement 2,577 s, the
+  tree 3,014 s, global route 5,522 s): those stages spend most of their
+  time in one to six threads, so about 3 h 55 min pass before detailed
+  route on this machine kind whatever the thread count. Detailed route
+  started at 02:38 UTC (*Full run r12*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It ran on 8 threads from
-  a439122 to run r11 and runs on 14 since the commit after cff1630; it
+  a439122 to run r11 and runs on 14 since ea59720; it
   refuses to start below 50 GiB of free memory and swap, so a
   machine of 47 GiB needs a swap file (*First routing pass*, Memory guard).
   Run r7b's route reached 43.1 GB in its first pass (52,257 violations,
