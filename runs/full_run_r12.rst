@@ -138,3 +138,37 @@ run wrote only in the line of the settings file's sha256. `make signoff`
 then went on at detailed route at 02:38. The databases of the stages
 before are those of ea59720's scripts, which equal c52134c's in everything
 those stages read.
+
+Detailed route on 14 threads
+----------------------------
+
+The router's own lines, against run r11 on 8 threads on a machine of the
+same kind and run r8 on 8 threads on a faster one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run r12, 14 threads
+     - Run r11, 8 threads
+     - Run r8, 8 threads
+   * - pin access
+     - 8 min 23 s, 2.4 GB
+     - 12 min 35 s, 2.4 GB
+     - 5 min 24 s
+   * - track assignment
+     - 1 min 11 s, 5.2 GB
+     - 1 min 18 s, 5.2 GB
+     - not read
+   * - first pass (iteration 0)
+     - 35 min 28 s, 52,010 violations, peak 44.2 GB
+     - 43 min 34 s to 80% of the die, then stopped
+     - 26 min 40 s, 51,933 violations, 43.1 GB
+   * - second pass (iteration 1)
+     - 42 min 55 s, 10,027 violations, peak 47.8 GB with 0.7 GB of swap
+     - not reached
+     - 37 min 2 s, 10,101 violations, 46.3 GB
+
+In the first pass the memory grew with the share of the die covered, as in
+run r11 (15.1 GB at 10%, 26.1 GB at 20%, 42.3 GB at 80%), and the router
+kept about 14.3 cores busy. The third pass started at 04:10 UTC.
