@@ -169,6 +169,40 @@ same kind and run r8 on 8 threads on a faster one:
      - not reached
      - 37 min 2 s, 10,101 violations, 46.3 GB
 
+   * - third pass (iteration 2)
+     - 27 min 57 s, 8,680 violations
+     - not reached
+     - 24 min 6 s, 8,115 violations
+   * - fourth pass (iteration 3)
+     - 11 min 8 s, 297 violations
+     - not reached
+     - 12 min 26 s, 262 violations
+   * - passes 5 to 8 (guides and stubborn tiles)
+     - 5 min 47 s, 12, 2, 2, then 0 violations
+     - not reached
+     - 5 min 22 s, 15 then 0 violations
+   * - router in all
+     - 2 h 3 min 29 s
+     - not reached
+     - 1 h 47 min
+
 In the first pass the memory grew with the share of the die covered, as in
 run r11 (15.1 GB at 10%, 26.1 GB at 20%, 42.3 GB at 80%), and the router
-kept about 14.3 cores busy. The third pass started at 04:10 UTC.
+kept about 14.3 cores busy. The stage ended at 04:54 UTC after 8,140 s
+(2 h 16 min) at a peak of 48,989,908 kB resident by `/usr/bin/time`, with
+its checks::
+
+    Detailed route
+      threads                            14
+      run time                        133.5 min
+      markers in the DRC report           0
+      signal nets without wires           0
+      PASS no violations                0 markers in build/flow/reports/5_2_route_drc.rpt
+      PASS every net routed             0 open
+      PASS antennas                     0 nets over the ratio
+
+On 14 threads the route took about as long on this machine as on 8 threads
+on run r8's (1 h 55 min for the stage) and run r9's (2 h 19 min), and its
+peak stayed within 1 GB of theirs with swap in use. The stages up to
+detailed route thus ended 6 h 16 min after the start. Fill and streaming
+started at 04:54 UTC, and the ECO comes after them.

@@ -414,11 +414,11 @@ runs that decided something are named in the last column.
      - *Full run r11*
    * - r12 full run from a clean checkout on a new machine, 14 threads, N = 2
      - a543993 (flow of ea59720, and c52134c from detailed route on)
-     - `make signoff`, in detailed route (*Full run r12*)
+     - `make signoff`, detailed route ended (0 violations, every net routed); fill and the ECO after it (*Full run r12*)
      - -0.3 after placement, -6.3 after the tree, 0.0 at global route (-75.7 before repair)
      - -0.03 (tree), 0.0 (global route)
      - 1.1 after the tree (0.7 with the shift paths), -8.7 at global route (TNS -56.5 ps)
      - 0
-     - not routed
+     - 0 after detailed route
      - 17,778 (placed standard cells)
      - *Full run r12*

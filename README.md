@@ -216,7 +216,9 @@ Status
   tree 3,014 s, global route 5,522 s): those stages spend most of their
   time in one to six threads, so about 3 h 55 min pass before detailed
   route on this machine kind whatever the thread count. Detailed route
-  started at 02:38 UTC (*Full run r12*).
+  ended with 0 violations, every net routed and no antenna violation, in
+  2 h 16 min on 14 threads at a peak of 49.0 GB with swap in use (*Full
+  run r12*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It ran on 8 threads from
