@@ -206,3 +206,22 @@ on run r8's (1 h 55 min for the stage) and run r9's (2 h 19 min), and its
 peak stayed within 1 GB of theirs with swap in use. The stages up to
 detailed route thus ended 6 h 16 min after the start. Fill and streaming
 started at 04:54 UTC, and the ECO comes after them.
+
+Fill, streaming and the extracted routed database
+-------------------------------------------------
+
+Fill and streaming took 502 s (541,865 fill cells, 0 stream errors, a legal
+placement). On the stage's own extraction the routed database reads::
+
+    Timing with extracted parasitics
+      corner    setup WNS      setup TNS     hold WNS       hold TNS
+      ss            -42.0       -12163.8         21.7            0.0
+      ff            132.5            0.0         -7.8         -127.1
+
+against setup -21.5 ps and hold -4.8 ps on run r9's routed database (RTL
+5541789) and setup 0.0 ps and hold -8.7 ps at this run's global route. The
+mean insertion of `clk` at SS grew from 266.6 ps after the tree to
+278.5 ps, and the crossbar registers lie at 186.8 to 209.7 ps at SS. Which
+paths make up the 12.2 ns of setup TNS, and why setup lost 42 ps from
+global route to the routed wires, was not read in this session. The ECO
+started at 05:17 UTC.
