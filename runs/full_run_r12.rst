@@ -225,3 +225,33 @@ mean insertion of `clk` at SS grew from 266.6 ps after the tree to
 paths make up the 12.2 ns of setup TNS, and why setup lost 42 ps from
 global route to the routed wires, was not read in this session. The ECO
 started at 05:17 UTC.
+
+The ECO
+-------
+
+The ECO (mode `in_place`, margins of 5 ps) started from the extracted
+routed database at 05:17 UTC. Its own lines:
+
+- 44 pins over the slew limit; 3 drivers swapped to their fastest flavour
+  left 20.
+- Setup: 17 rounds of flavour swaps took the paths below its 5 ps margin
+  at SS from 1,339 to 2, with 391 cells swapped.
+- Hold: 92 cells swapped to a slower flavour left hold at -5.9 ps, and
+  3 rounds of hold buffers kept 195 buffers (run r8e: 13, run r9: 35),
+  after which the ECO's estimate read 2.0 ps at worst.
+- 195 cells new, moved or of another size and 365 nets touched, whose
+  wires were taken off. Its detailed route of the whole die started at
+  about 05:27 UTC.
+
+State at the end of the session
+-------------------------------
+
+At the time of this record the ECO's route is running. The session's end
+stops it, so run r12 ends before its timing after the ECO, the whole
+sign-off, the project's checks on its database and the hand-off views. Its
+stages up to the ECO took 6 h 39 min on this machine (22:38 to 05:17 UTC).
+If the build folder is kept, `make signoff` in a checkout whose flow files
+equal c52134c's goes on from the ECO. On a new machine the run starts over,
+and its stages after the ECO's start (the ECO with its route, about an hour
+on run r8's machine, then sign-off, the checks and the views) do not fit in
+the rest of one 8-hour session.

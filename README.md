@@ -217,8 +217,12 @@ Status
   time in one to six threads, so about 3 h 55 min pass before detailed
   route on this machine kind whatever the thread count. Detailed route
   ended with 0 violations, every net routed and no antenna violation, in
-  2 h 16 min on 14 threads at a peak of 49.0 GB with swap in use (*Full
-  run r12*).
+  2 h 16 min on 14 threads at a peak of 49.0 GB with swap in use. The
+  extracted routed database read setup -42.0 ps at SS (TNS -12.2 ns) and
+  hold -7.8 ps at FF; the ECO's flavour swaps brought its setup paths
+  within its margin and it kept 195 hold buffers, and its route was
+  running when the session ended, so run r12 has no sign-off (*Full run
+  r12*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It ran on 8 threads from
