@@ -15,7 +15,7 @@ HANDOFF := $(if $(filter $(FLOW),$(LATE_FLOW)),build/handoff,$(LATE_FLOW)/handof
 # timing ECO's, written after fill and streaming of the routed database
 SIGNOFF_STAGE ?= 7_eco
 HANDOFF_SOURCE ?= $(SIGNOFF_STAGE)
-LATE_FILES := $(TIMING_FILES) flow/settings_late.tcl flow/scripts/late_common.tcl \
+LATE_FILES := $(TIMING_FILES) flow/scripts/late_common.tcl \
 	flow/scripts/settings_late_digest.tcl
 
 .PHONY: scan_stitch cts grt drt route finish handoff handoff-install eco

@@ -311,7 +311,10 @@ with a cell of another size, a moved cell and a net with a pin taken off).
 
 Each stage's database is remade only when the content of its inputs changes
 (the stamps in `build/flow/stamps` hold their sha256, the settings, the tool
-version and the thread count). The stages to placement run on `THREADS` (14)
+version and the thread count). A stage after placement stamps every setting
+of both settings files except the `drt` and `eco` arrays of the stages after
+it, so that a change of the router's or the ECO's settings remakes only
+those stages. The stages to placement run on `THREADS` (14)
 and the later ones on `LATE_THREADS` (14), with detailed routing pinned to 14
 threads in the flow settings, so that a run repeats exactly; one run has the
 machine's 15 cores to itself. Detailed routing
