@@ -9,8 +9,9 @@
 #           routed; the stage checks that and streams the GDS again.
 #           Drivers of nets over the slew limit take their fastest flavour,
 #           setup is repaired by flavour swaps to faster ones, and hold by
-#           swaps to slower ones where setup allows. Register pins that
-#           are still short of hold then get a buffer where setup allows,
+#           swaps to slower ones where setup allows. A net still over the
+#           slew limit then gets a buffer for its far pins, register pins
+#           that are still short of hold get a buffer where setup allows,
 #           and the new buffers' nets are routed again. The router then
 #           passes over the whole die, with the memory of a full route.
 # reroute   repairs with every move (sizing, buffers, pin swaps), legalizes
@@ -427,6 +428,90 @@ proc hold_path_inputs {name} {
     return $inputs
 }
 
+# Slew by buffers: on each net still over the slew limit after the flavour
+# swaps, one buffer at the centre of the pins over the limit less the margin
+# drives those pins. It is kept only if no pin of either net is then over
+# that limit, setup through it keeps the setup margin and the worst setup
+# gets no worse. Wires dominate these nets' slew: on run r13's routed
+# database the worst net's driver, taken to its strongest size on a copy,
+# still left the far pins at 96.7% of the limit before any route (*Full run
+# r13*). Returns the new buffers' names.
+proc slew_buffers {slew_margin setup_margin buffer_cell} {
+    set buffers {}
+    set limit [expr {$::eco_slew_limit * (1.0 - $slew_margin / 100.0)}]
+    set done {}
+    foreach pin_name [slew_violators [late_file 7_eco_slew.rpt]] {
+        set net [get_nets -of_objects [get_pins $pin_name]]
+        set net_name [get_full_name $net]
+        if {$net_name in $done} {
+            continue
+        }
+        lappend done $net_name
+        set far {}
+        set x 0.0
+        set y 0.0
+        foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+            if {[get_property $pin slew_max] > $limit} {
+                lappend far [get_full_name $pin]
+                set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+                set x [expr {$x + [micron [$box xMin]]}]
+                set y [expr {$y + [micron [$box yMin]]}]
+            }
+        }
+        if {[llength $far] == 0} {
+            continue
+        }
+        set location [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
+        set setup_before [corner_worst_slack max ss]
+        incr ::eco_buffers_tried
+        insert_buffer -buffer_cell $buffer_cell -load_pins $far -location $location \
+            -buffer_name eco_slew -net_name eco_slew_net
+        set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $far 0]]] -filter "direction==output"]
+        set buffer [get_full_name [get_cells -of_objects $driver]]
+        if {![string match eco_slew* $buffer]} {
+            error "eco: no new buffer in front of [lindex $far 0] (driver $buffer)"
+        }
+        set input [get_pins -of_objects [get_cells $buffer] -filter "direction==input"]
+        set ratio [expr {max([net_slew_ratio $net], [net_slew_ratio [get_nets -of_objects $driver]])}]
+        set setup_through [get_property $driver slack_max]
+        set setup_worst [corner_worst_slack max ss]
+        if {$ratio > 1.0 - $slew_margin / 100.0 || $setup_through < $setup_margin
+                || $setup_worst < min($setup_before, $setup_margin) - 0.01} {
+            remove_buffers $buffer
+            puts [format "eco: %s, a buffer for its %d far pins would leave slew at %.3f of the limit and setup %.1f ps, not kept" \
+                $net_name [llength $far] $ratio $setup_through]
+            continue
+        }
+        lappend buffers $buffer
+        puts [format "eco: %s, %s drives its %d far pins, slew at %.3f of the limit at worst, setup through it %.1f ps" \
+            $net_name $buffer [llength $far] $ratio $setup_through]
+    }
+    return $buffers
+}
+
+# The largest ratio of slew to the slew limit over the pins of a net, at the
+# worst corner
+proc net_slew_ratio {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects $net] {
+        set worst [expr {max($worst, [get_property $pin slew_max] / $::eco_slew_limit)}]
+    }
+    return $worst
+}
+
+# The slew limit of the first pin in a slew report, in ps
+proc slew_report_limit {file} {
+    set channel [open $file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    foreach line $lines {
+        if {[regexp {^\S+\s+([0-9.]+)\s+[-0-9.e]+\s+-[0-9.e]+\s+\(VIOLATED\)$} [string trim $line] match limit]} {
+            return $limit
+        }
+    }
+    error "slew_report_limit: no pin over the limit in $file"
+}
+
 # Hold by buffers: each register pin still below the hold margin at FF or SS
 # gets a buffer in front of the input on its worst hold path that has the
 # most setup slack, beside that input's cell. A buffer in front of the
@@ -582,16 +667,33 @@ if {$eco(mode) eq "in_place"} {
     set eco(hold_buffer_margin) 2
     set eco(hold_buffers_per_pin) 2
     set eco(hold_buffer_rounds) 3
+    # Nets that the flavour swaps left over the slew limit get a buffer for
+    # their far pins, with 5% of the limit in hand for the route. An empty
+    # cell name turns the step off.
+    if {![info exists eco(slew_buffer_cell)]} {
+        set eco(slew_buffer_cell) BUFx12f_ASAP7_75t_SL
+    }
+    set eco(slew_margin) 5
     set hold_left [expr {min([corner_worst_slack min ff], [corner_worst_slack min ss])}]
+    set slew_left [slew_violators [late_file 7_eco_slew.rpt]]
     set buffers {}
+    set slew_buffer_names {}
     set ::eco_buffers_tried 0
     set violations 0
     set moved {}
     set touched {}
-    if {$hold_left < $eco(hold_buffer_margin) && $eco(hold_buffer_cell) ne ""} {
+    if {($hold_left < $eco(hold_buffer_margin) && $eco(hold_buffer_cell) ne "")
+            || ([llength $slew_left] > 0 && $eco(slew_buffer_cell) ne "")} {
         open_route_session $spef
-        set buffers [hold_buffers $eco(hold_buffer_margin) $eco(setup_margin) $eco(hold_buffer_cell) \
-            $eco(hold_buffers_per_pin) $eco(hold_buffer_rounds)]
+        if {[llength $slew_left] > 0 && $eco(slew_buffer_cell) ne ""} {
+            set ::eco_slew_limit [slew_report_limit [late_file 7_eco_slew.rpt]]
+            set slew_buffer_names [slew_buffers $eco(slew_margin) $eco(setup_margin) $eco(slew_buffer_cell)]
+            puts "eco: [llength $slew_left] pins over the slew limit after the flavour swaps, [llength $slew_buffer_names] slew buffers kept"
+        }
+        if {$eco(hold_buffer_cell) ne ""} {
+            set buffers [hold_buffers $eco(hold_buffer_margin) $eco(setup_margin) $eco(hold_buffer_cell) \
+                $eco(hold_buffers_per_pin) $eco(hold_buffer_rounds)]
+        }
         puts "eco: [llength $buffers] hold buffers kept"
         source flow/scripts/eco_route.tcl
     } else {
@@ -602,7 +704,7 @@ if {$eco(mode) eq "in_place"} {
     # and orientation, and only the buffers' nets and the nets they were cut
     # from may change pins
     set buffer_ids {}
-    foreach name $buffers {
+    foreach name [concat $slew_buffer_names $buffers] {
         lappend buffer_ids [[$block findInst $name] getId]
     }
     lassign [snapshot] cells_after nets_after
@@ -638,6 +740,7 @@ puts $report [format "  mode                       %10s" $eco(mode)]
 if {$eco(mode) eq "in_place"} {
     puts $report [format "  pins over slew, before     %10d" [llength $slew_before]]
     puts $report [format "  drivers swapped for slew   %10d" $swapped_for_slew]
+    puts $report [format "  slew buffers               %10d" [llength $slew_buffer_names]]
     puts $report [format "  cells slowed for hold      %10d" [dict size $slowed]]
     puts $report [format "  hold buffers               %10d" [llength $buffers]]
     puts $report [format "  nets routed again          %10d" [llength $touched]]
@@ -656,7 +759,7 @@ report_corner_timing $report "After the ECO, extracted"
 puts $report "\nECO checks"
 if {$eco(mode) eq "in_place"} {
     check_result $report "layout kept" [expr {$changed_layout == 0 && $changed_nets <= 2 * $::eco_buffers_tried}] \
-        "$changed_layout cells besides [llength $buffers] hold buffers changed size or place, $changed_nets nets changed pins ($::eco_buffers_tried buffers tried)"
+        "$changed_layout cells besides [llength $slew_buffer_names] slew and [llength $buffers] hold buffers changed size or place, $changed_nets nets changed pins ($::eco_buffers_tried buffers tried)"
 }
 check_result $report "no violations" [expr {$violations == 0}] "$violations violations"
 if {[llength $touched] > 0} {
