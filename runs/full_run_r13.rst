@@ -171,3 +171,39 @@ repairs were tried in a scratch session:
 7334e8b makes the last the ECO's own step, inside its route session before
 the hold buffers, and `make -j3 handoff` ran the ECO again from the filled
 database at 11:36 UTC.
+
+The ECO of 7334e8b
+------------------
+
+The ECO ran again from the filled database (11:36 to 12:25 UTC, 2,915 s,
+peak 48.8 GB). Up to its hold swaps it did what the first one did. The new
+step then put one buffer on each of the two nets::
+
+    eco: net20516, eco_slew36891 drives its 26 far pins, slew at 0.458 of the limit at worst, setup through it 207.6 ps
+    eco: net13202, eco_slew36892 drives its 3 far pins, slew at 0.487 of the limit at worst, setup through it 71.2 ps
+    eco: 20 pins over the slew limit after the flavour swaps, 2 slew buffers kept
+
+and the hold buffers followed as before (173, 13 and 9 in three rounds,
+195 in all, the estimate's worst hold 2.0 ps). 197 cells new and 369 nets
+touched; the route of the whole die took 28 min 24 s (first pass 806
+violations, second 353, then 0 after the guide and stubborn-tile passes)
+at a peak of 47.6 GB. The stage's report::
+
+    After the ECO, extracted
+      corner    setup WNS      setup TNS     hold WNS       hold TNS
+      ss              1.9            0.0         22.1            0.0
+      ff            133.9            0.0          1.3            0.0
+
+    ECO checks
+      PASS layout kept                  0 cells besides 2 slew and 195 hold buffers changed size or place, 369 nets changed pins (197 buffers tried)
+      PASS no violations                0 violations
+      PASS every net routed             0 open
+      PASS antennas                     0 nets over the ratio
+      PASS no slew violation            0 pins over the slew limit
+      PASS legal placement              check_placement clean
+      PASS layout streamed              7_eco.gds, 0 errors
+
+480 cells changed flavour, and no cell but the 197 buffers changed size or
+place.
+Setup at SS reads 1.9 ps against the first ECO's 4.0 ps, under the ECO's
+own margin of 5 ps. Which path lost the 2.1 ps was not read.
