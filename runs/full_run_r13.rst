@@ -207,3 +207,14 @@ at a peak of 47.6 GB. The stage's report::
 place.
 Setup at SS reads 1.9 ps against the first ECO's 4.0 ps, under the ECO's
 own margin of 5 ps. Which path lost the 2.1 ps was not read.
+
+How the run ended
+-----------------
+
+The hand-off stage took 111 s after the ECO, and the two modes'
+constraints and the three corners' timing models were being written under
+`make -j3 handoff` when the machine was shut down at about 12:35 UTC. Its
+build folder was lost with it, so run r13 has no hand-off views, no
+sign-off run and no own checks. Run r14 lays out the same RTL again from a
+clean checkout of a later commit, whose flow is that of 7334e8b (*Full run
+r14*).

@@ -422,3 +422,13 @@ runs that decided something are named in the last column.
      - 0 after detailed route
      - 17,778 (placed standard cells)
      - *Full run r12*
+   * - r13 full run from a clean checkout on a new machine, 14 threads, N = 2
+     - a543993 (flow of a76e06a, and the ECO of 7334e8b after the first ECO failed)
+     - `make -j3 handoff`: every stage to the ECO's GDS; the first ECO failed its slew check (20 pins over the limit on two nets), the ECO of 7334e8b passed every check with 2 slew buffers and 195 hold buffers; the hand-off views were being built when the machine was shut down, so the run has no sign-off (*Full run r13*)
+     - -0.3 after placement, -6.3 after the tree, 0.0 at global route, -42.0 extracted before the ECO, 1.9 by the ECO's extraction
+     - -0.03 (tree), 0.0 (global route), -12.2 extracted before the ECO
+     - 1.1 after the tree, -8.7 at global route, -7.8 extracted before the ECO, 1.3 by the ECO's extraction
+     - 0
+     - 0 after detailed route and after the ECO's route
+     - not reported
+     - *Full run r13*
