@@ -494,8 +494,8 @@ themselves and the register tree keeps its own balance. Buffers at the
 branch head then bring the branch's mean to its target, 85 ps ahead of the
 register mean. Every register behind one beat pin is then clocked alike, so
 one hold delay on the beat's stem serves all of them, and the outputs gain
-what the branch is ahead. These registers lie up to 81 ps from the mean
-(run r7b), beyond the port register window, and are listed in the sign-off
+what the branch is ahead. These registers lie up to 90.9 ps from the mean
+after the tree (run r14), beyond the port register window, and are listed in the sign-off
 configuration as clocked apart for pin timing (see the run record
 *Crossbar branch*).
 
@@ -960,7 +960,10 @@ The third change lets each reset reach its domain's logic only at a clock
 edge, because a reset that falls shortly before the edge that carries out a
 register access could otherwise reach some bits of the register, or of the
 read data, after that edge and the rest before it (see `Clocks, resets and
-modes`_). It moves no transfer or access by a cycle.
+modes`_). It moves no transfer or access by a cycle. Synthesis of a543993
+gave 133,107 cells and 14,975.9 um2 of standard cells without the RAMs, and
+the utilization at the floorplan is 51.00% (run r14, `make synth` and `make
+floorplan`).
 
 The outline is fixed from the frozen RTL's synthesized cell area of
 14,425 um2, 15,369 um2 after the scan swap, plus 4,494 um2 of RAMs, at 50%
