@@ -37,8 +37,9 @@ after its last slew repair (d875ba4), and the ECO's route releases pins and
 starts again after DRT-1231 (d875ba4). `make signoff` on this commit
 therefore builds another database, and no run has finished it. Runs r9 and
 r10, on RTL 5541789, stopped in the ECO and in global route when their
-sessions ended, and runs r11 and r12 of the current RTL are described in
-*Full run r11* and *Full run r12* in `runs/`.
+sessions ended, and runs r11 to r14 of the current RTL are described in
+*Full run r11* to *Full run r14* in `runs/`: none of them has reached
+sign-off.
 
 Run r8 rebuilt RTL 5541789 from the committed files on a new machine,
 routed it without a violation, filled and streamed it, and gave it the
@@ -223,6 +224,24 @@ Status
   within its margin and it kept 195 hold buffers, and its route was
   running when the session ended, so run r12 has no sign-off (*Full run
   r12*).
+* Run r13 (a76e06a, and the ECO of 7334e8b) laid out RTL a543993 on a
+  faster machine, with every figure up to detailed route equal to run
+  r12's. Its first ECO failed its slew check on 20 far pins of two
+  wire-bound nets; the ECO now buffers such a net's far pins (7334e8b), and
+  the second ECO passed every check (setup 1.9 ps at SS, hold 1.3 ps at FF
+  by its own extraction, 2 slew and 195 hold buffers). The machine was shut
+  down while the hand-off views were written, so run r13 has no sign-off
+  (*Full run r13*).
+* Run r14 lays out RTL a543993 from a clean checkout of 43a58ef (the flow
+  of 7334e8b). Up to global route every figure equals run r13's; its
+  detailed route ended with 0 violations in six passes where run r13's
+  took eight, and the extracted routed database read setup -42.3 ps at SS
+  and hold -8.6 ps at FF. The ECO's flavour swaps left no pin over the
+  slew limit and brought the setup paths within its margin, and it put in
+  180 hold buffers. Its route of the whole die then stopped three times
+  with DRT-1231, each time on a scan flip-flop's SI or SE pin that the ECO
+  had not touched, and it was in its fourth and last route when the
+  session had to land, so run r14 has no sign-off yet (*Full run r14*).
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It ran on 8 threads from
@@ -263,8 +282,9 @@ Status
   keeps the port's clock gate open. The mutant check passes with it.
 * `make ci` (`.ci/run`) took 70 minutes on a clean clone of 4edf21d with an
   empty HOME, on a machine of 15 cores at 2.0 GHz with run r11 beside it,
-  and about 32 minutes on a faster machine alone (030a98f), against an aim
-  of 20. Most of it is timing-driven global placement of about 150,000
+  about 32 minutes on a faster machine alone (030a98f), and 37 minutes on a
+  clean clone of 43a58ef beside the first stages of run r14, against an
+  aim of 20. Most of it is timing-driven global placement of about 150,000
   cells; the bench, coverage and mutants took 11 minutes and the reset
   reach check and its self-test 2.
 * The cell count is 2.6 times the first estimate of 50,000. The
