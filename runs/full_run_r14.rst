@@ -196,12 +196,45 @@ between the cells' lower left corners), so these stops do not come from a
 new buffer beside the pin. Which state of the router leaves a pin of an
 untouched net without an access point was not found.
 
+The fourth route
+----------------
+
+The fourth route passed its second pass (1,829, then 1,556 violations)
+without a stop, but came to rest at 1,209 violations in its fifth pass
+(1,553 and 1,213 after the third and fourth): passes 5 to 64 each took
+under a second and changed nothing, and the route ended at 18:19 UTC
+after 30 min 13 s with 1,209 violations, 0 nets open and no antenna over
+its ratio. The router's report holds 925 metal spacing, 189 short, 75
+end-of-line keep-out, 10 end-of-line spacing, 7 cut spacing and 3 cut
+short markers, spread over the whole die. 900 of them name a clock net
+(655 a clock net against `VDD` or `VSS`, such as
+`u_ingress_gen[2].u_ingress.bank_clk` on M1 and M2), 281 two other nets
+and 28 another net against a supply. The ECO therefore fails its check "no
+violations". Why the fourth route, run in
+the same session after three caught DRT-1231 stops, leaves markers on
+clock nets that the first passes of the earlier routes did not was not
+found; the routes before it were never let reach their late passes.
+
+The stage ended at 18:25 UTC after 9,264 s at a peak of 49.0 GB. On the
+violating route its extraction read::
+
+    After the ECO, extracted
+      corner    setup WNS      setup TNS     hold WNS       hold TNS
+      ss              4.3            0.0         26.1            0.0
+      ff            133.2            0.0         -3.7           -4.3
+
+    CHECK PASS layout kept                  0 cells besides 0 slew and 180 hold buffers changed size or place, 334 nets changed pins (180 buffers tried)
+    CHECK FAIL no violations                1209 violations
+    CHECK PASS every net routed             0 open
+    CHECK PASS antennas                     0 nets over the ratio
+    CHECK PASS no slew violation            0 pins over the slew limit
+
+and make deleted `7_eco.odb`.
+
 Where the run stands
 --------------------
 
-At 18:05 UTC the fourth route was in its second pass (1,829 violations
-after the first). The session had to land before that route could end, and
-the hand-off views, the sign-off run and the checks of the ECO database
-wait for it, so run r14 has no sign-off. The run keeps going until the
-session stops; its build folder holds the filled database (`6_final.odb`)
-that a later ECO starts from.
+Run r14 has no ECO database, so no hand-off views, no sign-off run and no
+checks of the routed database. Its build folder holds the filled database
+(`6_final.odb`), from which an ECO starts. The session had to land when
+the ECO ended.

@@ -434,7 +434,7 @@ runs that decided something are named in the last column.
      - *Full run r13*
    * - r14 full run from a clean checkout on a new machine, 14 threads, N = 2
      - a543993 (flow of 43a58ef, the same as 7334e8b)
-     - `make build/flow/7_eco.gds`: every stage to fill and GDS; the ECO's route of the whole die stopped three times with DRT-1231 on scan flip-flop pins it had not touched and was in its fourth route when the session had to land, so the run has no sign-off (*Full run r14*)
+     - `make build/flow/7_eco.gds`: every stage to fill and GDS; the ECO's route of the whole die stopped three times with DRT-1231 on scan flip-flop pins it had not touched, and its fourth route ended with 1,209 violations (900 of them on clock nets), so the ECO failed and the run has no sign-off (*Full run r14*)
      - -0.3 after placement, -6.3 after the tree, 0.0 at global route, -42.3 extracted before the ECO
      - -0.03 (tree), 0.0 (global route), -10.6 extracted before the ECO
      - 1.1 after the tree, -8.7 at global route, -8.6 extracted before the ECO

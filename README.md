@@ -240,8 +240,14 @@ Status
   slew limit and brought the setup paths within its margin, and it put in
   180 hold buffers. Its route of the whole die then stopped three times
   with DRT-1231, each time on a scan flip-flop's SI or SE pin that the ECO
-  had not touched, and it was in its fourth and last route when the
-  session had to land, so run r14 has no sign-off yet (*Full run r14*).
+  had not touched, and its fourth and last route ended with 1,209
+  violations, 900 of them on clock nets, so the ECO failed and run r14 has
+  no sign-off (*Full run r14*).
+* Open: the ECO's route of the whole die. After a DRT-1231 stop it
+  releases the named pin's net and routes again in the same session; run
+  r8e (with its stop's pin named in `eco(release_pins)`) and run r13
+  ended clean, run r14 stopped three times and its fourth
+  route came to rest at 1,209 violations. The cause is not found.
 * Closed: the RAM grid's via stacks have 8 cut rows since 9f1676c; run
   r7b's routed database has no DRC marker.
 * Open: detailed routing needs more than 40 GB. It ran on 8 threads from
