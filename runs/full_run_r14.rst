@@ -201,7 +201,7 @@ The fourth route
 
 The fourth route passed its second pass (1,829, then 1,556 violations)
 without a stop, but came to rest at 1,209 violations in its fifth pass
-(1,553 and 1,213 after the third and fourth): passes 5 to 64 each took
+(1,553 and 1,213 after the third and fourth): passes 6 to 65 (iterations 5 to 64) each took
 under a second and changed nothing, and the route ended at 18:19 UTC
 after 30 min 13 s with 1,209 violations, 0 nets open and no antenna over
 its ratio. The router's report holds 925 metal spacing, 189 short, 75
@@ -210,10 +210,9 @@ short markers, spread over the whole die. 900 of them name a clock net
 (655 a clock net against `VDD` or `VSS`, such as
 `u_ingress_gen[2].u_ingress.bank_clk` on M1 and M2), 281 two other nets
 and 28 another net against a supply. The ECO therefore fails its check "no
-violations". Why the fourth route, run in
-the same session after three caught DRT-1231 stops, leaves markers on
-clock nets that the first passes of the earlier routes did not was not
-found; the routes before it were never let reach their late passes.
+violations". Whether the markers of the earlier routes' first passes lay
+on clock nets too was not read, and why the fourth route, run in the same
+session after three caught DRT-1231 stops, came to rest was not found.
 
 The stage ended at 18:25 UTC after 9,264 s at a peak of 49.0 GB. On the
 violating route its extraction read::
