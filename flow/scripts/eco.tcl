@@ -12,8 +12,9 @@
 #           swaps to slower ones where setup allows. A net still over the
 #           slew limit then gets a buffer for its far pins, register pins
 #           that are still short of hold get a buffer where setup allows,
-#           and the new buffers' nets are routed again. The router then
-#           passes over the whole die, with the memory of a full route.
+#           and every signal net is routed again from its global route
+#           (eco(route_scope) in flow/scripts/eco_route.tcl), with the time
+#           and memory of the routing stage.
 # reroute   repairs with every move (sizing, buffers, pin swaps), legalizes
 #           the new and resized cells and routes the touched nets again.
 #           It touches far more nets than the hold buffers, and is not the
@@ -648,13 +649,12 @@ if {$eco(mode) eq "in_place"} {
     if {![info exists eco(hold_buffer_cell)]} {
         set eco(hold_buffer_cell) BUFx2_ASAP7_75t_R
     }
-    # Pins whose nets lose their wires before the route, so that the router
-    # builds them again from their guides. On run r8 the router stopped
-    # twice in its third pass with DRT-1231 (no access point) on this scan
-    # input, which no buffer touches (*Hold buffers in the ECO on run r8*);
-    # a net without wires gets its access afresh. Run r9 stopped so on the
-    # second pin (*Full run from a clean checkout*). A pin that the database
-    # does not hold stops the stage.
+    # With eco(route_scope) touched, pins whose nets lose their wires before
+    # the route as well, so that the router builds them again from their
+    # guides: the router stopped with DRT-1231 (no access point) on these
+    # scan inputs, which no buffer touches, on runs r8 and r9 (*Hold buffers
+    # in the ECO on run r8*, *Full run from a clean checkout*). A pin that
+    # the database does not hold stops the stage.
     if {![info exists eco(release_pins)]} {
         set eco(release_pins) {
             u_ingress_gen[15].u_ingress.head_valid[60]_reg/SI
@@ -682,6 +682,7 @@ if {$eco(mode) eq "in_place"} {
     set violations 0
     set moved {}
     set touched {}
+    set unrouted {}
     if {($hold_left < $eco(hold_buffer_margin) && $eco(hold_buffer_cell) ne "")
             || ([llength $slew_left] > 0 && $eco(slew_buffer_cell) ne "")} {
         open_route_session $spef
@@ -743,14 +744,16 @@ if {$eco(mode) eq "in_place"} {
     puts $report [format "  slew buffers               %10d" [llength $slew_buffer_names]]
     puts $report [format "  cells slowed for hold      %10d" [dict size $slowed]]
     puts $report [format "  hold buffers               %10d" [llength $buffers]]
-    puts $report [format "  nets routed again          %10d" [llength $touched]]
+    puts $report [format "  nets touched               %10d" [llength $touched]]
+    puts $report [format "  nets routed again          %10d" [llength $unrouted]]
     puts $report [format "  router violations          %10d" $violations]
     puts $report [format "  cells changed flavour      %10d" $changed_flavour]
     puts $report [format "  cells changed size, place  %10d" $changed_layout]
     puts $report [format "  nets changed pins          %10d" $changed_nets]
 } else {
     puts $report [format "  cells new, resized, moved  %10d" [dict size $moved]]
-    puts $report [format "  nets routed again          %10d" [llength $touched]]
+    puts $report [format "  nets touched               %10d" [llength $touched]]
+    puts $report [format "  nets routed again          %10d" [llength $unrouted]]
     puts $report [format "  router violations          %10d" $violations]
 }
 puts $report [format "  pins over slew, after      %10d" [llength $slew_final]]

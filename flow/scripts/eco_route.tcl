@@ -51,101 +51,77 @@ dict for {id net_pins} $nets_after {
 }
 puts "eco: [dict size $moved] cells new, moved or of another size, [llength $touched] nets touched"
 
-# Nets named by their pins to be routed afresh as well
-foreach pin_name $eco(release_pins) {
-    # The database may hold the name with its brackets escaped
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    }
-    set iterm NULL
-    if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: release pin $pin_name has no net in this database"
-    }
-    set net [$iterm getNet]
-    if {![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
-        lappend touched $net
-        puts "eco: net [$net getName] of $pin_name routed afresh"
+# Which nets are routed again (eco(route_scope))
+# whole    every signal net loses its wires and is routed again from its
+#          global route, so that the router finds every pin's access afresh
+#          as in the routing stage. The default.
+# touched  only the touched nets and those of eco(release_pins) lose their
+#          wires. On this design the router then stopped with DRT-1231 (a
+#          pin without an access point) on scan inputs and scan enables of
+#          flip-flops that the ECO had not touched, and a route run again in
+#          the same session after that error came to rest with violations
+#          (*Full run r14*), so a stop there ends the stage.
+if {![info exists eco(route_scope)]} {
+    set eco(route_scope) whole
+}
+if {$eco(route_scope) ni {whole touched}} {
+    error "eco: unknown route scope $eco(route_scope)"
+}
+if {$eco(route_scope) eq "touched"} {
+    foreach pin_name $eco(release_pins) {
+        # The database may hold the name with its brackets escaped
+        set slash [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+        }
+        set iterm NULL
+        if {$inst ne "NULL"} {
+            set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco: release pin $pin_name has no net in this database"
+        }
+        set net [$iterm getNet]
+        if {![$net isSpecial] && [lsearch -exact $touched $net] < 0} {
+            lappend touched $net
+            puts "eco: net [$net getName] of $pin_name routed afresh"
+        }
     }
 }
 
-# Route the touched nets again
-foreach net $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+# Take the wires off and route the global changes
+# The global router ends its incremental session first, with only the
+# touched nets dirty; the other nets keep the guides of the routing stage.
+global_route -end_incremental -congestion_report_file [file join $late(flow_dir) reports 7_eco_congestion.rpt]
+set unrouted $touched
+if {$eco(route_scope) eq "whole" && [llength $touched] > 0} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            lappend unrouted $net
+        }
     }
 }
-global_route -end_incremental -congestion_report_file [file join $late(flow_dir) reports 7_eco_congestion.rpt]
+set unwired 0
+foreach net $unrouted {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unwired
+    }
+}
+puts "eco: route scope $eco(route_scope), [llength $unrouted] nets to route, $unwired of them lost their wires"
 set_thread_count $drt(threads)
 
 # Route in detail
-# On a routed block the router can stop with DRT-1231 on a pin without an
-# access point, on a net that the ECO did not touch. The named pin's net
-# loses its wires too, and the route runs once more. Run r8 stopped so on
-# one scan input and run r9 on another after the first route's second pass,
-# so the route may run again up to eco(route_retries) times, each time with
-# one more pin's net released; each stop costs a route of the whole die.
-if {![info exists eco(route_retries)]} {
-    set eco(route_retries) 3
-}
 set drc_file [file join $late(flow_dir) reports 7_eco_drc.rpt]
-set route_arguments [list -output_drc $drc_file -droute_end_iter $drt(end_iteration) -verbose 1]
 file delete -force $drc_file
-set log_file [file join $late(flow_dir) logs 7_eco.log]
-set retries 0
-set released_pins {}
 if {[llength $touched] == 0} {
     puts "eco: no net to route"
 } else {
-    while {[catch {detailed_route {*}$route_arguments} message]} {
-        if {![string match *DRT-1231* $message]} {
-            error $message
-        }
-        if {$retries >= $eco(route_retries)} {
-            error "eco: DRT-1231 after $retries routes again (pins released: [join $released_pins {, }]); add the pins to eco(release_pins)"
-        }
-        incr retries
-        # The error names no pin, so the pin is read from the router's last
-        # such line in the stage's log
-        set lines {}
-        if {[file exists $log_file]} {
-            set channel [open $log_file]
-            set lines [lrange [lsearch -all -inline [split [read $channel] "\n"] {*ERROR DRT-1231*}] end end]
-            close $channel
-        }
-        set released 0
-        foreach {match name} [regexp -all -inline {([^\s/]+)/[^\s/]+} [join $lines " "]] {
-            # The router prints the netlist's escapes, which the database may not hold
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} {
-                set inst [$block findInst [string map {\\ {}} $name]]
-            }
-            if {$inst eq "NULL"} {
-                error "eco: DRT-1231 names $name, which is not in the database"
-            }
-            set iterm [$inst findITerm [lindex [split $match /] end]]
-            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-                error "eco: DRT-1231 names $match, which has no net in the database"
-            }
-            set net [$iterm getNet]
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-                incr released
-                lappend released_pins $match
-            }
-        }
-        if {$released == 0} {
-            error "eco: DRT-1231, and no pin named in $log_file whose net still has wires"
-        }
-        puts "eco: DRT-1231 ($retries of at most $eco(route_retries)), $released more nets unrouted, routing again"
-    }
+    detailed_route -output_drc $drc_file -droute_end_iter $drt(end_iteration) -verbose 1
 }
-puts "eco: [llength $released_pins] pins released after DRT-1231: [join $released_pins {, }]"
 
 # Count the violations in the router's last report
 # The router's messages cannot be caught with tee on this version (STA-0574).
