@@ -142,7 +142,7 @@ handoff-install: handoff
 eco: $(LATE_FLOW)/7_eco.odb
 
 $(LATE_STAMPS)/eco.sha256: $(LATE_FLOW)/6_final.odb FORCE
-	$(call late_stamp,eco,$< $(LATE_FLOW)/6_final.spef flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_reroute.tcl flow/scripts/eco_route.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
+	$(call late_stamp,eco,$< $(LATE_FLOW)/6_final.spef flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_reroute.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route_swaps.tcl flow/scripts/eco_swap_apply.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
 
 # The ECO's detailed route of its buffers' nets reads the whole die, with
 # the memory of a full route, so it has the same guard

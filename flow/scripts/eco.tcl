@@ -14,7 +14,9 @@
 #           that are still short of hold get a buffer where setup allows,
 #           and every signal net is routed again from its global route
 #           (eco(route_scope) in flow/scripts/eco_route.tcl), with the time
-#           and memory of the routing stage.
+#           and memory of the routing stage. Flavour swaps for setup and
+#           hold then run once more on the route's own extraction
+#           (flow/scripts/eco_route_swaps.tcl).
 # reroute   repairs with every move (sizing, buffers, pin swaps), legalizes
 #           the new and resized cells and routes the touched nets again.
 #           It touches far more nets than the hold buffers, and is not the
@@ -718,8 +720,6 @@ if {$eco(mode) eq "in_place"} {
 
 write_db [late_file 7_eco.odb]
 write_def [late_file 7_eco.def]
-puts "eco: streaming [late_file 7_eco.gds]"
-lassign [stream_gds [late_file 7_eco.def] [late_file 7_eco.gds]] streamed stream_errors stream_warnings stream_log
 
 # Time the result
 extract_parasitics -ext_model_file $extraction_rules
@@ -733,6 +733,10 @@ foreach corner {ss ff} {
 # the route (9.0 ps), and its final hold read -0.1 ps where a fresh session,
 # measuring 7.6 ps, read 1.3 ps (*Hold buffers in the ECO on run r8*).
 align_port_hold ff
+
+source flow/scripts/eco_route_swaps.tcl
+puts "eco: streaming [late_file 7_eco.gds]"
+lassign [stream_gds [late_file 7_eco.def] [late_file 7_eco.gds]] streamed stream_errors stream_warnings stream_log
 set slew_final [slew_violators [late_file 7_eco_slew.rpt]]
 
 puts $report "\nECO"
@@ -747,6 +751,7 @@ if {$eco(mode) eq "in_place"} {
     puts $report [format "  nets touched               %10d" [llength $touched]]
     puts $report [format "  nets routed again          %10d" [llength $unrouted]]
     puts $report [format "  router violations          %10d" $violations]
+    puts $report [format "  cells swapped after route  %10d" $late_changed]
     puts $report [format "  cells changed flavour      %10d" $changed_flavour]
     puts $report [format "  cells changed size, place  %10d" $changed_layout]
     puts $report [format "  nets changed pins          %10d" $changed_nets]
