@@ -191,6 +191,7 @@ if {$routed_db eq $input} {
     puts $channel "write_spef $out/extracted.spef"
     puts $channel "source [file normalize [file join [file dirname [info script]] rc_wire_lengths.tcl]]"
     puts $channel "routed_wire_lengths $out/routed_lengths.txt {$fitted_layers}"
+    puts $channel "net_pins_file $out/routed_pins.txt"
     close $channel
     set threads [setting RC_CORRELATION_THREADS 4]
     if {[catch {exec openroad -no_init -no_splash -exit -threads $threads $out/extract.tcl > $out/extract.log 2>@1}]} {
@@ -199,6 +200,40 @@ if {$routed_db eq $input} {
 }
 if {![file exists $out/extracted.spef]} {
     give_up "the extraction wrote no SPEF"
+}
+
+# Leave out the nets whose pins differ in the routed database
+# An ECO's buffer cuts a net in two, so its global route and its routed
+# wire are of different nets; such a net has no extraction of its own in
+# this session. A net that the routed database lacks altogether is kept,
+# and fails below.
+if {$routed_db ne $input} {
+    if {![file exists $out/routed_pins.txt]} {
+        give_up "the extraction wrote no net pins"
+    }
+    set routed_pins [dict create]
+    set channel [open $out/routed_pins.txt]
+    while {[gets $channel line] >= 0} {
+        set space [string first " " $line]
+        if {$space < 0} {
+            dict set routed_pins $line ""
+        } else {
+            dict set routed_pins [string range $line 0 [expr {$space - 1}]] [string range $line [expr {$space + 1}] end]
+        }
+    }
+    close $channel
+    set kept {}
+    set changed 0
+    foreach entry $nets {
+        set name [[lindex $entry 0] getName]
+        if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] ne [net_pin_list [lindex $entry 0]]} {
+            incr changed
+            continue
+        }
+        lappend kept $entry
+    }
+    set nets $kept
+    puts "rc_correlation: $changed nets left out, whose pins differ in $routed_db"
 }
 
 # Read each net's routed wire length

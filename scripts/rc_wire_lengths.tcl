@@ -46,3 +46,26 @@ proc routed_wire_lengths {file layers} {
     close $channel
     odb::delete_dbWireDecoder $decoder
 }
+
+# A net's pins, sorted, as instance/pin and port names
+proc net_pin_list {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    return [join [lsort $pins] " "]
+}
+
+# Every signal net's pins, one net a line: its name, then its pins
+proc net_pins_file {file} {
+    set channel [open $file w]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            puts $channel "[$net getName] [net_pin_list $net]"
+        }
+    }
+    close $channel
+}
