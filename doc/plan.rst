@@ -975,25 +975,20 @@ configuration.
 As built
 --------
 
-Run r8 (RTL 5541789) rebuilt the layout from a clean checkout of 6b02b55
-with an empty build folder. It ran the stages up to the clock tree as run
-r7c did, the global route of 63478dc and the ECO of 15c7210 (*Global route
-without a nested incremental session*). Its ECO database is the one that the
-last whole sign-off run judged and that the hand-off views come from, and it
-is not signed off. The figures below are of that database unless another
-run is named. The record of run r8 gives its figures up to the clock tree as
-equal to those of run r7c, so a few tree figures come from the records of
-runs r7c and r7b and name that run.
+Run r14 laid out the current RTL (a543993) from a clean checkout of 43a58ef
+with an empty build folder, through every stage to the filled and streamed
+routed database, and the ECO of a483361 ran on that database (run r14f).
+The hand-off views, the whole sign-off run and the project's own checks ran
+on run r14f's ECO database (*Full run r14*). The flow scripts of a483361
+differ from those of 43a58ef only in the ECO. The figures below are of run
+r14 up to the filled database and of run r14f after it. Run r14f's ECO
+database is the one that the hand-off views come from, and it is not
+signed off (see `Sign-off`_).
 
-This section is therefore true of RTL 5541789 and of the tree, global route
-and ECO scripts of run r8, not of the current RTL. The third change since
-the freeze (see `RTL freeze`_) and the later changes to those scripts have
-no finished layout yet.
-
-.. figure:: ../runs/layout_r8_units.png
+.. figure:: ../runs/layout_r14f_units.png
    :width: 70%
 
-   Run r8's ECO database by unit, with the RAMs and the pin groups of each
+   Run r14f's ECO database by unit, with the RAMs and the pin groups of each
    edge (taps and fill left out).
 
 Outline and units
@@ -1004,28 +999,28 @@ Outline and units
    :widths: 50 50
 
    * - Figure
-     - Run r8
+     - Runs r14 and r14f
    * - Die, height to width 1.5 to 1
      - 167.04 um by 250.56 um (41,853.5 um2)
-   * - Core area, as sign-off measures it
-     - 40,063.7 um2
+   * - Core
+     - 162.72 um by 246.24 um (40,068.2 um2 by the floorplan stage;
+       40,063.7 um2 as sign-off measures it)
    * - Utilization at the floorplan
-     - 51.08% in run r3 (not recorded for run r8)
+     - 51.00%
    * - Cells after synthesis
-     - 133,384
+     - 133,107 (14,975.9 um2 of standard cells, 15,940.2 um2 after the
+       scan swap, and 4,494.3 um2 of RAMs)
    * - Standard cells in the ECO database
-     - 166,361, of which 14.49% are SLVT
+     - 163,622, of which 12.88% are SLVT
    * - Cell area, as sign-off measures it
-     - 19,201 um2
+     - 18,947.5 um2
 
 Global placement seeds every unit in its area and then leaves it free (see
-`Regions`_). In the ECO database the egress trackers fill the south band
-above the crossbar pins, and the matcher holds the centre column between the
-inner RAM columns from the south band to about the middle of the die, as in
-run r7b (*Sign-off of run r7b*, Layout picture). The credit tracker takes
-the north half above the matcher, the register file and the ring node lie
-along the north edge under their pins, and each ingress unit lies along its
-own edge beside its RAMs.
+`Regions`_). In the ECO database the egress trackers fill the south of the
+die between the RAM columns, above the crossbar pins, and the matcher holds
+the centre column between the inner RAM columns above them. The credit tracker takes the north half above the
+matcher, the register file and the ring node lie along the north edge under
+their pins, and each ingress unit lies along its own edge beside its RAMs.
 
 RAM sites
 ~~~~~~~~~
@@ -1038,20 +1033,38 @@ east RAMs MY, so that each RAM's pin edge faces its own ingress channel.
 Each RAM has a keep-out of 1.08 um beside it and 0.54 um above and below it,
 and each channel is sized for one ingress unit with a hold buffer on every
 RAM input at 55% local utilization (*Flow settings of sched*, Floorplan).
-Sign-off's macro checks passed on run r8.
 
-The floorplan stage computes the RAM sites, the channel width, the row pitch
-and the heights of the south and north bands, and prints them in its own
-report. No run record holds these figures for run r8, so they are not given
-here. The picture above shows the sites.
+The floorplan stage of run r14 computed these sites and printed them in its
+report:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Run r14
+   * - Channel width beside each RAM column
+     - 16.416 um
+   * - Row pitch of the RAM rows
+     - 40.080 um
+   * - South band (crossbar pins and egress trackers)
+     - 25.920 um
+   * - North band (register file, ring node, credit return)
+     - 66.480 um
+   * - RAM inputs with a hold buffer planned
+     - 144
+   * - One ingress unit with its buffers
+     - 353.9 um2
+
+Sign-off's macro checks passed on run r14f.
 
 Pin placement
 ~~~~~~~~~~~~~
 
-The pins below are read from the hand-off abstract of run r8's ECO database
-(*Integration notes*, Hand-off views), which sign-off holds equal to the
-abstract that `make handoff` builds. Positions are the pin's coordinate
-along its edge, from the south-west corner of the die.
+The pins below are read from the hand-off abstract of run r14f's ECO
+database (*Integration notes*, Hand-off views), which sign-off's `rebuilt`
+check held equal to the abstract that `make handoff` built. Positions are
+the pin's coordinate along its edge, from the south-west corner of the die.
 
 .. list-table::
    :header-rows: 1
@@ -1076,24 +1089,24 @@ along its edge, from the south-west corner of the die.
      - `clk`, `rst_n`, crossbar ports
      - 98
      - M5 49, M7 49
-     - crossbar 58.8 um to 108.2 um, `clk` at 83.52 um
+     - crossbar 56.3 um to 110.7 um, `clk` at 83.54 um
    * - North
      - scan, credit return, register ring, `ring_ready`, `core_ready`
      - 295
      - M5 148, M7 147
-     - scan 4.6 um to 21.7 um, credit return 22.3 um to 150.6 um, ring
+     - scan 4.6 um to 21.8 um, credit return 22.3 um to 150.6 um, ring
        151.2 um to 161.9 um, `core_ready` at 162.4 um
 
 Each ingress port has its 119 pins in one half of its RAM row's band. The
 port of the outer column takes the southern half and the port of the inner
 column the northern half, so ports 0 and 8 run from 20.6 um to 40.5 um and
 ports 7 and 15 from 160.9 um to 180.8 um. Within a port the pins alternate
-between M4 and M6 (60 and 59) at a pitch of 0.168 um.
+between M4 and M6 (60 and 59), 0.168 um apart on average.
 
 On the south edge the crossbar ports of egress ports 0 to 7 lie west of
 `clk` and those of ports 8 to 15 east of it. `clk` is on M7 at the centre of
 the edge and `rst_n` on M5 beside it (85.0 um). The supply pins `VDD` and
-`VSS` are on M9, with 16 shapes each.
+`VSS` are on M9.
 
 Grid and IR drop
 ~~~~~~~~~~~~~~~~
@@ -1134,27 +1147,13 @@ Grid and IR drop
      - core mesh and the block power pins
 
 The widths and pitches are those of the flow settings (*Flow settings of
-sched*, Power grid), which run r8 ran unchanged. The RAM grid joins its M5
-straps to M8 through via stacks of at most 8 cut rows, which keep the M6 pad
-of each stack at 614 nm. The grid of 223bd86 had 414 such stacks (*RAM grid
-via stacks*), and their count in run r8 is not recorded.
+sched*, Power grid). The RAM grid joins its M5 straps to M8 through via
+stacks of at most 8 cut rows, which keep the M6 pad of each stack at
+614 nm (*RAM grid via stacks*).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Static IR drop, run r8 sign-off
-     - Measured
-     - Limit
-   * - `VDD`
-     - 1.18%
-     - 2%
-   * - `VSS`
-     - 1.22%
-     - 2%
-
-Each RAM is taken at 2.5 mW, so these figures are estimates. Sign-off's IR,
-grid and power checks passed on run r8, and so did DRC and LVS.
+Sign-off's static IR drop on run r14f, with the workload's activity at TT
+and each rail ideal at its 15 pin shapes on M9: 1.63% on VDD (11.4 mV) and
+1.24% on VSS, against 2% per rail.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -1162,60 +1161,19 @@ Clock distribution
 The `clk` tree has its root buffer (`BUFx24_ASAP7_75t_SL`) at the `clk` pin
 on the south edge. The tree builder forms clusters of up to 20 registers
 within 20 um and builds the register tree from `BUFx4` to `BUFx16f` SLVT
-buffers. The 37 clock gates of this RTL (`ICGx4_ASAP7_75t_SL`, counted on
-run r3's stitched database in *Clock tree levels and stray registers*) sit
-on a side of their own, which the builder balances against the ungated
-registers. A register more than 30 um from its leaf driver gets a buffer of
-its own. Each RAM's pair of clock pins hangs on its own
-`BUFx6f_ASAP7_75t_SL` tap of the register tree. The crossbar registers and
-every other register that a beat reaches (800 in all) are clocked by a
-branch of their own from the `clk` pin, with a `BUFx16f_ASAP7_75t_SL` head
-and a chain of `BUFx2_ASAP7_75t_SL` delay buffers that sets the branch mean
-85 ps ahead of the register mean (see `Clock tree`_). Clock wires run on M5
-to M7.
+buffers. The clock gates (`ICGx4_ASAP7_75t_SL`) sit on a side of their own,
+which the builder balances against the ungated registers. A register more
+than 30 um from its leaf driver gets a buffer of its own. Each RAM's pair of
+clock pins hangs on its own `BUFx6f_ASAP7_75t_SL` tap of the register tree.
+The crossbar registers and every other register that a beat reaches (800 in
+all) are clocked by a branch of their own from the `clk` pin, with a
+`BUFx16f_ASAP7_75t_SL` head and a chain of `BUFx2_ASAP7_75t_SL` delay
+buffers that sets the branch mean 85 ps ahead of the register mean (see
+`Clock tree`_). Clock wires run on M5 to M7. The delay per level of run
+r14's tree was not traced.
 
-The delay per level of run r8's tree is not recorded. The last tree whose
-clock paths were traced level by level is that of run r6c (*Crossbar
-branch*), with the branch 65 ps ahead and the crossbar registers where
-placement had left them. Its delays, late at SS with the 5% derate, were
-these.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Level
-     - Ungated register, ps
-     - Gated register, ps
-   * - `clk` input
-     - 21.0
-     - 21.0
-   * - Buffers at the pin
-     - 32.2 and 49.8 (two `BUFx24`)
-     - 30.8 (`BUFx24`)
-   * - Register tree root
-     - 25.7 (`BUFx24`)
-     - none
-   * - Wire buffer
-     - none
-     - 26.2 (`BUFx12f`)
-   * - Branch levels
-     - 116.3 (four `BUFx16f`)
-     - 49.8 (one `BUFx16f`)
-   * - Leaf buffer
-     - 59.2
-     - 58.4
-   * - Clock gate
-     - none
-     - 24.6 (`ICGx4`)
-   * - Below the gate
-     - none
-     - 75.4 (three levels)
-   * - At the clock pin
-     - 304.8
-     - 286.9
-
-Insertion and skew of `clk` at SS:
+Insertion and skew of `clk` at SS, after the tree by the tree stage's clock
+report and after routing by the fill stage's extraction:
 
 .. list-table::
    :header-rows: 1
@@ -1225,44 +1183,40 @@ Insertion and skew of `clk` at SS:
      - After the tree
      - After routing, extracted
    * - Mean insertion
-     - 265.9 ps
-     - 279.5 ps
-   * - Spread of register arrivals
-     - 109.1 ps (run r7c)
-     - not recorded
-   * - Port registers from the mean (limit 55 ps)
-     - 28.3 ps (run r7c)
-     - 51.3 ps
+     - 266.6 ps
+     - 278.5 ps
+   * - Port registers from the mean, worse of SS and FF (limit 55 ps)
+     - 23.1 ps
+     - 30.9 ps
    * - Crossbar registers
-     - 192.2 ps to 204.8 ps
-     - 199.4 ps to 216.0 ps
+     - 182.1 ps to 201.4 ps
+     - 187.9 ps to 210.3 ps
    * - Branch registers
-     - 185.1 ps to 205.0 ps, mean 195.9 ps (run r7b)
-     - not recorded
-   * - Branch registers ahead of the mean, at most
-     - 80.8 ps (run r7c)
-     - not recorded
-   * - RAM clock pins from their unit's registers
-     - not recorded
-     - 33.5 ps
+     - 175.7 ps to 203.0 ps, mean 190.9 ps
+     - not read
+   * - Branch registers from the mean, at most
+     - 90.9 ps
+     - 101.3 ps
+   * - RAM clock pins from their unit's registers, at most
+     - 15.8 ps
+     - 28.1 ps
 
-The branch registers are listed in the sign-off configuration as clocked
-apart for pin timing, so the port register window leaves them out.
-Sign-off's clock checks passed on run r8. No figure of the `ring_clk` tree
-is recorded for run r8.
+Sign-off on run r14f's ECO database read the mean arrival of `clk` at
+278.8 ps at SS (224.4 ps at TT and 197.4 ps at FF), `ring_clk` at 65.5 ps,
+port skew 31.0 ps and clock slew 28.2 ps at most, with the 800 branch
+registers listed as not held to the mean arrival.
 
 Scan chains
 ~~~~~~~~~~~
 
-Run r8's clock tree database holds 13,128 scan flip-flops in 16 chains,
-the same count as run r7b (*Hold buffers in the ECO on run r8*, *Sign-off
-of run r7b*). Chains 0 to 14 are on `clk` and chain 15 on `ring_clk`. The
-flops of each clock are cut
+Run r14's scan stitch put 13,131 scan flip-flops in 16 chains. Chains 0 to
+14 are on `clk` and chain 15 on `ring_clk`. The flops of each clock are cut
 into strips across the die, one a chain, and each strip is walked in four
 serpentine bands, so that every chain starts and ends at the north edge
-beside its scan ports. Each chain takes its crossbar branch registers last,
-so no chain steps from the branch into the register tree. `scan_en` reaches
-the flops through `BUFx4_ASAP7_75t_R` buffers of at most 24 pins each.
+beside its scan ports. Each chain takes its crossbar branch registers last
+(784 in all), so no chain steps from the branch into the register tree.
+`scan_en` reaches the flops through `BUFx4_ASAP7_75t_R` buffers of at most
+24 pins each.
 
 .. list-table::
    :header-rows: 1
@@ -1270,31 +1224,30 @@ the flops through `BUFx4_ASAP7_75t_R` buffers of at most 24 pins each.
 
    * - Chains
      - Clock
-     - Shift through the chain
+     - Flops
    * - 0 to 14
      - `clk`
-     - 868 or 869 cycles each in run r7b
+     - 869 in 14 chains, 868 in one
    * - 15
      - `ring_clk`
-     - 96 cycles in run r7b
+     - 97
 
-The chain lengths of run r8 are not recorded. Its scan shift simulation
-shifted a pattern through each of the 16 chains of the ECO database in mode
-`shift`.
+`make check-scan-shift` shifted a pattern through each of the 16 chains of run r14f's ECO database (16 of 16 passed).
 
 Routing and the ECO
 ~~~~~~~~~~~~~~~~~~~
 
 Signals are routed on M2 to M7 and clocks on M5 to M7, with a quarter of
 every layer's tracks held back in global routing. Global route ended
-without overflow, and M3 was the fullest layer at 63.9% after the first
-route and 63.4% at the end. Detailed routing ended with no violation, every
-net routed and no antenna over its ratio, after 1 h 55 min at a peak of
-47.4 GB on 8 threads. Sign-off measures 1.39 million um of wire. The ECO
-of run r8e swapped 221 cells to a faster flavour for setup and 49 to a
-slower one for hold, placed 13 hold buffers and routed their 21 nets again
-with no violation, and changed no other cell's size or place
-(*Hold buffers in the ECO on run r8*).
+without overflow, with M3 the fullest layer at 61.0%. Detailed routing
+ended with no violation, every net routed and no antenna over its ratio,
+after 1 h 7 min of routing (4,361 s for the stage) at a peak of 48.9 GB on
+14 threads. The ECO swapped the flavour of 2 drivers for slew, 389 cells
+for setup and 92 for hold, put in 180 hold buffers, took the wires off
+every signal net and routed the die again from its global route (0
+violations, 1 h 3 min, peak 47.8 GB), then swapped 46 more cells on that
+route's own extraction; no other cell changed size or place. Sign-off
+counted 1,331,978 um of wire and 1,839,494 vias on the ECO database.
 
 What changed from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1305,16 +1258,17 @@ What changed from the plan
 
    * - Item
      - Plan
-     - As built
+     - As built (runs r14 and r14f)
      - Record
    * - Size and outline
      - 52,500 cells, a core of about 128 um by 191 um
-     - 133,384 cells after synthesis, die 167.04 um by 250.56 um, fixed at
+     - 133,107 cells after synthesis, die 167.04 um by 250.56 um, fixed at
        the freeze
      - *First synthesis count*
    * - Utilization at the floorplan
      - 50%
-     - 51.08% with the outline of the freeze, after the second RTL change
+     - 51.00% with the outline of the freeze, after the RTL changes since
+       it
      - *Crossbar beat paths*
    * - Credit tracker
      - north band, beside the credit-return pins
@@ -1339,28 +1293,28 @@ What changed from the plan
      - none
    * - Mean insertion at SS
      - at most 200 ps
-     - 265.9 ps after the tree, 279.5 ps after routing (open)
+     - 266.6 ps after the tree, 278.5 ps after routing (open)
      - *Clock tree levels and stray registers*
    * - Crossbar registers
      - earliest branches of the tree, 150 to 190 ps
      - a branch of their own with the 704 other registers behind the beats,
-       85 ps ahead of the register mean, 192.2 to 204.8 ps
+       85 ps ahead of the register mean, 182.1 to 201.4 ps after the tree
      - *First clock tree*, *Crossbar beat paths*, *Crossbar branch*
    * - Port register window
      - every port register within 55 ps of the mean
-     - the 800 branch registers clocked apart, up to 80.8 ps ahead (run
-       r7c), the others within 51.3 ps after routing
+     - the 800 branch registers clocked apart, up to 90.9 ps from the mean
+       after the tree and 101.3 ps after routing, the others within
+       23.1 ps after the tree and 30.9 ps after routing
      - *Crossbar branch*
    * - Scan chains
      - about 810 flops per chain on `clk`, about 150 on `ring_clk`
-     - 868 or 869 shift cycles on `clk` and 96 on `ring_clk` (run r7b),
-       each chain ending on its branch registers
-     - *Crossbar branch*, *Sign-off of run r7b*
+     - 868 or 869 flops on `clk` and 97 on `ring_clk`, each chain ending on
+       its branch registers
+     - *Crossbar branch*
 
 No run record gives the reason for the changes marked "none". The pin
 changes come from the pin placement script, whose edges and bands the
 floorplan check in CI holds, and the M7 pitch comes from the flow settings.
-
 
 Sign-off
 --------
@@ -1494,19 +1448,19 @@ modes and both corners.
        the wires that an ECO adds until they are routed. Hold buffers go in
        only below 2 ps, and the ports' hold at FF is timed from the FF's own
        mean-arrival register, as sign-off times it with one corner loaded.
+       The swaps run once more, with the same margins, on the extraction
+       of the ECO's own route of every net, which on run r14f took setup
+       from -11.4 to 5.1 ps and hold from -1.6 to 0.2 ps.
 
-Sign-off's worst slack on run r8's ECO database was 5.1 ps of setup at SS
-and -6.1 ps of hold at FF, the hold in both `func` and `shift`. On run
-r8e's ECO database, with hold buffers, it is 3.3 ps and 1.8 ps. The table
-below is run r8's. On run r8e the check could not run, because the tree
-stage's report had been emptied by a stopped rerun, and by hand the ECO
-reads 5.0 ps (setup) and 6.9 ps (hold) pessimistic against sign-off. The flow's
+Sign-off's worst slack on run r14f's ECO database is 5.1 ps of setup at SS
+and 0.4 ps of hold at FF, the hold in both `func` and `shift`. The flow's
 stages time `func` only, and the tree stage adds the shift paths to its
 hold. Setup in `shift` at each stage is not recorded apart from sign-off's
-worst figure. `make check-stage-margins` compares each stage's worst slack,
-less its margin, with sign-off's, and with `--eco` it takes the post-route
-figure from the ECO stage's report instead of the finished database's. On
-run r8 it gave these results.
+worst figure (5,383.0 ps at SS). `make check-stage-margins` compares each
+stage's worst slack, less its margin, with sign-off's, and with `--eco` it
+takes the post-route figure from the ECO stage's report instead of the
+finished database's. On run r14f it gave these results, all four inside
+the window.
 
 .. list-table::
    :header-rows: 1
@@ -1519,16 +1473,16 @@ run r8 it gave these results.
      - Flow less margin against sign-off
      - Result
    * - After the tree, setup
-     - -11.7 ps at SS
-     - 40 ps
+     - -6.3 ps at SS
+     - 0 ps
      - 5.1 ps
-     - 56.8 ps pessimistic
-     - fails
+     - 11.4 ps pessimistic
+     - passes
    * - After the tree, hold
-     - -19.8 ps at FF with the shift paths
+     - 0.7 ps at FF with the shift paths
      - 10 ps
-     - -6.1 ps
-     - 23.7 ps pessimistic
+     - 0.4 ps
+     - 9.7 ps pessimistic
      - passes
    * - After the ECO, setup
      - 5.1 ps at SS
@@ -1537,33 +1491,19 @@ run r8 it gave these results.
      - 5.0 ps pessimistic
      - passes
    * - After the ECO, hold
-     - -6.1 ps at FF
+     - 0.2 ps at FF
      - 5 ps
-     - -6.1 ps
-     - 5.0 ps pessimistic
+     - 0.4 ps
+     - 5.2 ps pessimistic
      - passes
 
-Run r8's record gives the tree's hold as -18.0 ps at FF. The check takes
-the hold with the shift paths, which the record of run r7c gives as
--19.8 ps for the same tree.
+On run r8, with the tree's setup margin of 40 ps, the first row failed at
+56.8 ps pessimistic; the margin is 0 since 037a4ac, and run r14f is the
+first run with it to reach sign-off.
 
-The post-CTS setup comparison fails. The tree stage reads -11.7 ps, or
--51.7 ps less its 40 ps margin, which is 56.8 ps more pessimistic than
-sign-off's 5.1 ps, and the limit is 0 to 30 ps. Without the margin the
-stage is 16.8 ps pessimistic, so a tree margin of at most 13 ps would land
-inside the window. The 40 ps margin was set when routing lost 37 ps after
-the tree with no repair at global route. Global route and the ECO now
-repair, so the margin is too large. A new margin takes effect only when the
-tree stage and every stage after it run again, which has not been done, and
-the row stays in the pending list. The margin is 0 from 037a4ac on, and
-run r9 (*Full run from a clean checkout*) is the first run with it. Run r9
-stopped in its ECO when the session ended and its machine was replaced, so
-the first run to compare the new tree margins with sign-off is run r10
-(d875ba4), which also sets the tree's hold margin to 0.
-
-The routed database before the ECO read -37.0 ps of setup and -7.1 ps of
-hold at FF by the flow's own extraction. Sign-off did not judge that
-database in run r8, so the global route margins were not compared on it.
+The filled routed database before the ECO read -42.3 ps of setup at SS and
+-8.6 ps of hold at FF by the flow's own extraction. Sign-off did not judge
+that database, so the global route margins were not compared on it.
 
 Extraction correlation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1650,6 +1590,15 @@ net beyond 25% into the global route length, the layers of the guides and
 the capacitance per um. On M4 to M7 the capacitance per um leads the tail in
 both directions, while the guides' length and layers match the wires to
 within 2% on the first routed database. Run r8's split is not recorded.
+
+On run r14f (`make check-rc-correlation` of 0b89ae6, run r14's global route
+against the ECO database) the medians were -3.3%, -6.0% and -6.2% and the
+95th percentiles 24.7% (M2-M3, 8,989 nets), 29.6% (M4-M5, 7,277 nets) and
+30.5% (M6-M7, 2,291 nets), so M4-M5 and M6-M7 miss again. The check left
+out the 154 nets whose pins the ECO changed, since their global route and
+their routed wire are of different nets. The capacitance per um led again:
+463 of 464 high and 117 of 117 low nets on M4-M5 (factors 1.32 and 0.72),
+114 of 115 high and 201 of 201 low on M6-M7 (1.28 and 0.73).
 
 .. list-table::
    :header-rows: 1

@@ -442,3 +442,23 @@ runs that decided something are named in the last column.
      - 0 after detailed route (six passes)
      - not reported
      - *Full run r14*
+   * - r14e the ECO of 4fbc10e on run r14's filled database, 14 threads, N = 2
+     - a543993 (stages of 43a58ef, ECO of 4fbc10e)
+     - `make build/flow/7_eco.gds`: only the ECO ran; its route of every net ended with 0 violations and no DRT-1231 stop; hand-off views built, sign-off run stopped after its first groups for the ECO of a483361 (*Full run r14*)
+     - -11.4 by the ECO's extraction
+     - -0.09 by the ECO's extraction
+     - -1.6 by the ECO's extraction
+     - 0
+     - 0 after the ECO's route
+     - not reported
+     - *Full run r14*
+   * - r14f the ECO of a483361 on run r14's filled database, 14 threads, N = 2
+     - a543993 (stages of 43a58ef, ECO of a483361)
+     - `make build/flow/7_eco.gds` (only the ECO ran; its route of every net ended with 0 violations, then 46 flavour swaps on its extraction), `make -j3 handoff`, `make handoff-install`, the whole `signoff run --record`: SIGNOFF OPEN, 28 passed; open: sdc (the crossbar ports in `shift`) and faults (*Full run r14*)
+     - -11.4 after the ECO's route, 5.1 by the ECO's extraction and by sign-off
+     - 0.0 by the ECO's extraction
+     - 0.2 by the ECO's extraction, 0.4 by sign-off
+     - 0
+     - 0 after the ECO's route; DRC and LVS pass in sign-off
+     - 18,947 (standard cells, by sign-off)
+     - *Full run r14*
