@@ -77,7 +77,7 @@ database.
 | SLVT share of instances | at most 32% | 12.88% of 163,622 standard cells | `make check-vt-share`, run r14f, a483361 |
 | Stage margins, flow against sign-off | within 30 ps, never more optimistic | all four pass: after the tree setup 11.4 ps and hold 9.7 ps pessimistic, after the ECO setup 5.0 ps and hold 5.2 ps pessimistic | `make check-stage-margins`, run r14f, a483361 |
 | Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r14f, a483361 |
-| No control output unknown after reset | none | none in 700 cycles, each of 11 output groups sampled | `make check-four-state`, run r14, 43a58ef |
+| No control output unknown after reset | none | none: 0 unknown samples on 11 output groups over 700 cycles after reset | `make check-four-state`, run r14, 43a58ef |
 | Outline | 1.5:1 at 50% starting utilization, die area at most 41,854 um2 (fixed at the freeze) | 167.04 x 250.56 um die (41,854 um2), 51.00% | `make floorplan`, run r14, 43a58ef |
 
 Status
