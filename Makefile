@@ -199,7 +199,8 @@ signoff-ci:
 # The test command of continuous integration
 ci:
 	$(MAKE) check-cell-lists check-cell-lists-selftest check-tracks-selftest check-slew-parse-selftest \
-	  check-reset-reach check-reset-reach-selftest
+	  check-reset-reach check-reset-reach-selftest check-four-state check-four-state-selftest \
+	  check-rtl-undriven check-rtl-undriven-selftest
 	$(MAKE) signoff-ci
 	$(MAKE) ci-flow
 	$(MAKE) check-beat-depth check-beat-depth-selftest check-reset-reach-netlist

@@ -903,6 +903,10 @@ The project's own scripts cover what the sign-off command does not measure:
    * - Reset simulation (Icarus, four-state)
      - applies both resets to the netlist
      - no control output unknown after reset
+   * - Undriven bits (Verilator lint, CI)
+     - every signal of the RTL, read from the top with the RAM model and
+       the clock gate cell
+     - no bit without a driver
    * - Utilization, clock skew and insertion report
      - utilization per region, mean insertion, insertion of the crossbar
        registers and of every port register

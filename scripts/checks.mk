@@ -25,7 +25,7 @@ HANDOFF_VIEWS ?= build/handoff
 HANDOFF_DB ?= $(FLOW)/$(SIGNOFF_STAGE).odb
 SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
 
-OWN_CHECKS := check-four-state check-reset-reach check-reset-reach-netlist check-scan-shift check-vt-share check-clock-report \
+OWN_CHECKS := check-four-state check-rtl-undriven check-reset-reach check-reset-reach-netlist check-scan-shift check-vt-share check-clock-report \
 	check-rc-correlation check-stage-margins check-beat-depth check-cell-lists check-handoff-lef check-handoff-timing
 OWN_SELFTESTS := $(addsuffix -selftest,$(OWN_CHECKS))
 
@@ -177,6 +177,20 @@ check-four-state-selftest:
 	cp rtl/*.v $(CHECKS)/four_state_lost_reset/rtl/
 	tests/cases/four_state_lost_reset.sh $(CHECKS)/four_state_lost_reset/rtl
 	$(call expect_failure,tests/cases/four_state_lost_reset.sh,four_state_reset,check-four-state-selftest,$(BAD_RUN))
+
+# Undriven bits in the RTL
+check-rtl-undriven: CHECK_RUN = scripts/rtl_undriven.sh rtl $(CHECKS)/rtl_undriven
+check-rtl-undriven:
+	$(call run_check,check-rtl-undriven,rtl_undriven,$(CHECK_RUN))
+
+check-rtl-undriven-selftest: BAD_RUN = scripts/rtl_undriven.sh $(CHECKS)/rtl_undriven_bit/rtl \
+	$(CHECKS)/rtl_undriven_bit
+check-rtl-undriven-selftest:
+	@rm -rf $(CHECKS)/rtl_undriven_bit
+	@mkdir -p $(CHECKS)/rtl_undriven_bit/rtl
+	cp rtl/*.v $(CHECKS)/rtl_undriven_bit/rtl/
+	tests/cases/rtl_undriven_bit.sh $(CHECKS)/rtl_undriven_bit/rtl
+	$(call expect_failure,tests/cases/rtl_undriven_bit.sh,rtl_undriven,check-rtl-undriven-selftest,$(BAD_RUN))
 
 # Asynchronous reset assertions that reach logic in the RTL
 check-reset-reach: CHECK_RUN = python3 scripts/reset_reach.py rtl $(CHECKS)/reset_reach

@@ -134,6 +134,21 @@ patch = "tests/faults/four_state_lost_reset.patch"
 command = "make check-four-state"
 says = "FAIL four_state_reset.xb_sel_valid"
 
+# The matcher's first iteration with bit 0 of its matched-input mask
+# undriven, seen at the ports as unknown grant and select valids and in the
+# RTL as a signal with an undriven bit
+[[fault]]
+name = "matcher_undriven_bit_ports"
+patch = "tests/faults/matcher_undriven_bit.patch"
+command = "make check-four-state"
+says = "FAIL four_state_reset.ing_gnt_valid"
+
+[[fault]]
+name = "matcher_undriven_bit_lint"
+patch = "tests/faults/matcher_undriven_bit.patch"
+command = "make check-rtl-undriven"
+says = "FAIL rtl_undriven.sched_matcher.stage_in_matched"
+
 # The logic's reset flop cleared asynchronously again
 [[fault]]
 patch = "tests/faults/reset_reach_async_reset.patch"

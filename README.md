@@ -78,6 +78,7 @@ database.
 | Stage margins, flow against sign-off | within 30 ps, never more optimistic | all four pass: after the tree setup 11.4 ps and hold 9.7 ps pessimistic, after the ECO setup 5.0 ps and hold 5.2 ps pessimistic | `make check-stage-margins`, run r14f, a483361 |
 | Scan chains | 16, every flop, shift through each | 16 chains, each shifts a pattern through (16 of 16 passed) | `make check-scan-shift`, run r14f, a483361 |
 | No control output unknown after reset | none | none: 0 unknown samples on 11 output groups over 700 cycles after reset | `make check-four-state`, run r14, 43a58ef |
+| Signals of the RTL with an undriven bit | none | none in the 14 files of the RTL | `make check-rtl-undriven`, RTL a543993, in CI from the commit that added the check |
 | Outline | 1.5:1 at 50% starting utilization, die area at most 41,854 um2 (fixed at the freeze) | 167.04 x 250.56 um die (41,854 um2), 51.00% | `make floorplan`, run r14, 43a58ef |
 
 Status
@@ -199,7 +200,11 @@ sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 
 The test command is `make ci`. It runs the cell list check (`make
 check-cell-lists`, which runs the generator again and compares its output
-with the committed lists), `signoff run signoff/sched.toml --only
+with the committed lists), the reset reach check on the RTL, the
+four-state reset simulation of the RTL (`make check-four-state`, which
+fails on an unknown at a control output after reset), the undriven bit
+check of the RTL (`make check-rtl-undriven`, Verilator's lint, which fails
+on any signal of the RTL with a bit that nothing drives), `signoff run signoff/sched.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement with
 its checks, the crossbar beat depth check on the synthesized netlist
 (`make check-beat-depth`), `signoff run --early` on the placed database, and
