@@ -8,7 +8,9 @@
 # save the arrays of the stages after it: only the detailed route and ECO
 # scripts (and the router's memory guard) read `drt`, and only the ECO's
 # scripts read `eco`. The stamp therefore holds no sha256 of the settings
-# file itself.
+# file itself. The memory that the router's guard asks to find free before
+# the stage starts, drt(memory_gib), is left out too: no stage reads it,
+# and a new figure measured on a route must not route again.
 set stage [lindex $argv 0]
 source flow/settings.tcl
 source flow/settings_late.tcl
@@ -36,6 +38,9 @@ foreach name [lsort [info globals]] {
         continue
     }
     foreach key [lsort [array names ::$name]] {
+        if {"$name\($key\)" eq "drt(memory_gib)"} {
+            continue
+        }
         puts "$name\($key\) = [set ::${name}($key)]"
     }
 }

@@ -222,7 +222,8 @@ Each stage's database is remade only when the content of its inputs changes
 version and the thread count). A stage after placement stamps every setting
 of both settings files except the `drt` and `eco` arrays of the stages after
 it, so that a change of the router's or the ECO's settings remakes only
-those stages. The stages to placement run on `THREADS` (14)
+those stages; the memory that the router's guard asks for
+(`drt(memory_gib)`) is in no stamp, since no stage reads it. The stages to placement run on `THREADS` (14)
 and the later ones on `LATE_THREADS` (14), with detailed routing pinned to 14
 threads in the flow settings, so that a run repeats exactly; one run has the
 machine's 15 cores to itself. Detailed routing
