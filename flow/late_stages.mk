@@ -69,6 +69,9 @@ $(LATE_FLOW)/5_1_grt.odb: $(LATE_STAMPS)/grt.sha256
 	$(call run_late,grt,5_1_grt)
 
 # Detailed routing on its own pinned thread count
+# The router's process and the ECO's take the environment that the settings
+# give in drt(environment) (the C library's allocator tunables).
+DRT_ENVIRONMENT := $(shell printf 'source flow/settings.tcl\nsource flow/settings_late.tcl\nputs $$drt(environment)\n' | tclsh)
 drt: $(LATE_FLOW)/5_2_route.odb
 route: drt
 
@@ -78,7 +81,7 @@ $(LATE_STAMPS)/drt.sha256: $(LATE_FLOW)/5_1_grt.odb FORCE
 # The router is started only when the memory it needs is free
 $(LATE_FLOW)/5_2_route.odb: $(LATE_STAMPS)/drt.sha256
 	@tclsh flow/scripts/drt_memory.tcl
-	$(call run_late,drt,5_2_route)
+	$(call run_late,drt,5_2_route,$(DRT_ENVIRONMENT))
 
 # Fill, final database, DEF and GDS
 finish: $(LATE_FLOW)/6_final.gds
@@ -148,6 +151,6 @@ $(LATE_STAMPS)/eco.sha256: $(LATE_FLOW)/6_final.odb FORCE
 # the memory of a full route, so it has the same guard
 $(LATE_FLOW)/7_eco.odb: $(LATE_STAMPS)/eco.sha256
 	@tclsh flow/scripts/drt_memory.tcl
-	$(call run_late,eco,7_eco)
+	$(call run_late,eco,7_eco,$(DRT_ENVIRONMENT))
 
 $(LATE_FLOW)/7_eco.def $(LATE_FLOW)/7_eco.gds: $(LATE_FLOW)/7_eco.odb ;

@@ -168,12 +168,23 @@ set grt(antenna_iterations) 3
 set drt(threads) 14
 set drt(end_iteration) 64
 
+# Allocator of the router's process and the ECO's
+# Each worker of a routing pass keeps what it allocated until its batch of
+# workers ends. The C library's allocator keeps what a batch then frees in
+# the per-thread heaps that it came from, resident, so run r14's route grew
+# from 44.5 GB in its first pass to 48.9 GB. The router's process and the
+# ECO's preload jemalloc (Debian's libjemalloc2), whose background thread
+# gives freed pages back to the kernel after a second: run r15's route
+# peaked at 43.7 GB (41.7 GiB), the memory that one batch holds (*Full run
+# r15*). The guard checks that the library loads with these settings.
+set drt(environment) {LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0}
+
 # Memory that detailed routing must find free before it starts, in GiB of
-# MemAvailable plus SwapFree. On 8 threads the route peaked at 45.2 GiB
-# resident (run r8) and the ECO's route at 49.0 GB with swap in use. The
-# need on 14 threads is set 4 GiB above the 8-thread peak until a run on 14
-# threads has measured it, so a machine of 47 GiB needs swap.
-set drt(memory_gib) 50
+# MemAvailable plus SwapFree: run r15's peak of 41.7 GiB and 2.3 GiB for
+# the rest of the machine. The ECO's route of every net peaked within 1.1 GB
+# of the routing stage's on runs r14 and r14e, with the C library's
+# allocator; it has not run on jemalloc.
+set drt(memory_gib) 44
 
 # Fill and streaming
 # The filler placer fills next to each flavour with fillers of that flavour

@@ -3,6 +3,38 @@
 source flow/settings.tcl
 source flow/settings_late.tcl
 
+# The allocator that the router's process is to preload must load
+# A small process started with the same environment must map the library
+# and print no complaint of the allocator about its settings.
+foreach setting $drt(environment) {
+    if {[regexp {^LD_PRELOAD=(.+)$} $setting -> library]} {
+        set errors [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] drt_allocator.[pid].err]
+        set maps ""
+        set reason ""
+        if {![file isfile $library]} {
+            set reason "$library not found"
+        } elseif {[catch {exec env {*}$drt(environment) cat /proc/self/maps 2> $errors} maps]} {
+            set reason "a process started with it failed: $maps"
+        } else {
+            set channel [open $errors]
+            set complaints [string trim [read $channel]]
+            close $channel
+            if {![regexp -line "^\\S+ \\S+ \\S+ \\S+ \\d+ +[string map {. \\.} $library]\$" $maps]} {
+                set reason "$library not mapped by a process started with it: [lindex [split $complaints \n] 0]"
+            } elseif {$complaints ne ""} {
+                set reason [lindex [split $complaints \n] 0]
+            }
+        }
+        file delete $errors
+        if {$reason ne ""} {
+            puts "CHECK FAIL drt allocator               $reason"
+            puts "drt_memory: detailed routing not started, since without its allocator it needs more memory than it is allowed; install the library that drt(environment) names (Debian's libjemalloc2) and check its settings there"
+            exit 1
+        }
+        puts "CHECK PASS drt allocator               $library mapped, settings taken"
+    }
+}
+
 # Read free memory and swap
 set channel [open /proc/meminfo]
 set meminfo [read $channel]

@@ -22,13 +22,21 @@ edge under their pins; each ingress unit lies along its own edge beside its
 RAMs.
 
 The block is **not signed off**. Run r14f is the layout of the current RTL
-(a543993) and flow: run r14 took a clean checkout of 43a58ef with an empty
-build folder through every stage to the filled and streamed routed database,
-and the ECO of a483361 ran on that database. The flow scripts of a483361
-differ from those of 43a58ef only in the ECO, and the stamps of every stage
-before the ECO matched, so `make` on this commit builds those stages from
-the same inputs. The hand-off views in `views/` were built and installed
-from run r14f's ECO database, and the whole `signoff run` and the project's
+(a543993) that went through sign-off: run r14 took a clean checkout of
+43a58ef with an empty build folder through every stage to the filled and
+streamed routed database, and the ECO of a483361 ran on that database. The
+flow of this commit differs from a483361's in the allocator of the router's
+process and the ECO's (jemalloc, for memory) and in the router's memory
+guard. Run r15 built every stage to fill with an empty build folder on
+this flow, on a machine without swap: every figure up to global route
+equals run r14's, the router took the same passes with the same violation
+counts, and the filled database's extraction read run r14's timing and
+clock figures (*Full run r15*). Whether its databases equal run r14's was
+not established, since run r14's were lost with its machine, and the
+ECO had not ended, and the hand-off views and sign-off had not run on it,
+when this landed. The hand-off
+views in `views/` were built and installed from run r14f's ECO database,
+and the whole `signoff run` and the project's
 own checks ran on it (*Full run r14*). The whole run read `SIGNOFF OPEN
 sched (not signed off): 28 passed; open: sdc, faults`: every slack,
 electrical, clock, IR, DRC, LVS, equivalence, bench, coverage and mutant
@@ -45,7 +53,8 @@ r14 is `make` from a clean checkout of 43a58ef (RTL a543993) through fill
 and GDS; run r14f is the ECO of a483361 on run r14's filled database, then
 `make -j3 handoff`, `make handoff-install`, the whole `signoff run
 signoff/sched.toml --record` and the project's own checks on that ECO
-database.
+database; run r15 is `make grt`, `make drt` and `make finish` of this
+commit's flow from an empty build folder, on a machine without swap.
 
 | Target (specification) | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -67,6 +76,7 @@ database.
 | Hold at FF after global route and repair | 0 | -8.7 ps (TNS -56.5 ps) | `make grt`, run r14, 43a58ef |
 | Global route overflow | 0 | 0 (M3 at 61.0%) | `make grt`, run r14, 43a58ef |
 | Setup and hold after routing, with OCV | 0 at SS, TT and FF | every slack item passed in `func` and `shift` at SS, TT and FF: setup 5.1 ps at SS, hold 0.4 ps at FF (25.2 ps at SS, 10.3 ps at TT); before the ECO the flow read -42.3 ps and -8.6 ps | whole `signoff run`, run r14f, a483361 |
+| Memory of detailed routing | the machine's 47 GiB, no swap | peak 43.7 GB (41.7 GiB) on jemalloc, against 48.9 GB on the C library's allocator (run r14) | `make drt`, run r15, this commit |
 | Detailed route | no violation, every net routed | 0 violations, 0 open nets, no antenna over its ratio, in the routing stage (1 h 7 min on 14 threads, peak 48.9 GB) and in the ECO's route of every net (1 h 3 min, peak 47.8 GB) | `make drt`, run r14, 43a58ef; `make eco`, run r14f, a483361 |
 | DRC and LVS | clean | DRC and LVS pass (0 markers judged; 52,097 markers of 15 rules that stock blocks break too are not judged) | whole `signoff run`, run r14f, a483361 |
 | Slew at every pin | 320 ps (the library limit) | none over the limit; clock slew at most 28.2 ps | whole `signoff run`, run r14f, a483361 |
@@ -151,17 +161,28 @@ Status
   after run r14f's whole run with `signoff run --only faults` and another
   `--out`, it passed (5 of 7 faults passed there), and its pending row
   stays for the whole run. The other four faults passed in both runs.
-* Open: detailed routing needs more than 40 GB. Run r14's route peaked at
-  48.9 GB on 14 threads, and run r14f's ECO at 48.9 GB (its route 47.8 GB),
-  with swap in use. The stage and the ECO refuse to start below 50 GiB of
-  free memory and swap, so a machine of 47 GiB needs a swap file (*First
-  routing pass*, Memory guard).
+* Closed on run r15: the memory of detailed routing. With the C library's
+  allocator, run r14's route peaked at 48.9 GB (46.7 GiB) and run r14f's
+  ECO at 48.9 GB, so the stage and the ECO refused to start on a machine of
+  47 GiB without swap. Each worker of a routing pass holds what it
+  allocated until its batch ends, and that allocator kept what each batch
+  freed in its per-thread heaps (with large blocks mapped apart, 9.0 of
+  the 25.9 GiB in those heaps were free a third of the way through the
+  first pass). The router's process and the ECO's now
+  preload jemalloc, which gives freed pages back: run r15's route, on a
+  machine of 47 GiB with no swap, peaked at 43.7 GB (41.7 GiB), and the
+  guard asks for 44 GiB (*Full run r15*). The route on jemalloc took the
+  same passes as run r14's (52,183 and 10,001 violations after the first
+  two). The ECO's route has not run on jemalloc; on runs r14 and r14e it
+  peaked within 1.1 GB of the routing stage's.
 * Open: the detailed route repeats on one machine but was not the same on
   two. Run r14f's ECO route repeated run r14e's exactly, while run r13's
   routing stage, on another machine with the same inputs, took other
-  passes than run r14's (*Full run r14*). Whether the router's input or its
-  course differed was not found, so a rebuild on another machine may need
-  its own ECO figures.
+  passes than run r14's (*Full run r14*). Run r15's routing stage, on a
+  third machine and on jemalloc, ended each pass with run r14's count
+  (*Full run r15*). Whether the router's input or its course differed on
+  run r13 was not found, so a rebuild on another machine may need its own
+  ECO figures.
 * One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
   and is equivalent: with no grant to the port, the forced debit is a debit
   of zero on class 0, which leaves every counter and flag as it was and
@@ -184,6 +205,8 @@ You need the tools of the design machine on `PATH`: `signoff` (the project's
 sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 `iverilog` and `klayout`, and the OpenROAD flow scripts' ASAP7 platform under
 `$FLOW_HOME` (read only, for the kit's LEF, Liberty and layer set-up).
+Detailed routing and the ECO also need Debian's `libjemalloc2`
+(`/usr/lib/x86_64-linux-gnu/libjemalloc.so.2`) and 44 GiB of free memory.
 
 | Command | What it does |
 |---|---|
@@ -227,9 +250,10 @@ those stages; the memory that the router's guard asks for
 and the later ones on `LATE_THREADS` (14), with detailed routing pinned to 14
 threads in the flow settings, so that a run repeats exactly; one run has the
 machine's 15 cores to itself. Detailed routing
-of this design needs more than 40 GB of memory and refuses to start with
-less than 50 GiB of free memory and swap together, so a machine of 47 GiB
-needs a swap file of about 16 GiB or more (see "Status").
+of this design peaked at 43.7 GB (41.7 GiB, run r15) on jemalloc, which
+the router's process and the ECO's preload (Debian's `libjemalloc2`); the
+stage and the ECO refuse to start without that library or with less than
+44 GiB of free memory and swap together (see "Status").
 
 The ECO keeps two settings that this layout does not use, outside the
 build and CI: `eco(mode)` reroute (`flow/scripts/eco_reroute.tcl`), which
