@@ -1256,9 +1256,11 @@ counted 1,331,978 um of wire and 1,839,494 vias on the ECO database.
 The router holds what each worker of a pass allocated until the worker's
 batch ends, so its memory follows the share of the die in one batch. On
 the C library's allocator the freed memory stayed in its heaps and the
-route grew to 48.9 GB (run r14); the router's process and the ECO's now
-preload jemalloc, on which run r15's route peaked at 43.7 GB (41.7 GiB),
+route grew to 48.9 GB (run r14); the routing stage's process now
+preloads jemalloc, on which run r15's route peaked at 43.7 GB (41.7 GiB),
 taking the same passes as run r14's, and the stage asks for 44 GiB free.
+The ECO stopped with a segmentation fault on jemalloc (run r15), so it
+stays on the C library's allocator and asks for 50 GiB.
 
 What changed from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -69,8 +69,8 @@ $(LATE_FLOW)/5_1_grt.odb: $(LATE_STAMPS)/grt.sha256
 	$(call run_late,grt,5_1_grt)
 
 # Detailed routing on its own pinned thread count
-# The router's process and the ECO's take the environment that the settings
-# give in drt(environment) (the C library's allocator tunables).
+# The router's process takes the environment that the settings give in
+# drt(environment) (its allocator, jemalloc); the ECO's does not.
 DRT_ENVIRONMENT := $(shell printf 'source flow/settings.tcl\nsource flow/settings_late.tcl\nputs $$drt(environment)\n' | tclsh)
 drt: $(LATE_FLOW)/5_2_route.odb
 route: drt
@@ -147,10 +147,11 @@ eco: $(LATE_FLOW)/7_eco.odb
 $(LATE_STAMPS)/eco.sha256: $(LATE_FLOW)/6_final.odb FORCE
 	$(call late_stamp,eco,$< $(LATE_FLOW)/6_final.spef flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_reroute.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route_swaps.tcl flow/scripts/eco_swap_apply.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
 
-# The ECO's detailed route of its buffers' nets reads the whole die, with
-# the memory of a full route, so it has the same guard
+# The ECO's detailed route of every signal net reads the whole die, with
+# the memory of a full route on the C library's allocator, so it has a
+# guard with a figure of its own (eco(memory_gib))
 $(LATE_FLOW)/7_eco.odb: $(LATE_STAMPS)/eco.sha256
-	@tclsh flow/scripts/drt_memory.tcl
-	$(call run_late,eco,7_eco,$(DRT_ENVIRONMENT))
+	@tclsh flow/scripts/drt_memory.tcl eco
+	$(call run_late,eco,7_eco)
 
 $(LATE_FLOW)/7_eco.def $(LATE_FLOW)/7_eco.gds: $(LATE_FLOW)/7_eco.odb ;

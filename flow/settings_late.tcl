@@ -168,12 +168,12 @@ set grt(antenna_iterations) 3
 set drt(threads) 14
 set drt(end_iteration) 64
 
-# Allocator of the router's process and the ECO's
+# Allocator of the router's process
 # Each worker of a routing pass keeps what it allocated until its batch of
 # workers ends. The C library's allocator keeps what a batch then frees in
 # the per-thread heaps that it came from, resident, so run r14's route grew
-# from 44.5 GB in its first pass to 48.9 GB. The router's process and the
-# ECO's preload jemalloc (Debian's libjemalloc2), whose background thread
+# from 44.5 GB in its first pass to 48.9 GB. The routing stage's process
+# preloads jemalloc (Debian's libjemalloc2), whose background thread
 # gives freed pages back to the kernel after a second: run r15's route
 # peaked at 43.7 GB (41.7 GiB), the memory that one batch holds (*Full run
 # r15*). The guard checks that the library loads with these settings.
@@ -181,10 +181,15 @@ set drt(environment) {LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 MALL
 
 # Memory that detailed routing must find free before it starts, in GiB of
 # MemAvailable plus SwapFree: run r15's peak of 41.7 GiB and 2.3 GiB for
-# the rest of the machine. The ECO's route of every net peaked within 1.1 GB
-# of the routing stage's on runs r14 and r14e, with the C library's
-# allocator; it has not run on jemalloc.
+# the rest of the machine.
 set drt(memory_gib) 44
+
+# The ECO's process stays on the C library's allocator: on jemalloc, run
+# r15's ECO stopped with a segmentation fault in the Tcl interpreter during
+# its fourth round of flavour swaps, before its route (*Full run r15*). On
+# that allocator the ECO peaked at 49.0 GB (run r14) and its route of every
+# net at 47.8 GB (run r14e), so its guard asks for 50 GiB.
+set eco(memory_gib) 50
 
 # Fill and streaming
 # The filler placer fills next to each flavour with fillers of that flavour

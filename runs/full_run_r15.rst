@@ -103,7 +103,7 @@ the end.
 jemalloc
 --------
 
-The router's process and the ECO's now preload jemalloc (Debian's
+The router's process now preloads jemalloc (Debian's
 libjemalloc2, which this machine had installed), whose background thread
 gives pages freed for a while back to the kernel
 (`drt(environment)`). The memory guard first starts a small process with
@@ -186,10 +186,7 @@ against 48,989,908 kB on run r14, and its checks passed::
 
 The guard now asks for 44 GiB (`drt(memory_gib)`): the peak of 41.7 GiB
 and 2.3 GiB for the rest of the machine, below the 46.8 GiB that the
-machines which had stopped at the guard had free. The ECO's route of
-every net reads the same die and peaked within 1.1 GB of the routing
-stage's on runs r14 and r14e, on the C library's allocator; it has not
-run on jemalloc, so its figure is an expectation, not a measurement.
+machines which had stopped at the guard had free.
 
 Fill and the extracted routed database
 --------------------------------------
@@ -204,20 +201,36 @@ registers within 30.9 ps of the mean and the RAM clock pins within
 The ECO
 -------
 
-`make eco` started at 22:44 UTC on the filled database; its guard passed
-with the new figure::
+`make eco` started at 22:44 UTC on the filled database, with the ECO's
+process on jemalloc as the routing stage's was; its guard then passed with
+the routing stage's figure::
 
     CHECK PASS drt allocator               /usr/lib/x86_64-linux-gnu/libjemalloc.so.2 mapped, settings taken
     CHECK PASS drt memory                  46.4 GiB free (MemAvailable 46.4, SwapFree 0.0), need 44 GiB
 
-Its route of every net, whose memory this record is about, had not
-started its first pass when this record landed.
+It did what run r14's ECO did (18 pins over the slew limit, two drivers
+swapped, then 1,267, 624 and 341 paths below the margin in the first three
+rounds of flavour swaps, with 126, 88 and 49 cells swapped), and 222 s
+after its start the process stopped with a segmentation fault in the Tcl
+interpreter (`TclGetNamespaceForQualName`, under `sta::sourceTclFile`),
+exit 139, during its fourth round; make deleted nothing, since no database
+had been written. Runs r14, r14e and r14f ran these rounds on the C
+library's allocator without a fault. Whether the fault comes from jemalloc
+or could come on the C library's allocator too was not found; the ECO was
+not run again on either.
+
+The ECO therefore stays on the C library's allocator: `drt(environment)`
+is given to the routing stage only, and the ECO's guard asks for
+`eco(memory_gib)`, 50 GiB, from its peak of 49.0 GB on run r14 (its route
+of every net 47.8 GB on run r14e). On this machine that guard fails::
+
+    CHECK FAIL drt memory                  46.6 GiB free (MemAvailable 46.6, SwapFree 0.0), need 50 GiB
 
 What was not run
 ----------------
 
-The ECO had not ended when this record landed. The hand-off views, the
-whole sign-off run and the project's own checks of the routed database
-have not run on run r15, so
+The ECO has no database on run r15. The hand-off views, the whole
+sign-off run and the project's own checks of the routed database have not
+run on it, so
 the sign-off figures of the README and `runs/signoff.csv` remain those of
 run r14f, whose route ran on the C library's allocator.

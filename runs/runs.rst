@@ -464,7 +464,7 @@ runs that decided something are named in the last column.
      - *Full run r14*
    * - r15 full run to fill from an empty build folder on a new machine without swap, 14 threads, N = 2
      - a543993 (flow of the commit that lands *Full run r15*)
-     - `make grt`, `make drt`, `make finish`, then `make eco` (not ended when the record landed): the router's process on jemalloc, peak 43.7 GB against run r14's 48.9 GB, the same passes and the same extracted figures as run r14's; no views or sign-off (*Full run r15*)
+     - `make grt`, `make drt`, `make finish`, then `make eco`, which stopped with a segmentation fault on jemalloc in its fourth round of swaps: the router's process on jemalloc, peak 43.7 GB against run r14's 48.9 GB, the same passes and the same extracted figures as run r14's; no views or sign-off (*Full run r15*)
      - -0.3 after placement, -6.3 after the tree, 0.0 at global route, -42.3 extracted before the ECO
      - -0.03 (tree), 0.0 (global route), -10.6 extracted before the ECO
      - 1.1 after the tree, -8.7 at global route, -8.6 extracted before the ECO

@@ -3,17 +3,28 @@
 source flow/settings.tcl
 source flow/settings_late.tcl
 
+# The routing stage's guard (no argument) or the ECO's (argument eco): the
+# ECO runs on the C library's allocator and has a figure of its own
+set stage [expr {$argc > 0 ? [lindex $argv 0] : "drt"}]
+if {$stage eq "eco"} {
+    set need $eco(memory_gib)
+    set environment {}
+} else {
+    set need $drt(memory_gib)
+    set environment $drt(environment)
+}
+
 # The allocator that the router's process is to preload must load
 # A small process started with the same environment must map the library
 # and print no complaint of the allocator about its settings.
-foreach setting $drt(environment) {
+foreach setting $environment {
     if {[regexp {^LD_PRELOAD=(.+)$} $setting -> library]} {
         set errors [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] drt_allocator.[pid].err]
         set maps ""
         set reason ""
         if {![file isfile $library]} {
             set reason "$library not found"
-        } elseif {[catch {exec env {*}$drt(environment) cat /proc/self/maps 2> $errors} maps]} {
+        } elseif {[catch {exec env {*}$environment cat /proc/self/maps 2> $errors} maps]} {
             set reason "a process started with it failed: $maps"
         } else {
             set channel [open $errors]
@@ -50,8 +61,8 @@ set available [expr {$free(MemAvailable) + $free(SwapFree)}]
 
 # Compare with the router's measured need
 set detail [format "%.1f GiB free (MemAvailable %.1f, SwapFree %.1f), need %s GiB" \
-    $available $free(MemAvailable) $free(SwapFree) $drt(memory_gib)]
-if {$available < $drt(memory_gib)} {
+    $available $free(MemAvailable) $free(SwapFree) $need]
+if {$available < $need} {
     puts "CHECK FAIL drt memory                  $detail"
     puts "drt_memory: detailed routing not started, since the kernel would stop it part way; stop other runs or add swap first"
     exit 1

@@ -25,16 +25,15 @@ The block is **not signed off**. Run r14f is the layout of the current RTL
 (a543993) that went through sign-off: run r14 took a clean checkout of
 43a58ef with an empty build folder through every stage to the filled and
 streamed routed database, and the ECO of a483361 ran on that database. The
-flow of this commit differs from a483361's in the allocator of the router's
-process and the ECO's (jemalloc, for memory) and in the router's memory
-guard. Run r15 built every stage to fill with an empty build folder on
+flow of this commit differs from a483361's in the allocator of the routing
+stage's process (jemalloc, for memory) and in the memory guards. Run r15 built every stage to fill with an empty build folder on
 this flow, on a machine without swap: every figure up to global route
 equals run r14's, the router took the same passes with the same violation
 counts, and the filled database's extraction read run r14's timing and
 clock figures (*Full run r15*). Whether its databases equal run r14's was
 not established, since run r14's were lost with its machine, and the
-ECO had not ended, and the hand-off views and sign-off had not run on it,
-when this landed. The hand-off
+ECO stopped with a segmentation fault on jemalloc, so no hand-off views
+or sign-off ran on it. The hand-off
 views in `views/` were built and installed from run r14f's ECO database,
 and the whole `signoff run` and the project's
 own checks ran on it (*Full run r14*). The whole run read `SIGNOFF OPEN
@@ -168,13 +167,20 @@ Status
   allocated until its batch ends, and that allocator kept what each batch
   freed in its per-thread heaps (with large blocks mapped apart, 9.0 of
   the 25.9 GiB in those heaps were free a third of the way through the
-  first pass). The router's process and the ECO's now
-  preload jemalloc, which gives freed pages back: run r15's route, on a
-  machine of 47 GiB with no swap, peaked at 43.7 GB (41.7 GiB), and the
+  first pass). The routing stage's process now
+  preloads jemalloc, which gives freed pages back: run r15's route, on a
+  machine of 47 GiB with no swap, peaked at 43.7 GB (41.7 GiB), and its
   guard asks for 44 GiB (*Full run r15*). The route on jemalloc took the
   same passes as run r14's (52,183 and 10,001 violations after the first
-  two). The ECO's route has not run on jemalloc; on runs r14 and r14e it
-  peaked within 1.1 GB of the routing stage's.
+  two).
+* Open: the ECO's memory. On jemalloc, run r15's ECO stopped with a
+  segmentation fault in the Tcl interpreter during its fourth round of
+  flavour swaps, before its route, where runs r14, r14e and r14f had run
+  the same rounds on the C library's allocator. The ECO therefore stays on
+  that allocator, and its guard asks for 50 GiB (its peak of 49.0 GB on
+  run r14), so on a machine of 47 GiB `make signoff` still stops at the
+  ECO's guard unless swap is added. Whether the fault comes from the
+  allocator or would also come on the C library's was not found.
 * Open: the detailed route repeats on one machine but was not the same on
   two. Run r14f's ECO route repeated run r14e's exactly, while run r13's
   routing stage, on another machine with the same inputs, took other
@@ -205,8 +211,9 @@ You need the tools of the design machine on `PATH`: `signoff` (the project's
 sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 `iverilog` and `klayout`, and the OpenROAD flow scripts' ASAP7 platform under
 `$FLOW_HOME` (read only, for the kit's LEF, Liberty and layer set-up).
-Detailed routing and the ECO also need Debian's `libjemalloc2`
-(`/usr/lib/x86_64-linux-gnu/libjemalloc.so.2`) and 44 GiB of free memory.
+Detailed routing also needs Debian's `libjemalloc2`
+(`/usr/lib/x86_64-linux-gnu/libjemalloc.so.2`) and 44 GiB of free memory,
+and the ECO 50 GiB of free memory and swap.
 
 | Command | What it does |
 |---|---|
@@ -251,9 +258,11 @@ and the later ones on `LATE_THREADS` (14), with detailed routing pinned to 14
 threads in the flow settings, so that a run repeats exactly; one run has the
 machine's 15 cores to itself. Detailed routing
 of this design peaked at 43.7 GB (41.7 GiB, run r15) on jemalloc, which
-the router's process and the ECO's preload (Debian's `libjemalloc2`); the
-stage and the ECO refuse to start without that library or with less than
-44 GiB of free memory and swap together (see "Status").
+the routing stage's process preloads (Debian's `libjemalloc2`); the stage
+refuses to start without that library or with less than 44 GiB of free
+memory and swap together. The ECO runs on the C library's allocator and
+refuses to start with less than 50 GiB, so a machine of 47 GiB needs a
+swap file for it (see "Status").
 
 The ECO keeps two settings that this layout does not use, outside the
 build and CI: `eco(mode)` reroute (`flow/scripts/eco_reroute.tcl`), which
