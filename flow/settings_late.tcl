@@ -186,7 +186,8 @@ set drt(memory_gib) 44
 
 # The ECO's process stays on the C library's allocator: on jemalloc, run
 # r15's ECO stopped with a segmentation fault in the Tcl interpreter during
-# its fourth round of flavour swaps, before its route (*Full run r15*). On
+# its fourth round of flavour swaps, before its route, and did not in a
+# second session on 7 threads, for a cause not found (*Full run r15*). On
 # that allocator the ECO peaked at 49.0 GB (run r14) and its route of every
 # net at 47.8 GB (run r14e), so its guard asks for 50 GiB.
 set eco(memory_gib) 50

@@ -215,9 +215,15 @@ after its start the process stopped with a segmentation fault in the Tcl
 interpreter (`TclGetNamespaceForQualName`, under `sta::sourceTclFile`),
 exit 139, during its fourth round; make deleted nothing, since no database
 had been written. Runs r14, r14e and r14f ran these rounds on the C
-library's allocator without a fault. Whether the fault comes from jemalloc
-or could come on the C library's allocator too was not found; the ECO was
-not run again on either.
+library's allocator without a fault. Two scratch sessions of the ECO's
+script then ran side by side on the same filled database, 7 threads each,
+one on jemalloc with the stage's settings and one on the C library's
+allocator: both passed all 17 rounds of swaps with run r14's counts
+(1,267 paths in the first round, 2 in the last) and no fault, and both
+were stopped there, before their hold buffers and their routes, since
+two routes would not fit the machine. So the fault did not repeat on
+jemalloc, and its cause, the allocator or something else in that
+session, was not found.
 
 The ECO therefore stays on the C library's allocator: `drt(environment)`
 is given to the routing stage only, and the ECO's guard asks for

@@ -179,8 +179,9 @@ Status
   the same rounds on the C library's allocator. The ECO therefore stays on
   that allocator, and its guard asks for 50 GiB (its peak of 49.0 GB on
   run r14), so on a machine of 47 GiB `make signoff` still stops at the
-  ECO's guard unless swap is added. Whether the fault comes from the
-  allocator or would also come on the C library's was not found.
+  ECO's guard unless swap is added. A second ECO session on jemalloc (7
+  threads, stopped before its route) passed all 17 rounds without a fault,
+  so the fault did not repeat and its cause was not found.
 * Open: the detailed route repeats on one machine but was not the same on
   two. Run r14f's ECO route repeated run r14e's exactly, while run r13's
   routing stage, on another machine with the same inputs, took other
