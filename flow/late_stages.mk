@@ -70,7 +70,8 @@ $(LATE_FLOW)/5_1_grt.odb: $(LATE_STAMPS)/grt.sha256
 
 # Detailed routing on its own pinned thread count
 # The router's process takes the environment that the settings give in
-# drt(environment) (its allocator, jemalloc); the ECO's does not.
+# drt(environment) (its allocator, jemalloc), and so does the ECO's route
+# session; the ECO's other sessions do not.
 DRT_ENVIRONMENT := $(shell printf 'source flow/settings.tcl\nsource flow/settings_late.tcl\nputs $$drt(environment)\n' | tclsh)
 drt: $(LATE_FLOW)/5_2_route.odb
 route: drt
@@ -145,13 +146,20 @@ handoff-install: handoff
 eco: $(LATE_FLOW)/7_eco.odb
 
 $(LATE_STAMPS)/eco.sha256: $(LATE_FLOW)/6_final.odb FORCE
-	$(call late_stamp,eco,$< $(LATE_FLOW)/6_final.spef flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_reroute.tcl flow/scripts/eco_route.tcl flow/scripts/eco_route_swaps.tcl flow/scripts/eco_swap_apply.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
+	$(call late_stamp,eco,$< $(LATE_FLOW)/6_final.spef flow/scripts/eco.tcl flow/scripts/eco_common.tcl flow/scripts/eco_timing.tcl flow/scripts/eco_reroute.tcl flow/scripts/eco_route.tcl flow/scripts/eco_detail.tcl flow/scripts/eco_close.tcl flow/scripts/eco_route_swaps.tcl flow/scripts/eco_swap_apply.tcl $(LATE_FILES),$(OPENROAD_VERSION),$$(klayout -v))
 
-# The ECO's detailed route of every signal net reads the whole die, with
-# the memory of a full route on the C library's allocator, so it has a
-# guard with a figure of its own (eco(memory_gib))
+# The ECO runs in three sessions. The first repairs and prepares the route
+# (7_eco_prepared.odb), the second routes every signal net again in detail
+# on the router's allocator, with the router's guard, and writes
+# 7_eco.odb, and the third times the route, swaps once more and streams.
+# The first and the last run on the C library's allocator, with a guard of
+# their own (eco(memory_gib)).
 $(LATE_FLOW)/7_eco.odb: $(LATE_STAMPS)/eco.sha256
 	@tclsh flow/scripts/drt_memory.tcl eco
 	$(call run_late,eco,7_eco)
+	@tclsh flow/scripts/drt_memory.tcl
+	$(call run_late,eco_detail,7_eco_route,$(DRT_ENVIRONMENT))
+	@tclsh flow/scripts/drt_memory.tcl eco
+	$(call run_late,eco_close,7_eco_close)
 
 $(LATE_FLOW)/7_eco.def $(LATE_FLOW)/7_eco.gds: $(LATE_FLOW)/7_eco.odb ;

@@ -179,18 +179,23 @@ set drt(end_iteration) 64
 # r15*). The guard checks that the library loads with these settings.
 set drt(environment) {LD_PRELOAD=/usr/lib/x86_64-linux-gnu/libjemalloc.so.2 MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0}
 
-# Memory that detailed routing must find free before it starts, in GiB of
-# MemAvailable plus SwapFree: run r15's peak of 41.7 GiB and 2.3 GiB for
+# Memory that detailed routing must find free before it starts, in the
+# routing stage and in the ECO's route session, in GiB of MemAvailable plus
+# SwapFree: the larger measured peak, 43.1 GiB of the ECO's route session
+# on run r16 (41.7 GiB for the routing stage on run r15), and 2.3 GiB for
 # the rest of the machine.
-set drt(memory_gib) 44
+set drt(memory_gib) 45.5
 
-# The ECO's process stays on the C library's allocator: on jemalloc, run
-# r15's ECO stopped with a segmentation fault in the Tcl interpreter during
-# its fourth round of flavour swaps, before its route, and did not in a
-# second session on 7 threads, for a cause not found (*Full run r15*). On
-# that allocator the ECO peaked at 49.0 GB (run r14) and its route of every
-# net at 47.8 GB (run r14e), so its guard asks for 50 GiB.
-set eco(memory_gib) 50
+# The ECO's route of every signal net runs in a session of its own with
+# the router's environment and guard (flow/scripts/eco_detail.tcl). Its
+# first and last sessions, which swap flavours, stay on the C library's
+# allocator: on jemalloc, run r15's single-session ECO stopped with a
+# segmentation fault in the Tcl interpreter during its fourth round of
+# flavour swaps, and did not in a second session on 7 threads, for a cause
+# not found (*Full run r15*). Memory that each of those two sessions must
+# find free before it starts, in GiB: on run r16 they peaked at 7.4 and
+# 6.5 GiB (*Full run r16*).
+set eco(memory_gib) 16
 
 # Fill and streaming
 # The filler placer fills next to each flavour with fillers of that flavour

@@ -3,8 +3,9 @@
 source flow/settings.tcl
 source flow/settings_late.tcl
 
-# The routing stage's guard (no argument) or the ECO's (argument eco): the
-# ECO runs on the C library's allocator and has a figure of its own
+# The guard of detailed routing, in the routing stage and in the ECO's route
+# session (no argument), or of the ECO's other sessions (argument eco),
+# which run on the C library's allocator and have a figure of their own
 set stage [expr {$argc > 0 ? [lindex $argv 0] : "drt"}]
 if {$stage eq "eco"} {
     set need $eco(memory_gib)
@@ -64,7 +65,11 @@ set detail [format "%.1f GiB free (MemAvailable %.1f, SwapFree %.1f), need %s Gi
     $available $free(MemAvailable) $free(SwapFree) $need]
 if {$available < $need} {
     puts "CHECK FAIL drt memory                  $detail"
-    puts "drt_memory: detailed routing not started, since the kernel would stop it part way; stop other runs or add swap first"
+    if {$stage eq "eco"} {
+        puts "drt_memory: the ECO's session not started, since the kernel would stop it part way; stop other runs or add swap first"
+    } else {
+        puts "drt_memory: detailed routing not started, since the kernel would stop it part way; stop other runs or add swap first"
+    }
     exit 1
 }
 puts "CHECK PASS drt memory                  $detail"

@@ -1,4 +1,6 @@
-# Timing ECO, routing of the changed cells and nets
+# Timing ECO, preparing the route of the changed cells and nets
+# Sourced by the ECO's first session (flow/scripts/eco.tcl). The detailed
+# route runs in a session of its own (flow/scripts/eco_detail.tcl).
 
 # Legalize with every cell of unchanged size locked, so that only new and
 # resized cells move (a flavour swap keeps the size)
@@ -112,34 +114,4 @@ foreach net $unrouted {
     }
 }
 puts "eco: route scope $eco(route_scope), [llength $unrouted] nets to route, $unwired of them lost their wires"
-set_thread_count $drt(threads)
-
-# Route in detail
-set drc_file [file join $late(flow_dir) reports 7_eco_drc.rpt]
-file delete -force $drc_file
-if {[llength $touched] == 0} {
-    puts "eco: no net to route"
-} else {
-    detailed_route -output_drc $drc_file -droute_end_iter $drt(end_iteration) -verbose 1
-}
-
-# Count the violations in the router's last report
-# The router's messages cannot be caught with tee on this version (STA-0574).
-set violations -1
-if {[llength $touched] == 0} {
-    set violations 0
-} elseif {[file exists $drc_file]} {
-    set channel [open $drc_file]
-    set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-
-# Count open nets and antenna violations
-set open_nets [open_signal_nets]
-set antenna_nets [antenna_violations]
-puts "eco: $violations violations, $open_nets nets open, $antenna_nets nets over the antenna ratio"
-
-# Fill again and write the result before extraction
-filler_placement $finish(fill_cells)
-global_connect
-set placement_failed [catch {check_placement -verbose} placement_message]
+set ::eco_route_prepared 1

@@ -1,5 +1,6 @@
 # Timing ECO, flavour swaps on the extraction of its route
-# Sourced by flow/scripts/eco.tcl once the route is written and extracted.
+# Sourced by the ECO's last session (flow/scripts/eco_close.tcl) once the
+# route is written and extracted.
 
 # The route moves setup and hold by some picoseconds from the estimates
 # that the ECO's swaps and buffers were judged on before it: on run r14e,

@@ -1,10 +1,10 @@
 # Flavour swaps of the timing ECO after its route, written into its database
-# The ECO (flow/scripts/eco.tcl) chooses them on its own extraction of the
-# route, which changes the wires in memory, so this session reads the
-# database that the ECO wrote before it extracted, swaps the masters that
-# build/flow/7_eco_swaps.txt gives (one "instance master" a line), checks
-# that each swap keeps the cell's size and pins, and writes the database and
-# its DEF again.
+# The ECO's last session (flow/scripts/eco_close.tcl) chooses them on its
+# own extraction of the route, which changes the wires in memory, so this
+# session reads the database that the ECO wrote before it extracted, swaps
+# the masters that build/flow/7_eco_swaps.txt gives (one "instance master"
+# a line), checks that each swap keeps the cell's size and pins, and writes
+# the database and its DEF again.
 
 source flow/settings.tcl
 source flow/settings_late.tcl
