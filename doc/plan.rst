@@ -1258,9 +1258,14 @@ batch ends, so its memory follows the share of the die in one batch. On
 the C library's allocator the freed memory stayed in its heaps and the
 route grew to 48.9 GB (run r14); the routing stage's process now
 preloads jemalloc, on which run r15's route peaked at 43.7 GB (41.7 GiB),
-taking the same passes as run r14's, and the stage asks for 44 GiB free.
-The ECO stopped with a segmentation fault on jemalloc (run r15), so it
-stays on the C library's allocator and asks for 50 GiB.
+taking the same passes as run r14's.
+The ECO, in one session, stopped with a segmentation fault on jemalloc
+in its flavour swaps (run r15), so it runs in three sessions: the swaps
+and hold buffers on the C library's allocator, the detailed route of
+every net on jemalloc with the router's guard, and the swaps on the
+route's extraction on the C library's allocator again. On run r16 they
+peaked at 7.4, 43.1 and 6.5 GiB, and the guard of detailed routing asks
+for 45.5 GiB free.
 
 What changed from the plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

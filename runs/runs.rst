@@ -472,3 +472,13 @@ runs that decided something are named in the last column.
      - 0 after detailed route
      - not reported
      - *Full run r15*
+   * - r16 the ECO of the commit that lands *Full run r16* on run r15's filled database, 14 threads, N = 2
+     - a543993 (stages of run r15's flow, ECO in three sessions)
+     - `make eco` (first and last sessions on the C library's allocator at 7.4 and 6.5 GiB, the route of every net on jemalloc at 43.1 GiB, 0 violations), `make -j3 handoff`, `make handoff-install`, `make signoff`: SIGNOFF OPEN, 28 passed; open: sdc (the crossbar ports in `shift`) and faults, the same 19 figures as run r14f (*Full run r16*)
+     - -11.4 after the ECO's route, 5.1 by the ECO's extraction and by sign-off
+     - 0.0 by the ECO's extraction
+     - 0.2 by the ECO's extraction, 0.4 by sign-off
+     - 0
+     - 0 after the ECO's route; DRC and LVS pass in sign-off
+     - 18,947 (standard cells, by sign-off)
+     - *Full run r16*

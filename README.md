@@ -21,28 +21,28 @@ credit tracker the north half and the register file and ring node the north
 edge under their pins; each ingress unit lies along its own edge beside its
 RAMs.
 
-The block is **not signed off**. Run r14f is the layout of the current RTL
-(a543993) that went through sign-off: run r14 took a clean checkout of
-43a58ef with an empty build folder through every stage to the filled and
-streamed routed database, and the ECO of a483361 ran on that database. The
-flow of this commit differs from a483361's in the allocator of the routing
-stage's process (jemalloc, for memory) and in the memory guards. Run r15 built every stage to fill with an empty build folder on
-this flow, on a machine without swap: every figure up to global route
-equals run r14's, the router took the same passes with the same violation
-counts, and the filled database's extraction read run r14's timing and
-clock figures (*Full run r15*). Whether its databases equal run r14's was
-not established, since run r14's were lost with its machine, and the
-ECO stopped with a segmentation fault on jemalloc, so no hand-off views
-or sign-off ran on it. The hand-off
-views in `views/` were built and installed from run r14f's ECO database,
-and the whole `signoff run` and the project's
-own checks ran on it (*Full run r14*). The whole run read `SIGNOFF OPEN
-sched (not signed off): 28 passed; open: sdc, faults`: every slack,
-electrical, clock, IR, DRC, LVS, equivalence, bench, coverage and mutant
-check passed, and what stays open is on the pending list
-(`signoff/pending`): the crossbar ports in `shift` against the locked
-limits' catch-all entry, and three faults of the project's own checks (see
-Status).
+The block is **not signed off**. Run r16 is the layout of the current RTL
+(a543993) and of this commit's flow that went through sign-off: run r15
+built every stage to fill with an empty build folder on a machine of
+47 GiB without swap, with every figure up to global route equal to run
+r14's, the router's passes ending with run r14's violation counts and the
+filled database's extraction reading run r14's timing and clock figures
+(*Full run r15*); run r16 ran this commit's ECO on that database, in
+three sessions, then `make -j3 handoff`, `make handoff-install` and `make
+signoff` on the same machine (*Full run r16*). Run r16's netlists,
+abstract, timing models and SDC files equal run r14f's; its GDS and
+SPEF files differ from run r14f's, while sign-off counted the same wire
+length and vias (1,331,978 um, 1,839,494), and its ECO route took another
+course in its first three passes. `make signoff`
+ran the whole `signoff run` and then the project's own checks; the whole
+run read `SIGNOFF OPEN sched (not signed off): 28 passed; open: sdc,
+faults`, as on run r14f, and wrote the same 19 figures to
+`runs/signoff.csv`: every slack, electrical, clock, IR, DRC, LVS,
+equivalence, bench, coverage and mutant check passed, and what stays open
+is on the pending list (`signoff/pending`): the crossbar ports in `shift`
+against the locked limits' catch-all entry, and three faults of the
+project's own checks (see Status). The figures below that name run r14f
+were read on run r14f's ECO database (*Full run r14*).
 
 Targets and results
 -------------------
@@ -53,7 +53,9 @@ and GDS; run r14f is the ECO of a483361 on run r14's filled database, then
 `make -j3 handoff`, `make handoff-install`, the whole `signoff run
 signoff/sched.toml --record` and the project's own checks on that ECO
 database; run r15 is `make grt`, `make drt` and `make finish` of this
-commit's flow from an empty build folder, on a machine without swap.
+commit's flow from an empty build folder, on a machine without swap, and
+run r16 this commit's `make eco`, `make -j3 handoff`, `make
+handoff-install` and `make signoff` on run r15's filled database.
 
 | Target (specification) | Limit | Measured | Run and commit |
 |---|---|---|---|
@@ -75,7 +77,7 @@ commit's flow from an empty build folder, on a machine without swap.
 | Hold at FF after global route and repair | 0 | -8.7 ps (TNS -56.5 ps) | `make grt`, run r14, 43a58ef |
 | Global route overflow | 0 | 0 (M3 at 61.0%) | `make grt`, run r14, 43a58ef |
 | Setup and hold after routing, with OCV | 0 at SS, TT and FF | every slack item passed in `func` and `shift` at SS, TT and FF: setup 5.1 ps at SS, hold 0.4 ps at FF (25.2 ps at SS, 10.3 ps at TT); before the ECO the flow read -42.3 ps and -8.6 ps | whole `signoff run`, run r14f, a483361 |
-| Memory of detailed routing | the machine's 47 GiB, no swap | peak 43.7 GB (41.7 GiB) on jemalloc, against 48.9 GB on the C library's allocator (run r14) | `make drt`, run r15, this commit |
+| Memory of detailed routing | the machine's 47 GiB, no swap | on jemalloc, peak 43.7 GB (41.7 GiB) in the routing stage and 45.2 GB (43.1 GiB) in the ECO's route session; on the C library's allocator run r14's route peaked at 48.9 GB and run r14f's ECO at 48.9 GB | `make drt`, run r15; `make eco`, run r16, this commit |
 | Detailed route | no violation, every net routed | 0 violations, 0 open nets, no antenna over its ratio, in the routing stage (1 h 7 min on 14 threads, peak 48.9 GB) and in the ECO's route of every net (1 h 3 min, peak 47.8 GB) | `make drt`, run r14, 43a58ef; `make eco`, run r14f, a483361 |
 | DRC and LVS | clean | DRC and LVS pass (0 markers judged; 52,097 markers of 15 rules that stock blocks break too are not judged) | whole `signoff run`, run r14f, a483361 |
 | Slew at every pin | 320 ps (the library limit) | none over the limit; clock slew at most 28.2 ps | whole `signoff run`, run r14f, a483361 |
@@ -118,6 +120,10 @@ Status
   own extraction, which took its setup from -11.4 to 5.1 ps and its hold
   from -1.6 to 0.2 ps. Sign-off read setup 5.1 ps at SS and hold 0.4 ps at
   FF, with DRC, LVS, IR drop, the electrical and clock checks passing.
+  Run r16, this commit's ECO on run r15's filled database, made the same
+  swaps and buffers, read the same timing after its route and at its end,
+  and its sign-off wrote the same figures, with GDS and SPEF files that
+  differ from run r14f's (*Full run r16*).
 * Closed on runs r14e and r14f: the ECO's route. Routing only the nets it
   touched, the ECO's router stopped with DRT-1231 (a pin without an access
   point) on scan pins of flip-flops that the ECO had not touched, once in
@@ -159,7 +165,9 @@ Status
   sign-off report that a whole run empties before its faults check; run
   after run r14f's whole run with `signoff run --only faults` and another
   `--out`, it passed (5 of 7 faults passed there), and its pending row
-  stays for the whole run. The other four faults passed in both runs.
+  stays for the whole run. The other four faults passed in both runs,
+  and in run r16's whole run six of nine faults passed: those four and
+  the two of the matcher's undriven bit.
 * Closed on run r15: the memory of detailed routing. With the C library's
   allocator, run r14's route peaked at 48.9 GB (46.7 GiB) and run r14f's
   ECO at 48.9 GB, so the stage and the ECO refused to start on a machine of
@@ -170,24 +178,35 @@ Status
   first pass). The routing stage's process now
   preloads jemalloc, which gives freed pages back: run r15's route, on a
   machine of 47 GiB with no swap, peaked at 43.7 GB (41.7 GiB), and its
-  guard asks for 44 GiB (*Full run r15*). The route on jemalloc took the
+  guard asked for 44 GiB (*Full run r15*), 45.5 GiB since run r16's ECO
+  route peaked at 43.1 GiB (*Full run r16*). The route on jemalloc took the
   same passes as run r14's (52,183 and 10,001 violations after the first
   two).
-* Open: the ECO's memory. On jemalloc, run r15's ECO stopped with a
-  segmentation fault in the Tcl interpreter during its fourth round of
-  flavour swaps, before its route, where runs r14, r14e and r14f had run
-  the same rounds on the C library's allocator. The ECO therefore stays on
-  that allocator, and its guard asks for 50 GiB (its peak of 49.0 GB on
-  run r14), so on a machine of 47 GiB `make signoff` still stops at the
-  ECO's guard unless swap is added. A second ECO session on jemalloc (7
-  threads, stopped before its route) passed all 17 rounds without a fault,
-  so the fault did not repeat and its cause was not found.
+* Closed on run r16: the ECO's memory. On jemalloc, run r15's ECO, then
+  one session, stopped with a segmentation fault in the Tcl interpreter
+  during its fourth round of flavour swaps, where runs r14, r14e and r14f
+  had run the same rounds on the C library's allocator, whose route of
+  every net needs more than a machine of 47 GiB without swap holds; the
+  fault did not repeat in a second session on jemalloc and its cause was
+  not found. The ECO now runs in three sessions: the flavour swaps, hold
+  buffers and the global route of the changes on the C library's
+  allocator (7.4 GiB on run r16), the detailed route of every signal net
+  on jemalloc with the router's guard (43.1 GiB), and the extraction,
+  the swaps on it and the stream on the C library's allocator again
+  (6.5 GiB). On run r16, on a machine of 47 GiB without swap, each session
+  passed its guard, the route ended with 0 violations, and the ECO read
+  run r14f's timing after its route and at its end (*Full run r16*).
 * Open: the detailed route repeats on one machine but was not the same on
   two. Run r14f's ECO route repeated run r14e's exactly, while run r13's
   routing stage, on another machine with the same inputs, took other
   passes than run r14's (*Full run r14*). Run r15's routing stage, on a
   third machine and on jemalloc, ended each pass with run r14's count
-  (*Full run r15*). Whether the router's input or its course differed on
+  (*Full run r15*). Run r16's ECO route, in a session of its own, took
+  other first three passes than run r14f's in the session of the global
+  route (41,835 violations after the first, against 52,423) and ended
+  with the same counts from the fourth; its GDS and SPEF files differ
+  from run r14f's, while its netlists, abstract, timing models and SDC
+  files are the same (*Full run r16*). Whether the router's input or its course differed on
   run r13 was not found, so a rebuild on another machine may need its own
   ECO figures.
 * One surviving mutant (u_credit.g_port[7].debit_valid stuck at 1) was read
@@ -212,9 +231,10 @@ You need the tools of the design machine on `PATH`: `signoff` (the project's
 sign-off command), `yosys` (with `read_slang`), `openroad`, `verilator`,
 `iverilog` and `klayout`, and the OpenROAD flow scripts' ASAP7 platform under
 `$FLOW_HOME` (read only, for the kit's LEF, Liberty and layer set-up).
-Detailed routing also needs Debian's `libjemalloc2`
-(`/usr/lib/x86_64-linux-gnu/libjemalloc.so.2`) and 44 GiB of free memory,
-and the ECO 50 GiB of free memory and swap.
+Detailed routing, in its stage and in the ECO's route session, also needs
+Debian's `libjemalloc2` (`/usr/lib/x86_64-linux-gnu/libjemalloc.so.2`) and
+45.5 GiB of free memory and swap; the ECO's other two sessions need
+16 GiB.
 
 | Command | What it does |
 |---|---|
@@ -222,7 +242,7 @@ and the ECO 50 GiB of free memory and swap.
 | `make bench` | the testbench runs on the RTL (Verilator) |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow to detailed placement, one stage at a time, each with its own database |
 | `make scan_stitch`, `make cts`, `make grt`, `make drt`, `make finish` | scan chains, clock tree, global and detailed routing, fill and GDS |
-| `make eco`, `make handoff` | the timing ECO on the filled routed database (flavour swaps, slew and hold buffers, a new route of every signal net, then flavour swaps on that route's own extraction), and the hand-off views in `build/handoff` |
+| `make eco`, `make handoff` | the timing ECO on the filled routed database, in three sessions (flavour swaps, slew and hold buffers and the global route of the changes; a new detailed route of every signal net on the router's allocator; flavour swaps on that route's own extraction), and the hand-off views in `build/handoff` |
 | `make handoff-install` | copies the small hand-off views and the manifest of the large ones into `views/` for committing |
 | `make cell-lists` | writes the cell lists in `flow/cells/` from the installed kit |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
@@ -254,16 +274,19 @@ version and the thread count). A stage after placement stamps every setting
 of both settings files except the `drt` and `eco` arrays of the stages after
 it, so that a change of the router's or the ECO's settings remakes only
 those stages; the memory that the router's guard asks for
-(`drt(memory_gib)`) is in no stamp, since no stage reads it. The stages to placement run on `THREADS` (14)
+(`drt(memory_gib)`) is in no stamp, since no stage reads it, while the
+ECO's own figure (`eco(memory_gib)`) is in the ECO's stamp. The stages to placement run on `THREADS` (14)
 and the later ones on `LATE_THREADS` (14), with detailed routing pinned to 14
 threads in the flow settings, so that a run repeats exactly; one run has the
 machine's 15 cores to itself. Detailed routing
-of this design peaked at 43.7 GB (41.7 GiB, run r15) on jemalloc, which
-the routing stage's process preloads (Debian's `libjemalloc2`); the stage
-refuses to start without that library or with less than 44 GiB of free
-memory and swap together. The ECO runs on the C library's allocator and
-refuses to start with less than 50 GiB, so a machine of 47 GiB needs a
-swap file for it (see "Status").
+of this design peaked at 43.7 GB (41.7 GiB, run r15) in the routing stage
+and at 45.2 GB (43.1 GiB, run r16) in the ECO's route session, on
+jemalloc, which both processes preload (Debian's `libjemalloc2`); each
+refuses to start without that library or with less than 45.5 GiB of free
+memory and swap together. The ECO's first and last sessions, which swap
+flavours, run on the C library's allocator (7.4 and 6.5 GiB on run r16)
+and ask for 16 GiB, so the whole flow runs on a machine of 47 GiB without
+swap (see "Status").
 
 The ECO keeps two settings that this layout does not use, outside the
 build and CI: `eco(mode)` reroute (`flow/scripts/eco_reroute.tcl`), which
